@@ -1,7 +1,7 @@
 Pathein-VPU interface
 =====================
 
-This is what is seen at the ports and registers of ``pvpu_top`` and ``pvpu_part``. The behaviour behind it is in the specification (doc/specification.rst).
+This is what is seen at the ports and registers of ``pvpu_top`` and ``pvpu_part``. The behaviour behind it is given in the Pathein-VPU specification.
 
 Top-level ports
 ---------------
@@ -192,4 +192,4 @@ rdo_en       1        P + 2   ``up_rdata`` takes the read data
 rdo_bank     1        P + 2   bank whose read data goes to ``up_rdata``
 ============ ======== ======= =================================================================
 
-``bc_coef`` is loaded one cycle after ``bc_uop`` of the same step (its micro-op's P + 1) and reaches the lane coefficient registers at P + 2, together with W0. The accumulators act at P + 5. ``up_rdata`` is loaded at P + 2, ``up_exp`` and ``up_sum`` at P + 7 for a dump micro-op whose P + 5 loads the dump registers.
+``bc_wdata`` is sampled at P together with the ``bc_uop`` of its micro-op. ``bc_coef`` is loaded one cycle after ``bc_uop`` of the same step (its micro-op's P + 1) and reaches the lane coefficient registers at P + 2, together with W0. The accumulators act at P + 5. ``up_rdata`` is loaded at P + 2, ``up_exp`` and ``up_sum`` at P + 7 for a dump micro-op whose P + 5 loads the dump registers.

@@ -7,7 +7,7 @@ The cluster has two levels. Four identical hardened partitions (``pvpu_part``, i
 
 The group memory, sliced datapath, sliding-window data transfer and block floating point follow "A New Scalable DSP Architecture for System on Chip (SoC) Domains" (Weiss, Engel, Fettweis), sections 2.2 to 2.4 and 5.
 
-Ports, registers and formats seen from outside are given in the interface specification (doc/interface.rst). This document gives the behaviour behind them and the implementation plan.
+Ports, registers and formats seen from outside are given in the Pathein-VPU interface document. This document gives the behaviour behind them. The floorplan, clocks and budgets are in the chapter "Floorplan, clocks and budgets".
 
 Lanes
 -----
@@ -29,7 +29,7 @@ The product of step ``k`` is
 
    p_{re} = x_i c_i - x_q c_q, \qquad p_{im} = x_i c_q + x_q c_i
 
-computed exactly, then shifted right arithmetically (toward minus infinity) by the coefficient word's ``scale[3:0]`` and added to the accumulator in 40-bit two's complement. Taps of different scales therefore sum correctly, and a coefficient bank swap never rescales a block in flight. With at most 256 taps the accumulator cannot overflow, since each term is below 2^27 in magnitude.
+computed exactly, then shifted right arithmetically (toward minus infinity) by the coefficient word's ``scale[3:0]`` and added to the accumulator in 40-bit two's complement. Taps of different scales therefore sum correctly, and a coefficient bank swap never rescales a block in flight. With at most 256 taps the accumulator cannot overflow, since each term is at most 2^27 in magnitude.
 
 Register file
 -------------
@@ -117,7 +117,7 @@ The block exponent is the smallest count of redundant sign bits over the enabled
 
    e = \min_{i \in \text{enabled},\ v \in \{I, Q\}} \mathrm{rsb}(acc_{i,v}), \qquad \mathrm{rsb}(v) = (\text{leading bits equal to bit 39}) - 1
 
-so ``e`` lies in 0 to 39. A lane that the operation's lane mask disables reports 39, so it never sets the minimum. With no lane enabled, ``e`` is 39. Each lane registers its own count, each partition sends the minimum over its lanes on ``up_exp``, and the top registers the minimum over the partitions as the block exponent.
+so ``e`` lies in 0 to 39. The dump register of a lane that the operation's lane mask disables takes zero, so the lane reports 39 and never sets the minimum. With no lane enabled, ``e`` is 39. Each lane registers its own count, each partition sends the minimum over its lanes on ``up_exp``, and the top registers the minimum over the partitions as the block exponent.
 
 The scaler of each enabled lane writes back
 
@@ -125,7 +125,7 @@ The scaler of each enabled lane writes back
 
    y = \mathrm{sat}_{16}\left(\left\lfloor \frac{acc \cdot 2^{e} + 2^{23}}{2^{24}} \right\rfloor\right)
 
-for I and Q, which keeps the top 16 of the 40 bits after normalisation and rounds half up. The sum is formed in 41 bits, and a result of 32768 saturates to 32767. The consumer restores the scale of a block as ``y * 2^(24 - e)`` from the exponent in the block's header word.
+for I and Q, which keeps the top 16 of the 40 bits after normalisation and rounds half up. The shift is done in 40 bits and the rounding sum in 41 bits, so the result is exact because ``e`` never exceeds an enabled lane's own count. A result of 32768 saturates to 32767. The consumer restores the scale of a block as ``y * 2^(24 - e)`` from the exponent in the block's header word.
 
 In SUM operations the adder tree in each partition adds its enabled lanes' dumped accumulators into a 42-bit I and Q sum on ``up_sum``, and the top adds the four partitions into a 44-bit sum, which is sent unscaled. Disabled lanes add zero.
 
