@@ -1,0 +1,135 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+all: part-abstract
+
+include tools/tools.mk
+
+# platform
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := LVT RVT
+
+corner_libs = $(foreach vt,$(VT_LIST), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export LIB_FILES := $(strip $(call corner_libs,SS))
+SLOW_LIB_FILES := $(LIB_FILES)
+FAST_LIB_FILES := $(strip $(call corner_libs,FF))
+TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
+export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+export THREADS
+export NUM_CORES := $(THREADS)
+
+BUILD := build
+
+# a stage reruns when the content of its inputs changes, not their dates
+FORCE:
+%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAGE_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+STAGE_SETTINGS = $(LIB_FILES) $(ADDITIONAL_LIBS) $(DONT_USE_CELLS) $(VT_LIST)
+
+# a stage's log stays in its folder; on failure its tail is shown
+logged = > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+started = @echo "$(1) started $$(date +%T)"
+
+# partition
+PART := $(BUILD)/pvpu_part
+PART_RTL := $(addprefix rtl/,pvpu_pkg.sv pvpu_part.sv pvpu_part_rf.sv pvpu_rf_macro.sv pvpu_lane.sv \
+  pvpu_cmac.sv pvpu_booth_csa.sv pvpu_scaler.sv pvpu_adder_tree.sv pvpu_clock_gate.sv)
+PART_SDC := $(wildcard flow/sdc/pvpu_part*.sdc)
+PART_ENV = DESIGN_NAME=pvpu_part RESULTS_DIR=$(@D) REPORTS_DIR=$(@D)
+PART_CORNERS := ss ff tt
+LIBS_ss := $(SLOW_LIB_FILES)
+LIBS_ff := $(FAST_LIB_FILES)
+LIBS_tt := $(TYPICAL_LIB_FILES)
+
+part-synth: $(PART)/synth/pvpu_part.v
+part-floorplan: $(PART)/floorplan/pvpu_part.odb
+part-place: $(PART)/place/pvpu_part.odb
+part-abstract: $(PART)/abstract/pvpu_part.lef $(foreach corner,$(PART_CORNERS),$(PART)/abstract/pvpu_part_$(corner).lib)
+.PHONY: all part-synth part-floorplan part-place part-abstract part-equiv part-check ci-part
+
+PART_KEEP_MODULES := pvpu_lane pvpu_cmac
+$(PART)/synth/inputs.sha256: $(PART_RTL) $(PART_SDC) tools/synth.tcl
+$(PART)/synth/inputs.sha256: STAGE_SETTINGS += $(PART_KEEP_MODULES)
+$(PART)/synth/pvpu_part.v: $(PART)/synth/inputs.sha256
+	$(call started,pvpu_part synthesis)
+	@rm -rf $(@D)/stages
+	@$(PART_ENV) VERILOG_FILES="$(PART_RTL)" SDC_FILE=flow/sdc/pvpu_part.sdc \
+	  SYNTH_KEEP_MODULES="$(PART_KEEP_MODULES)" DONT_USE_CELLS="$(DONT_USE_CELLS) SDF*" \
+	  $(SYNTH_RUN) $(call logged,$(@D)/synth.log)
+	@grep -h "^cells\|^area" $(@D)/synth_results.txt
+
+FLOORPLAN_SCRIPTS := flow/part/settings.tcl flow/part/floorplan.tcl flow/part/pdn.tcl flow/part/pins.tcl \
+  flow/common/read_sdc.tcl flow/common/spares.tcl flow/common/scan_swap.tcl
+$(PART)/floorplan/inputs.sha256: $(PART)/synth/pvpu_part.v $(FLOORPLAN_SCRIPTS) $(PART_SDC)
+$(PART)/floorplan/pvpu_part.odb: $(PART)/floorplan/inputs.sha256
+	$(call started,pvpu_part floorplan)
+	@$(PART_ENV) NETLIST=$(PART)/synth/pvpu_part.v SDC_FILE=flow/sdc/pvpu_part.sdc \
+	  $(PNR_RUN) flow/part/floorplan.tcl $(call logged,$(@D)/floorplan.log)
+	@grep -h "^core \|^macros \|^scan flip-flops" $(@D)/floorplan.log
+
+PLACE_SCRIPTS := flow/part/settings.tcl flow/part/place.tcl flow/common/read_sdc.tcl \
+  flow/common/spares_place.tcl flow/common/scan_stitch.tcl flow/part/picture.tcl
+$(PART)/place/inputs.sha256: $(PART)/floorplan/pvpu_part.odb $(PLACE_SCRIPTS) $(PART_SDC)
+$(PART)/place/pvpu_part.odb: $(PART)/place/inputs.sha256
+	$(call started,pvpu_part placement)
+	@$(PART_ENV) FLOORPLAN_DB=$(PART)/floorplan/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part.sdc \
+	  $(PNR_RUN) flow/part/place.tcl $(call logged,$(@D)/place.log)
+	@DEF_FILE=$(@D)/pvpu_part.def IMAGE_FILE=$(@D)/pvpu_part.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/part/picture.tcl $(call logged,$(@D)/picture.log)
+	@grep -h "^spares\|^scan\|^worst slack\|^tns\|^Design area" $(@D)/place.log
+
+# the placed netlist against the RTL, scan held off and its outputs left out
+part-equiv: $(PART)/equiv/pass
+$(PART)/equiv/inputs.sha256: $(PART)/place/pvpu_part.odb $(PART_RTL) tools/equiv.sh scripts/remove_ports.py
+$(PART)/equiv/pass: $(PART)/equiv/inputs.sha256
+	$(call started,pvpu_part equivalence)
+	@rm -f $@
+	@EQUIV_REMOVE_PORTS="scan_out" EQUIV_CONSTANTS="scan_en: 0" \
+	  $(EQUIV_RUN) $(@D) pvpu_part $(PART)/place/pvpu_part.v $(PART)/synth/stages $(PART_RTL) \
+	  $(call logged,$(@D)/equiv.out)
+	@tail -1 $(@D)/equiv.out | tee $@
+
+# floorplan and scan targets held against the placed partition, and the check seen to fail on bad input
+CHECK_FLOORPLAN = scripts/check_floorplan.py --settings flow/part/settings.tcl \
+  --floorplan $(PART)/floorplan/pvpu_part.def --placed $(PART)/place/pvpu_part.def \
+  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+part-check: $(PART)/place/pvpu_part.odb
+	python3 $(CHECK_FLOORPLAN)
+	python3 tests/check_floorplan_bad_def.py $(PART)/place/pvpu_part.def $(CHECK_FLOORPLAN)
+
+# trial views of the placed partition for the top, each corner in a session of its own
+ABSTRACT_SCRIPTS := flow/part/abstract.tcl flow/part/timing_model.tcl flow/common/read_sdc.tcl \
+  flow/sdc/pvpu_part_views.sdc flow/sdc/pvpu_part_common.sdc
+$(PART)/abstract/inputs.sha256: $(PART)/place/pvpu_part.odb $(ABSTRACT_SCRIPTS)
+$(PART)/abstract/inputs.sha256: STAGE_SETTINGS += $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
+$(PART)/abstract/pvpu_part.lef: $(PART)/abstract/inputs.sha256
+	$(call started,pvpu_part abstract)
+	@$(PART_ENV) PLACED_DB=$(PART)/place/pvpu_part.odb \
+	  $(PNR_RUN) flow/part/abstract.tcl $(call logged,$(@D)/abstract.log)
+$(PART)/abstract/pvpu_part_%.lib: $(PART)/abstract/inputs.sha256
+	$(call started,pvpu_part timing model $*)
+	@$(PART_ENV) PLACED_DB=$(PART)/place/pvpu_part.odb CORNER=$* LIB_FILES="$(LIBS_$*)" \
+	  SDC_FILE=flow/sdc/pvpu_part_views.sdc \
+	  $(PNR_RUN) flow/part/timing_model.tcl $(call logged,$(@D)/model_$*.log)
+
+# the partition's part of CI: the flow through placement, equivalence, floorplan and scan targets
+ci-part: part-place part-equiv part-check
+
+include $(sort $(wildcard flow/*.mk))
