@@ -85,14 +85,15 @@ SUM data word, one per block: bits 63:0 hold the I sum and bits 127:64 the Q sum
 APB
 ---
 
-The APB port follows AMBA APB (psel, penable, pready, pslverr). Addresses are byte addresses of 32-bit words; ``paddr[1:0]`` is ignored. Registers in the ``pclk`` domain answer in the first access cycle. Registers in the core domain and the coefficient banks are reached through a request and acknowledge handshake, so their transfers have wait states (typically 4 to 6 ``pclk`` cycles).
+The APB port follows AMBA APB (psel, penable, pready, pslverr). Addresses are byte addresses of 32-bit words; ``paddr[1:0]`` is ignored. Registers in the ``pclk`` domain answer in the first access cycle, except a transfer whose setup phase falls in the cycle in which the APB reset synchronizer releases, which is answered one cycle later. Registers in the core domain and the coefficient banks are reached through a request and acknowledge handshake, so their transfers have wait states (typically 4 to 6 ``pclk`` cycles).
 
 ============== ========== ======== ======== =====================================================
 Address        Name       Access   Domain   Fields
 ============== ========== ======== ======== =====================================================
 0x000          ID         RO       pclk     0x5056_0001
 0x004          STATUS     RO, W1C  pclk     [0] CORE_RESET: sticky, set by every core reset,
-                                            write 1 to clear; [1] CORE_IN_RESET: live
+                                            also one in a common reset, write 1 to clear;
+                                            [1] CORE_IN_RESET: live
 0x008          SCRATCH    RW       pclk     [31:0] free for software
 0x010          CTRL       RW       core     [0] SWAP: write 1 to request a coefficient bank
                                             swap, reads 1 while it is pending;
@@ -116,8 +117,9 @@ Case                                                 Outcome
 ==================================================== ===============================================
 APB read or write of a word of the active bank       ``pslverr``, no effect, reads zero
 APB access of the shadow bank                        carried out, ``pslverr`` low
-swap request while an operation runs                 takes effect when the next operation starts;
-                                                     ``CTRL.SWAP`` reads 1 until then
+swap request while an operation runs                 takes effect in the cycle in which the next
+                                                     operation word is taken, so its step 0 reads
+                                                     the new bank; ``CTRL.SWAP`` reads 1 until then
 swap request with no operation in progress           takes effect within a cycle of the request
 APB coefficient access and a swap in the same        the access is judged against the active bank
 core cycle                                           before the swap
@@ -192,4 +194,4 @@ rdo_en       1        P + 2   ``up_rdata`` takes the read data
 rdo_bank     1        P + 2   bank whose read data goes to ``up_rdata``
 ============ ======== ======= =================================================================
 
-``bc_wdata`` is sampled at P together with the ``bc_uop`` of its micro-op. ``bc_coef`` is loaded one cycle after ``bc_uop`` of the same step (its micro-op's P + 1) and reaches the lane coefficient registers at P + 2, together with W0. The accumulators act at P + 5. ``up_rdata`` is loaded at P + 2, ``up_exp`` and ``up_sum`` at P + 7 for a dump micro-op whose P + 5 loads the dump registers.
+``bc_wdata`` is sampled at P together with the ``bc_uop`` of its micro-op, and its write lands at P + 2. In ``bc_wdata`` and ``up_rdata`` lane ``j`` occupies bits ``32j + 31`` to ``32j``. ``bc_coef`` is loaded one cycle after ``bc_uop`` of the same step (its micro-op's P + 1) and reaches the lane coefficient registers at P + 2, together with W0. The accumulators act at P + 5. ``up_rdata`` is loaded at P + 2, ``up_exp`` and ``up_sum`` at P + 7 for a dump micro-op whose P + 5 loads the dump registers.

@@ -201,7 +201,7 @@ An operation reaches every partition's input register 4 cycles after the edge th
 Coefficient store
 -----------------
 
-The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 and bank 1. A word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}``, and ``scale[7:4]`` is reserved as zero. The sequencer reads only the active bank, one word in every step. APB reads and writes reach only the shadow bank; an access to a word of the active bank ends with ``pslverr`` and has no effect. A swap that software requests in ``CTRL`` takes effect at the next operation boundary: in the cycle in which the sequencer starts a new operation, or in any cycle with no operation in progress. An APB access is judged against the active bank of the core cycle in which it is carried out.
+The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 and bank 1. A word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}``, and ``scale[7:4]`` is reserved as zero. The sequencer reads only the active bank, one word in every step. APB reads and writes reach only the shadow bank; an access to a word of the active bank ends with ``pslverr`` and has no effect. A swap that software requests in ``CTRL`` takes effect at the next operation boundary: in the cycle in which the sequencer takes a new operation word, or in any cycle with no operation in progress. An operation is in progress from the cycle in which its word is taken until its last step is issued. An APB access is judged against the active bank of the core cycle in which it is carried out.
 
 FIFOs
 -----
