@@ -1,0 +1,25 @@
+set_units -time ps -capacitance fF
+
+# clocks
+create_clock -name clk -period 813.8 [get_ports clk]
+create_clock -name pclk -period 10000.0 [get_ports pclk]
+
+# scan held off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# port budgets
+set smp_delay 325.0
+set op_delay 450.0
+set res_delay 285.0
+set apb_delay 5000.0
+set clk_scan_delay [expr {0.4 * 813.8}]
+set pclk_scan_delay [expr {0.4 * 10000.0}]
+
+source flow/sdc/pvpu_top_common.sdc
+
+# asynchronous resets
+# rst_n and presetn only feed their own two-flop reset synchronizers, so each is bounded
+# to one core period and has no hold check
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,0 +1,62 @@
+# pins on tracks: M4 for the vertical edges, M5 for the horizontal ones, four tracks apart
+set pin_pitch [expr {192 * $um / 1000}]
+set pin_depth [expr {84 * $um / 1000}]
+set track_offset [expr {12 * $um / 1000}]
+set track_pitch [expr {48 * $um / 1000}]
+
+proc bus {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# edge is west (pins face east into the die), east (face west) or north (face south); edge_at is
+# the edge's coordinate and start the first pin's position along it
+proc pin_row {ports edge edge_at start step} {
+  global pin_depth track_offset track_pitch
+  set along [expr {$start - ($start - $track_offset) % $track_pitch}]
+  foreach port $ports {
+    if {[llength [get_ports $port]] != 1} {
+      error "no port $port"
+    }
+    switch $edge {
+      west { set layer M4; set size {0.084 0.024}; set x [expr {$edge_at + $pin_depth / 2}]; set y $along }
+      east { set layer M4; set size {0.084 0.024}; set x [expr {$edge_at - $pin_depth / 2}]; set y $along }
+      north { set layer M5; set size {0.024 0.084}; set x $along; set y [expr {$edge_at - $pin_depth / 2}] }
+    }
+    place_pin -pin_name $port -layer $layer -location [list [microns $x] [microns $y]] -pin_size $size
+    set along [expr {$along + $step}]
+  }
+  return $along
+}
+
+# clock, reset and operations at the inner corner, on both notch edges
+# clk and rst_n take the corner itself, so the clock tree starts beside the hub
+set corner_pins [concat clk rst_n op_valid op_ready [bus op_data 0 31]]
+pin_row $corner_pins east $notch_x [expr {$notch_y + $grid_y}] $pin_pitch
+pin_row [bus op_data 32 63] north $notch_y [expr {$notch_x + $grid_y}] $pin_pitch
+
+# samples and results on the west edge, at the south end of the upper west quadrant beside the FIFOs
+set sample_pins [concat smp_valid smp_ready [bus smp_data 0 127]]
+set result_pins [concat res_valid res_ready [bus res_data 0 127]]
+set next [pin_row $sample_pins west 0 [expr {$notch_y + $grid_y}] $pin_pitch]
+pin_row $result_pins west 0 [expr {$next + 2 * $pin_pitch}] $pin_pitch
+
+# apb and scan on the north edge, around the middle of the quadrant
+set apb_pins [concat pclk presetn psel penable pwrite [bus paddr 0 11] [bus pwdata 0 31] [bus prdata 0 31] pready pslverr]
+set scan_pins [concat scan_en test_mode [bus scan_in 0 8] [bus scan_out 0 8]]
+set north_start [expr {$notch_x / 2 - ([llength $apb_pins] + [llength $scan_pins] + 2) * $pin_pitch / 2}]
+set next [pin_row $apb_pins north $die_height $north_start $pin_pitch]
+pin_row $scan_pins north $die_height [expr {$next + 2 * $pin_pitch}] $pin_pitch
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "ports without a pin: $unplaced"
+}

@@ -1,0 +1,65 @@
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(START_ODB)
+source flow/common/read_sdc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the platform gives M8 and M9 no resistance, which stops any drop analysis of this grid
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# signals on M2 to M7, M6 and M7 over the partitions; M8 and M9 carry power only
+set_routing_layers -signal M2-M7
+
+# first placement, which the scan chains are ordered by
+global_placement -timing_driven -density 0.6
+source flow/top/scan_stitch.tcl
+
+global_placement -timing_driven -incremental -density 0.6
+estimate_parasitics -placement
+repair_design
+
+# timing is repaired on legal places, since buffers of the first placement that fell in the notch
+# or over a partition move far when they are legalized
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# placed timing at the slow corner with the partitions' views, ideal clocks, first as repair saw it
+# and then in the functional mode, in which scan_en is held at 0
+estimate_parasitics -placement
+set timing $reports/place_timing.txt
+report_worst_slack -max -digits 1 > $timing
+report_tns -digits 1 >> $timing
+report_worst_slack -min -digits 1 >> $timing
+set_case_analysis 0 [get_ports scan_en]
+set file [open $timing a]
+puts $file "functional mode"
+close $file
+report_worst_slack -max -digits 1 >> $timing
+report_tns -digits 1 >> $timing
+report_worst_slack -min -digits 1 >> $timing
+report_checks -path_delay max -group_path_count 5 -digits 1 -fields {fanout capacitance} >> $timing
+
+# the broadcast from the hub to each strip and on into its partition, the window hops and the
+# wrap-around through win_wrap
+set paths $reports/place_paths.txt
+file delete -force $paths
+for {set i 0} {$i < 4} {incr i} {
+  report_checks -path_delay max -to [get_cells u_strip$i.bc_*] -digits 1 >> $paths
+  report_checks -path_delay max -to [get_pins u_part$i/bc_*] -digits 1 >> $paths
+  report_checks -path_delay max -through [get_pins u_part$i/win_in*] -digits 1 >> $paths
+}
+report_checks -path_delay max -through [get_pins u_part3/win_out*] -digits 1 >> $paths
+
+report_design_area > $reports/place_area.txt
+write_db $results/pvpu_top.odb
+write_def $results/pvpu_top.def
