@@ -196,12 +196,12 @@ Edge   Operation path                                Coefficient path
 10     accumulators
 ====== ============================================= ==================================
 
-An operation reaches every partition's input register 4 cycles after the edge that captures it (edge 1 to edge 5), and a coefficient reaches every lane coefficient register 4 cycles after the store samples its address (edge 3 to edge 7). The counts are the same in all four partitions, because each partition has its own strip register above it.
+An operation reaches every partition's input register 4 cycles after the edge that captures it (edge 1 to edge 5) when the sequencer can take it at once: no operation in progress, its first sample group written, and at least 16 cycles since the last block started. Otherwise the count grows by the wait. A coefficient reaches every lane coefficient register 4 cycles after the store samples its address (edge 3 to edge 7). The counts are the same in all four partitions, because each partition has its own strip register above it.
 
 Coefficient store
 -----------------
 
-The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 and bank 1. A word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}``, and ``scale[7:4]`` is reserved as zero. The sequencer reads only the active bank, one word in every step. APB reads and writes reach only the shadow bank; an access to a word of the active bank ends with ``pslverr`` and has no effect. A swap that software requests in ``CTRL`` takes effect at the next operation boundary: in the cycle in which the sequencer takes a new operation word, or in any cycle with no operation in progress. An operation is in progress from the cycle in which its word is taken until its last step is issued. An APB access is judged against the active bank of the core cycle in which it is carried out.
+The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 and bank 1. Their words are undefined after power-up until software writes them, and a core reset keeps them. A word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}``, and ``scale[7:4]`` is reserved as zero. The sequencer reads only the active bank, one word in every step. APB reads and writes reach only the shadow bank; an access to a word of the active bank ends with ``pslverr`` and has no effect. A swap that software requests in ``CTRL`` takes effect at the next operation boundary: in the cycle in which the sequencer takes a new operation word, or in any cycle with no operation in progress. An operation is in progress from the cycle in which its word is taken until its last step is issued. An APB access is judged against the active bank of the core cycle in which it is carried out.
 
 FIFOs
 -----

@@ -1,0 +1,109 @@
+CHECKS := $(BUILD)/checks
+
+# checks and checks-negative need the partition placed, checks-top the top as well
+checks: fourstate latency part-scan part-stats
+checks-negative: fourstate-negative latency-negative part-scan-negative stats-negative
+checks-top: top-scan stats
+.PHONY: checks checks-negative checks-top fourstate latency part-scan top-scan part-stats stats lanes3 \
+  fourstate-negative latency-negative part-scan-negative stats-negative
+
+CHECK_RTL = rtl/pvpu_pkg.sv $(filter-out rtl/pvpu_pkg.sv,$(sort $(wildcard rtl/pvpu_*.sv)))
+CHECK_MODELS = $(sort $(wildcard rtl/macros/*.sv)) tb/models/ICGx1_ASAP7_75t_R.v
+
+# four-state reset run of the top and of the partition alone, from an unknown start
+fourstate_top = python3 scripts/sim_check.py --name fourstate-top --log $(1) \
+  --figure core_cycles_checked --figure apb_cycles_checked --figure result_words_checked --figure apb_reads_checked \
+  -- $(SIM_RUN) --top pvpu_top_fourstate_tb $(CHECK_RTL) $(CHECK_MODELS) tests/fourstate/pvpu_top_fourstate_tb.sv
+fourstate_part = python3 scripts/sim_check.py --name fourstate-part --log $(1) \
+  --figure window_cycles_checked --figure dump_cycles_checked --figure readout_cycles_checked \
+  -- $(SIM_RUN) --top pvpu_part_fourstate_tb $(PART_RTL) rtl/macros/fakeregfile_128x64.sv \
+  tb/models/ICGx1_ASAP7_75t_R.v tests/fourstate/pvpu_part_fourstate_tb.sv
+
+fourstate:
+	$(call fourstate_top,$(CHECKS)/fourstate/top.log)
+	$(call fourstate_part,$(CHECKS)/fourstate/part.log)
+
+fourstate-negative:
+	python3 tests/negative.py missing-reset --source rtl --out $(CHECKS)/negative/fourstate \
+	  -- $(call fourstate_top,$(CHECKS)/negative/fourstate/top.log)
+
+# operation and coefficient latency in every partition
+latency_run = python3 scripts/sim_check.py --name latency --log $(1) \
+  $(foreach part,0 1 2 3,--figure op_edges_part$(part) --figure coef_edges_part$(part)) \
+  -- $(SIM_RUN) --top pvpu_latency_tb $(CHECK_RTL) $(CHECK_MODELS) tests/latency/pvpu_latency_tb.sv
+
+latency:
+	$(call latency_run,$(CHECKS)/latency/latency.log)
+
+latency-negative:
+	python3 tests/negative.py late-coefficient --source rtl --out $(CHECKS)/negative/latency \
+	  -- $(call latency_run,$(CHECKS)/negative/latency/latency.log)
+
+# scan shift through every chain of a placed netlist, with the kit's cell models
+KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SCAN_HOLDS := --hold scan_en=1 --hold test_mode=1
+PART_SCAN_NETLIST ?= $(PART)/place/pvpu_part.v
+PART_SCAN_CHAINS ?= $(PART)/place/scan_chains.txt
+
+part_scan = python3 scripts/scan_shift.py --top pvpu_part --netlist $(2) --chains $(PART_SCAN_CHAINS) \
+  --chain-count 8 --models $(KIT_MODELS) rtl/macros/fakeregfile_128x64.sv --clock clk $(SCAN_HOLDS) \
+  --out $(1) -- $(SIM_RUN) --top scan_shift_tb
+
+part-scan: $(PART)/place/pvpu_part.odb
+	$(call part_scan,$(CHECKS)/part_scan,$(PART_SCAN_NETLIST))
+
+part-scan-negative: $(PART)/place/pvpu_part.odb
+	python3 tests/negative.py cut-scan-link --source $(PART_SCAN_NETLIST) --out $(CHECKS)/negative/part_scan \
+	  -- $(call part_scan,$(CHECKS)/negative/part_scan/run,$(PART_SCAN_NETLIST))
+
+# the top's netlist, written from its placed database
+TOP_SCAN_NETLIST ?= $(CHECKS)/top_scan/pvpu_top.v
+
+$(CHECKS)/top_scan/pvpu_top.v: $(BUILD)/pvpu_top/place/pvpu_top.odb
+	@mkdir -p $(@D)
+	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
+	@$(PNR_RUN) $(@D)/write_netlist.tcl $(call logged,$(@D)/write_netlist.log)
+
+# the top's chains pass through chain i of every partition, so both levels' netlists and chain files are read
+top-scan: $(TOP_SCAN_NETLIST) $(PART)/place/pvpu_part.odb
+	python3 scripts/scan_shift.py --top pvpu_top --netlist $(TOP_SCAN_NETLIST) --netlist $(PART_SCAN_NETLIST) \
+	  --chains $(TOP)/place/scan_chains.txt --block pvpu_part=$(PART_SCAN_CHAINS) --chain-count 9 \
+	  --models $(KIT_MODELS) $(CHECK_MODELS) --clock clk --clock pclk $(SCAN_HOLDS) \
+	  --out $(CHECKS)/top_scan/run -- $(SIM_RUN) --top scan_shift_tb
+
+# cells by threshold flavour against the SLVT cap, and utilization, per level and for the cluster
+PART_STATS_DEF ?= $(PART)/place/pvpu_part.def
+TOP_STATS_DEF ?= $(TOP)/place/pvpu_top.def
+STATS_LEFS = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ADDITIONAL_LEFS)
+cell_stats = python3 scripts/cell_stats.py $(foreach level,$(1),--level $(level)) --lef $(STATS_LEFS) $(2)
+
+part-stats: $(PART)/place/pvpu_part.odb
+	$(call cell_stats,pvpu_part=$(PART_STATS_DEF))
+
+stats: $(PART)/place/pvpu_part.odb $(BUILD)/pvpu_top/place/pvpu_top.odb
+	$(call cell_stats,pvpu_part=$(PART_STATS_DEF) pvpu_top=$(TOP_STATS_DEF), \
+	  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PART_ABSTRACT)/pvpu_part.lef)
+
+stats-negative: $(PART)/place/pvpu_part.odb
+	python3 tests/negative.py slvt-share --source $(PART_STATS_DEF) --out $(CHECKS)/negative/stats \
+	  -- $(call cell_stats,pvpu_part=$(PART_STATS_DEF))
+
+# the partition synthesized with LANES = 3 from a copy of the package, against the shipped LANES = 4
+LANES3 := $(CHECKS)/lanes3
+
+$(LANES3)/pvpu_pkg.sv: rtl/pvpu_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/parameter int LANES = 4;/parameter int LANES = 3;/' $< > $@
+	grep -q 'parameter int LANES = 3;' $@
+
+$(LANES3)/synth/pvpu_part.v: $(LANES3)/pvpu_pkg.sv $(PART_RTL) $(PART_SDC) tools/synth.tcl
+	$(call started,pvpu_part synthesis with LANES = 3)
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages
+	@$(PART_ENV) VERILOG_FILES="$< $(filter-out rtl/pvpu_pkg.sv,$(PART_RTL))" SDC_FILE=flow/sdc/pvpu_part.sdc \
+	  SYNTH_KEEP_MODULES="$(PART_KEEP_MODULES)" DONT_USE_CELLS="$(DONT_USE_CELLS) SDF*" \
+	  $(SYNTH_RUN) $(call logged,$(@D)/synth.log)
+
+lanes3: $(LANES3)/synth/pvpu_part.v $(PART)/synth/pvpu_part.v
+	python3 scripts/cell_stats.py --label "LANES = 4" --level pvpu_part=$(PART)/synth/pvpu_part.v
+	python3 scripts/cell_stats.py --label "LANES = 3" --level pvpu_part=$(LANES3)/synth/pvpu_part.v
