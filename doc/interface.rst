@@ -68,15 +68,16 @@ Each block gives a header word followed by its data words, in block order.
 
 Header word:
 
-========== ============ ===========================================
+========== ============ =============================================================
 Bits       Field        Meaning
-========== ============ ===========================================
-5:0        EXP          block exponent ``e`` (0 to 39)
+========== ============ =============================================================
+5:0        EXP          block exponent ``e`` (0 to 39), over the enabled lanes, in FIR
+                        and SUM blocks alike
 8          MODE         0 FIR, 1 SUM
 31:16      BLOCK        block number modulo 65,536
 39:32      TAG          the operation's tag
 others                  zero
-========== ============ ===========================================
+========== ============ =============================================================
 
 FIR data words, four per block: word ``w`` holds the outputs of cluster lanes ``4w`` to ``4w + 3`` in the layout of a sample word. A disabled lane reads as zero.
 
@@ -93,7 +94,8 @@ Address        Name       Access   Domain   Fields
 0x000          ID         RO       pclk     0x5056_0001
 0x004          STATUS     RO, W1C  pclk     [0] CORE_RESET: sticky, set by every core reset,
                                             also one in a common reset, write 1 to clear;
-                                            [1] CORE_IN_RESET: live
+                                            [1] CORE_IN_RESET: the core's synchronized
+                                            reset seen in pclk (not the clear after it)
 0x008          SCRATCH    RW       pclk     [31:0] free for software
 0x010          CTRL       RW       core     [0] SWAP: write 1 to request a coefficient bank
                                             swap, reads 1 while it is pending;
@@ -107,7 +109,9 @@ Address        Name       Access   Domain   Fields
 0xC00-0xFFC    COEF1      RW       core     word ``(paddr - 0xC00) / 4`` of bank 1
 ============== ========== ======== ======== =====================================================
 
-A coefficient word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}`` in ``pwdata[31:0]``. Writes to read-only fields are ignored. Reads of reserved bits return zero. Any other address ends with ``pslverr``, has no effect and reads zero.
+A coefficient word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}`` in ``pwdata[31:0]``. ``scale[7:4]`` is stored and read back as written, and the lanes ignore it.
+
+``CTRL``, ``BEXP`` and ``ERROR`` live on the core side, so a core reset clears them, and an APB reset keeps them. ``BEXP`` counts blocks written to the result FIFO since the last core reset, FIR and SUM alike, and reads 0 until the first. ``ID``, ``STATUS`` and ``SCRATCH`` live on the APB side, so an APB reset clears them and a core reset keeps them, except that it sets ``STATUS.CORE_RESET``. Writes to read-only fields are ignored. Reads of reserved bits return zero. Any other address ends with ``pslverr``, has no effect and reads zero.
 
 Outcomes where requests meet
 ----------------------------
