@@ -13,8 +13,18 @@
     "rtl/pvpu_part.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8138, "target_ns": 0.8138}],
-  "reset": {"port": "srst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    }
+  ],
+  "reset": {
+    "port": "srst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "pvpu_tb",
     "files": [
@@ -36,15 +46,46 @@
       "tb/pvpu_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=backpressure",
+      "+test=coef_swap",
+      "+test=mixed_scale",
+      "+test=short_blocks",
+      "+test=lane_mask",
+      "+test=back_to_back",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/pvpu_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/part/settings.tcl", "sdc": ["flow/sdc/pvpu_part_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A New Scalable DSP Architecture for System on Chip (SoC) Domains"]}
+  "flow": {
+    "config": "flow/part/settings.tcl",
+    "sdc": [
+      "flow/sdc/pvpu_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A New Scalable DSP Architecture for System on Chip (SoC) Domains"
+    ]
+  }
 }

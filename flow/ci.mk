@@ -1,0 +1,28 @@
+# continuous integration: sources, bench and mutants at both levels, the partition's flow
+# through placement with its equivalence and floorplan checks, early sign-off of both
+# levels, and the project's own short checks
+CI := $(BUILD)/ci
+SIGNOFF := signoff
+
+ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks
+
+ci-model:
+	python3 model/pvpu_model.py --self-test > /dev/null
+	! python3 model/pvpu_model.py --self-test --perturb-tap 37 > /dev/null
+	rm -rf $(CI)/cases
+	python3 model/gen_cases.py --out $(CI)/cases > /dev/null
+	diff -rq tests/cases $(CI)/cases
+
+ci-bench:
+	$(SIGNOFF) run signoff/pvpu_part.toml --only lock,design,bench --out $(CI)/part-bench
+	$(SIGNOFF) run signoff/pvpu_top.toml --only lock,design,bench --out $(CI)/top-bench
+
+ci-mutants:
+	$(SIGNOFF) run signoff/pvpu_top.toml --only mutants --out $(CI)/top-mutants
+
+ci-early: part-place part-abstract top-synth
+	$(SIGNOFF) run signoff/pvpu_part.toml --early $(PART)/place/pvpu_part.def --out $(CI)/part-early
+	$(SIGNOFF) run signoff/pvpu_top.toml --early $(TOP)/synth/pvpu_top.v -D part_views=$(PART)/abstract --out $(CI)/top-early
+
+ci-checks: checks checks-negative
