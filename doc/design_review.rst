@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was checked before design work by working concrete cases through it, first in cases R and m and then, on a second reading, in cases S. The last column names the test or run that covers each case, and says planned where that test or run does not exist yet. Every bench run named here passes on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Each coefficient word carries its own scale, but the plan scaled once at writeback. Two taps of 1024 with scales 0 and 3 on a constant input of 1000 must sum to 1,152,000 and gave 2,048,000. A bank swap to coefficients of another scale also rescaled the block in flight.
+     - serious
+     - Each product is shifted right by its word's ``scale[3:0]`` before it is accumulated, and ``scale[7:4]`` is reserved as zero (specification, Lanes).
+     - bench runs test=mixed_scale and test=coef_swap (a swap between blocks of different scales)
+   * - R2
+     - The block exponent changes with every block of 16 outputs, but the result stream had no room for it. The only copy was an APB register, which software would have to read once in every 13 ``pclk`` cycles. Blocks with peaks of 2^30 and 2^27 came out with a gain step of 8.
+     - serious
+     - Every result block starts with a header word holding its exponent and block count. The block-exponent register is on the core side and the APB register is a copy (interface, Result words).
+     - bench run test=workload, with the input level stepping between blocks and each header checked against the model
+   * - R3
+     - With toggle handshakes on the APB crossing, an APB reset alone after an odd number of writes made the core see a toggle and write 0 to address 0. A core reset alone replayed the last write or lost one in flight.
+     - serious
+     - The request and acknowledge flip-flops and the payload in flight are reset only by a common reset. During a core reset the core side answers every request with an error (``pslverr``). The core configuration lives on the core side, APB reads return it, and ``STATUS.CORE_RESET`` records a core reset (specification, Resets).
+     - bench runs test=reset_apb (after odd and even numbers of writes) and test=reset_core (a write in flight, a write during the reset, the first access after it)
+   * - R4
+     - A reset synchronizer with asynchronous assertion drove synchronous-reset flip-flops. ``presetn`` falling in the setup window of the edge that launched a transfer flipped the toggle while the address and data took a mix of old bits and zeros, a torn write.
+     - serious
+     - Both resets pass through two-flop synchronizers for assertion and release, with no asynchronous clear. Each clock runs for at least four cycles during its reset, and ``test_mode`` bypasses the synchronizers (specification, Resets).
+     - bench run test=reset_apb with ``presetn`` asserted at random phases; crossing check of the sign-off (planned, it needs the final netlist)
+   * - R5
+     - The window-link split left 120 ps from ``win_in`` to W1, where the receiving side needs about 162 ps and 40 ps of setup, and it had no allowance for clock OCV between the two partitions.
+     - serious
+     - The split counts from the mean clock arrival: 430 ps to ``win_out``, 10 ps in the channel, 210 ps from ``win_in`` to W with setup, 60 ps for uncertainty and clock OCV, about 100 ps of margin (floorplan chapter, Window link).
+     - partition port budgets in the constraints; flat timing of the window link at SS, for every hop and both ``win_wrap`` paths (planned, it needs both routed levels)
+   * - m1
+     - The exponent loop takes about 6 cycles from dump to writeback, so a 4-tap filter or an element-wise multiply dumps again before the previous writeback.
+     - minor
+     - The shortest block is 16 cycles, and shorter blocks are padded with hold cycles (specification, Sliding FIR schedule and Loop timing).
+     - bench run test=short_blocks, with 1-step and 4-step blocks
+   * - m2
+     - ``win_wrap`` loaded in every window cycle, so a hold between two shifts replaced G[12] by G[11] and offset the remaining taps.
+     - minor
+     - ``win_wrap`` loads in sliding-load and shift cycles only (specification, Window operations).
+     - bench run test=backpressure, with holds in mid-block
+   * - m3
+     - Registering every partition input also registered ``scan_en``, so the partitions shifted one cycle after the top and the chains broke. ``scan_en`` was also timed at 1228.8 MHz.
+     - minor
+     - ``scan_en``, ``test_mode`` and the chains are not registered. ``scan_en`` reaches the flip-flops through a buffer tree and is held at 0 by case analysis in ``func`` (specification, Scan and clock gating).
+     - scan shift simulation of the placed partition and top (make part-scan, make top-scan)
+   * - m4
+     - After power-up the register file is unknown, so the exponent of the first ten blocks, and with it every output, was unknown. After a core reset alone, old history mixed into new outputs.
+     - minor
+     - After every core reset the sequencer clears both banks of every partition before it raises ``smp_ready`` and ``op_ready`` (specification, Resets).
+     - bench run test=reset_core; four-state reset run (make fourstate)
+   * - m5
+     - With ``clk`` on the west edge the hub's flip-flops sat about 150 um down a long tree. Port budgets count from the mean arrival, so no budget was lost, but the longer tree adds clock OCV.
+     - minor
+     - ``clk`` and ``rst_n`` enter at the inner corner beside the hub (floorplan chapter, Clocks).
+     - clock latency and skew report of the top (planned, it needs the clock tree)
+   * - m6
+     - At the height of the pin channels the window pins could not run straight to the edge, because the outer macro blocks M1 to M4 there. Each hop lost about 57 ps.
+     - minor
+     - The window pins sit just south of the macro row, with lane 0's W registers and lane 3's output select at the south ends of the pin channels (floorplan chapter, Partition).
+     - placed partition picture; flat timing of the window link (planned, it needs both routed levels)
+   * - m7
+     - A 150 um band over 134 um partitions left a 16 um strip under the notch, wider than the 12 um channel limit.
+     - minor
+     - The strip is 12 um, and the band's spare height lies along its south edge (floorplan chapter, Top).
+     - the top's placed strip height; a floorplan check of the top (planned, the check covers the partition only)
+   * - m8
+     - The operation latency was given as 5 cycles and the coefficient latency as 4, counted in two different ways.
+     - minor
+     - Both are 4 cycles counted from the capturing edge, with the edges numbered (specification, Pipeline and latency).
+     - latency check of the project's own (make latency), which counts both latencies in all four partitions
+   * - m9
+     - The partition's IR analysis fed the M5 straps along their whole length, although the top's via stacks land only at crossings. A 2.0 mW macro under four 0.12 um straps fed 33.6 um apart drops about 12 mV on the straps alone.
+     - minor
+     - The partition's supply sources are the landing points of the top's via stacks. The same case gives 11.6 mV, over the partition's 7.0 mV share, so the top's M8 straps cross the partitions at most 16.8 um apart, which gives 2.9 mV (floorplan chapter, Power and IR drop).
+     - partition IR check with the top's via-stack sources (planned, it needs the routed partition)
+   * - m10
+     - The multiplier's carry-save stage takes about 930 ps at RVT, so a netlist of RVT cells alone misses the period.
+     - minor
+     - Synthesis maps to LVT and RVT, and SLVT comes in only by swaps on failing paths, within 32% of the cells (floorplan chapter, Threshold voltages).
+     - SLVT share script (make stats)
+   * - S1
+     - Lanes disabled by the lane mask still set the block exponent, so a stale accumulator in an unused lane could scale down every enabled output.
+     - serious
+     - Fixed. A disabled lane reports 39, so it never sets the minimum (specification, Block floating point).
+     - bench run test=lane_mask
+   * - S2
+     - The handshake's common reset can be missed by one or both domains, even at power-up, leaving the two halves of the handshake out of step.
+     - serious
+     - Fixed by the power-up rule that both resets overlap for at least four ``pclk`` cycles, and by the four-phase exchange of the common reset (specification, Resets).
+     - bench runs test=reset_both, test=reset_core and test=reset_apb; crossing check of the sign-off (planned, it needs the final netlist)
+   * - S3
+     - An operation that reads the previous operation's result would get old data.
+     - minor
+     - Does not apply as written, because operations never address register-file groups. The orders inside the register file are kept by fixed distances (specification, Operations).
+     - program order across operations in bench run test=back_to_back
+   * - S4
+     - An APB read of the active coefficient bank had no defined outcome.
+     - minor
+     - Fixed. Reads and writes of the active bank end with ``pslverr``, have no effect and read zero (interface, Outcomes where requests meet).
+     - bench run test=coef_swap
