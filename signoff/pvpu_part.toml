@@ -17,6 +17,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# the top's coefficient macro, simulated by its model where the bench tests the partition in place
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/pvpu_part_func.sdc"]
