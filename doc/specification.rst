@@ -206,7 +206,7 @@ The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 a
 FIFOs
 -----
 
-The sample FIFO holds 8 words (two groups) and the result FIFO 16 words (three FIR blocks). Both are flip-flop FIFOs with clock-gated storage in the ``clk`` domain. ``smp_ready`` is high while the sample FIFO has room, and ``res_valid`` while the result FIFO holds a word.
+The sample FIFO holds 8 words (two groups) and the result FIFO 16 words (three FIR blocks). Both are flip-flop FIFOs in the ``clk`` domain, with a clock gate on each entry. ``smp_ready`` is high while the sample FIFO has room, and ``res_valid`` while the result FIFO holds a word.
 
 Clocks
 ------
@@ -245,4 +245,4 @@ Scan and clock gating
 
 Every flip-flop is a scan flip-flop. Each partition has 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``). The top has 8 ``clk`` chains, each starting and ending in the top's own flip-flops near the north edge and running through chain ``i`` of ``u_part0`` to ``u_part3`` in between, with a lockup latch at each partition entry, and one ``pclk`` chain on bit 8. A chain holds one clock's flip-flops only. ``scan_en`` and ``test_mode`` reach every scan flip-flop and clock gate through buffer trees, never through a register, and are held at 0 by case analysis in ``func``.
 
-Clock gates are ASAP7 ``ICGx*`` cells behind the wrapper ``pvpu_clock_gate``, with ``SE`` on ``scan_en``: one for each lane's multiplier and accumulators, each lane's window registers, each scaler, and the storage of each FIFO. Synchronizers, reset synchronizers and macros sit behind ``pvpu_sync``, ``pvpu_reset_sync``, ``pvpu_rf_macro`` and ``pvpu_coef_macro``.
+Clock gates are ASAP7 ``ICGx*`` cells behind the wrapper ``pvpu_clock_gate``, with ``SE`` on ``scan_en``: one for each lane's multiplier and accumulators, each lane's window registers, each scaler, and each FIFO entry. Synchronizers, reset synchronizers and macros sit behind ``pvpu_sync``, ``pvpu_reset_sync``, ``pvpu_rf_macro`` and ``pvpu_coef_macro``.

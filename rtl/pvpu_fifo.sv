@@ -24,34 +24,44 @@ module pvpu_fifo #(
     return (slot_index == POINTER_W'(SLOTS - 1)) ? '0 : slot_index + 1'b1;
   endfunction
 
-  logic storage_clk;
   logic [WIDTH-1:0] storage [SLOTS];
+  logic [SLOTS-1:0] slot_push;
   logic [POINTER_W-1:0] write_slot;
   logic [POINTER_W-1:0] read_slot;
   logic [FILL_W-1:0] fill;
-  logic [FILL_W-1:0] fill_pushed;
+  logic [FILL_W-1:0] fill_up;
+  logic [FILL_W-1:0] fill_down;
   logic [WIDTH-1:0] slot_data;
   logic advance;
+  logic head_clk;
 
   assign advance = (fill != '0) && (!head_valid || pop);
-  assign fill_pushed = fill + FILL_W'(push);
+  assign fill_up = fill + 1'b1;
+  assign fill_down = fill - 1'b1;
   assign count = COUNT_W'(fill) + COUNT_W'(head_valid);
 
   // storage
-  pvpu_clock_gate u_storage_gate (
-    .clk(clk),
-    .enable(push),
-    .scan_enable(scan_en),
-    .gated_clk(storage_clk)
-  );
-
-  // The slot counts stop short of a power of 2, so both selects decode only the slots that exist.
+  // Every slot has its own clock gate, opened only by a push into that slot, so the slot's
+  // flops take push_data without an enable mux. The slot counts stop short of a power of 2,
+  // so the decodes cover only the slots that exist.
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    always_ff @(posedge storage_clk) begin
-      if (write_slot == POINTER_W'(i)) begin
-        storage[i] <= push_data;
-      end
+    logic slot_clk;
+    logic [WIDTH-1:0] word;
+
+    assign slot_push[i] = push && (write_slot == POINTER_W'(i));
+
+    pvpu_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_push[i]),
+      .scan_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= push_data;
     end
+
+    assign storage[i] = word;
   end
 
   always_comb begin
@@ -64,8 +74,8 @@ module pvpu_fifo #(
   end
 
   // pointers and fill
-  // The pop of the result FIFO comes late from its port, so it only selects between two
-  // fill counts formed ahead.
+  // The push of the sample FIFO and the pop of the result FIFO come late from their ports, so
+  // they only select among fill counts formed ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= '0;
@@ -75,16 +85,21 @@ module pvpu_fifo #(
     end else begin
       write_slot <= push ? next_slot(write_slot) : write_slot;
       read_slot <= advance ? next_slot(read_slot) : read_slot;
-      fill <= advance ? fill_pushed - 1'b1 : fill_pushed;
+      fill <= (push == advance) ? fill : (push ? fill_up : fill_down);
       head_valid <= advance || (head_valid && !pop);
     end
   end
 
   // head
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      head_data <= slot_data;
-    end
+  pvpu_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(advance),
+    .scan_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= slot_data;
   end
 
 endmodule

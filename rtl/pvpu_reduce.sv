@@ -113,9 +113,28 @@ module pvpu_reduce
     {save_q[1], save_q[0]} <= compress(part_q[0], part_q[1], part_q[2], part_q[3]);
   end
 
+  // The carry-propagate add is a Kogge-Stone prefix network written out, because synthesis
+  // builds a plain 44-bit add as a ripple of about 26 levels that uses the whole period.
+  function automatic logic [TOTAL_W-1:0] prefix_add(
+    input logic [TOTAL_W-1:0] a,
+    input logic [TOTAL_W-1:0] b
+  );
+    logic [TOTAL_W-1:0] propagate;
+    logic [TOTAL_W-1:0] group_generate;
+    logic [TOTAL_W-1:0] group_propagate;
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_propagate = propagate;
+    for (int span = 1; span < TOTAL_W; span = span * 2) begin
+      group_generate = group_generate | (group_propagate & (group_generate << span));
+      group_propagate = group_propagate & (group_propagate << span);
+    end
+    return propagate ^ (group_generate << 1);
+  endfunction
+
   always_ff @(posedge clk) begin
-    total_i <= save_i[0] + save_i[1];
-    total_q <= save_q[0] + save_q[1];
+    total_i <= prefix_add(save_i[0], save_i[1]);
+    total_q <= prefix_add(save_q[0], save_q[1]);
   end
 
   // result words
