@@ -3,7 +3,7 @@ Floorplan, clocks and budgets
 
 The cluster is an L around the program-control partition of the DSP, which owns the upper east quadrant of the cluster's bounding box. The lower band holds the four partitions in a row, unmirrored, with a strip of top-level logic above them. The upper west quadrant holds the rest of the top. The window link runs west to east through the partitions at one height and returns from the east end to ``u_part0`` through one register, ``win_wrap``.
 
-The sizes in this chapter are estimates from 28,000 cells per partition at 0.13 um2 a cell. They are redone from the first synthesis with the formulas given here, and every position that depends on them is written in terms of the partition width ``W`` and height ``H``. Coordinates are in micrometres from the south-west corner of the partition or of the cluster's bounding box, with x to the east and y to the north.
+The sizes in this chapter are derived from the first full-size synthesis of each level with the rules of the floorplan scripts, and each measured figure names its run. The partition outline comes from run part-place-1. Every position at the top is written in terms of the partition width ``W`` and height ``H``, so the top follows when the partition is resized. Coordinates are in micrometres from the south-west corner of the partition or of the cluster's bounding box, with x to the east and y to the north.
 
 Partition
 ---------
@@ -11,61 +11,68 @@ Partition
 Size
 ^^^^
 
-The partition is twice as tall as it is wide and starts at 54% utilization, counting cells and macros over the core:
+The partition is twice as tall as it is wide and starts at 54% utilization, counting cells, taps and macros over the core:
 
 .. math::
 
-   A_{core} = \frac{A_{cells} + 4 A_{rf}}{0.54}, \qquad W = \sqrt{A_{core} / 2}, \qquad H = 2 W
+   A_{core} = \frac{A_{cells} + A_{taps} + 4 A_{rf}}{0.54}, \qquad W = \sqrt{A_{core} / 2}, \qquad H = A_{core} / W + 2 \times 0.27
 
-``A_cells`` is the standard-cell area that the floorplan places: the synthesized netlist with every flip-flop counted as its scan version, the spare cells and the tap cells. ``A_rf`` is the area of one ``fakeregfile_128x64`` macro. ``W`` is rounded up to a multiple of 0.432 um, where the 0.054 um sites and the 0.048 um M5 tracks coincide. ``H`` is then ``A_core / W`` rounded up to a multiple of 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks coincide. The rounding costs at most 2.16 um of height, so the utilization stays between 53.1% and 54.0%. The outline is the core, since the partition has no power ring.
+``A_cells`` is the area of the synthesized netlist with every flip-flop counted as its scan version, together with the spare cells. ``A_rf`` is the area of one ``fakeregfile_128x64`` macro. ``W`` is rounded up to a multiple of 0.432 um, where the 0.054 um sites and the 0.048 um M5 tracks coincide. ``H`` is rounded up to a multiple of 2.16 um, where the 0.27 um rows and the 0.048 um M4 tracks coincide. The core spans the full width and is inset by one row from the north and south edges, which keeps the boundary rails inside the outline. Rounding ``H`` costs at most 2.16 um of core height, so the starting utilization stays between 53.1% and 54.0%.
 
-================================ ====================== ==========================
-Quantity                         Estimate               Source
-================================ ====================== ==========================
-cells                            28,000                 first synthesis
-area per cell                    0.13 um2               first synthesis
-``A_cells``                      3,640 um2              28,000 x 0.13
-``A_rf``                         280.9 um2              8.36 x 33.6 um (LEF)
+The tap cells depend on the outline, so the floorplan script lays the core out first without taps and then again with the tap area of the previous layout, until the outline no longer changes. In part-place-1 the first layout was 63.072 um wide and the second and third 63.504 um.
+
+================================ ====================== ==========================================
+Quantity                         Value                  Source
+================================ ====================== ==========================================
+synthesized cells                20,580                 part-place-1 (3,019 registers)
+spare cells                      420                    2% of the cells, below
+``A_cells``                      3,130.6 um2            part-place-1 floorplan
+``A_rf``                         280.9 um2              8.36 x 33.6 um
 four macros                      1,123.6 um2            4 x ``A_rf``
-``A_core``                       8,821 um2              formula above
-``W`` x ``H``                    66.4 x 132.8 um        formula above
-``W`` x ``H``, rounded           66.528 x 133.92 um     grid rounding
-utilization                      53.5%                  4,763.6 / 8,909.4
-================================ ====================== ==========================
+``A_taps``                       44.9 um2               1,541 taps and end caps
+``A_core``                       7,961.3 um2            formula above
+``W``                            63.09, 63.504 um       formula, rounded to 0.432 um
+``H``                            125.91, 127.440 um     formula, rounded to 2.16 um
+core                             63.504 x 126.900 um    one row off the north and south edges
+starting utilization             53.3%                  4,299.1 / 8,058.7 um2
+placed utilization               54.9%                  part-place-1
+================================ ====================== ==========================================
 
-The figures below use 67 x 134 um for readability.
+The first estimate of 28,000 cells at 0.13 um2 a cell gave about 67 x 134 um. The synthesized cells are fewer (about 0.15 um2 each with their scan flip-flops), so the partition is about 5% smaller in each direction.
 
 Macro row and pin channels
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The four register-file macros stand in a row in the upper third of the partition. The south edge of the row is at ``2H/3`` rounded down to a multiple of 2.16 um (88.56 um), so that the macros' M4 pins lie on the M4 tracks and the macros on the rows. This leaves 11.8 um (43 rows) above the macros for the registers of the north ports and the adder tree.
+The four register-file macros stand in one row in the upper third of the partition. The south edge of the row is at ``2H/3`` rounded down to a multiple of 2.16 um (84.24 um), so that the macros' M4 pins lie on the M4 tracks and the macros on the rows. The row's north edge is at 117.84 um. One row above and one below the macros stay empty, because the rail on the row boundary would lie on the macro's obstruction. This leaves 33 rows (8.91 um) above the macros for the north-port registers and 310 rows below them.
 
 Each half of the partition holds one pair of macros, with both macros' pins facing a pin channel between them. The pins of a ``fakeregfile_128x64`` lie on M4 along its west edge, so the macro west of a channel is mirrored about the y axis (MY) and the macro east of it is not (R0). Both pairs are the same arrangement, shifted by ``W/2``:
 
 ================= ====== ======================= ==========================
 Instance          Orient x (um)                  Function
 ================= ====== ======================= ==========================
-``u_rf_b0_h0``    MY     0 to 8.36               bank 0, lanes 0 and 1
-``u_rf_b1_h0``    R0     25.14 to 33.5           bank 1, lanes 0 and 1
-``u_rf_b0_h1``    MY     33.5 to 41.86           bank 0, lanes 2 and 3
-``u_rf_b1_h1``    R0     58.64 to 67             bank 1, lanes 2 and 3
+``u_rf_b0_h0``    MY     0 to 8.360              bank 0, lanes 0 and 1
+``u_rf_b1_h0``    R0     23.392 to 31.752        bank 1, lanes 0 and 1
+``u_rf_b0_h1``    MY     31.752 to 40.112        bank 0, lanes 2 and 3
+``u_rf_b1_h1``    R0     55.144 to 63.504        bank 1, lanes 2 and 3
 ================= ====== ======================= ==========================
 
-The outer macros stand against the west and east edges, and the inner macros abut at the centre line. Each pin channel is therefore ``W/2 - 2 x 8.36`` = 16.78 um wide and centred on ``W/4`` (16.75 um) or ``3W/4`` (50.25 um). A keep-out of 1.08 um (20 sites) along each pin edge leaves 14.62 um of rows in the channel. Rows shorter than 14 um beside a macro get no tap cells from the standard tap insertion, so the keep-out must not grow beyond 1.39 um without taps being placed in the channel by the floorplan script.
+The outer macros stand against the west and east edges, and the inner macros abut at the centre line. Each pin channel is therefore ``W/2 - 2 x 8.36`` = 15.032 um wide and centred on ``W/4`` (15.876 um) or ``3W/4`` (47.628 um). A keep-out of 1.08 um (20 sites) along each pin edge leaves rows of 12.85 um in the channel, which get a tap cell at each end from the standard tap insertion.
 
 The channels hold the read multiplexers, W0 and W1, the write-data and mask registers and the scalers of their two lanes. A channel also serves the 292 inputs of its two macros, each of which needs 50 ps of hold at every corner (the macro's timing view), so room is kept there for hold buffers.
 
 Window pins
 ^^^^^^^^^^^
 
-``win_in`` (west edge) and ``win_out`` (east edge) sit just south of the macro row and its keep-out, on every fourth M4 track (0.192 um), so the 64 pins of each port span 12.3 um. Bit ``k`` of ``win_in`` is at the height of bit ``k`` of ``win_out``, with bit 63 highest. The outer macro of each pair blocks M1 to M4 between its pin channel and the edge, so a window pin at the height of the channels would need a detour around the macro. Lane 0's W registers stand at the south end of the west channel and lane 3's output select at the south end of the east channel, each ``W/4`` = 16.75 um from its window pins.
+``win_in`` (west edge) and ``win_out`` (east edge) stand on M4 just south of the macro row, on every fourth M4 track (0.192 um). Bit ``k`` of ``win_in`` is at the height of bit ``k`` of ``win_out``, with bit 63 highest. Bit 63 takes the highest M4 track at least 1.5 um below the macro row (82.716 um) and bit 0 lies at 70.620 um, so each port spans 12.1 um. The outer macro of each pair blocks M1 to M4 between its pin channel and the edge, so a window pin at the height of the channels would need a detour around the macro. At this height lane 0's W registers at the south end of the west channel and lane 3's output select at the south end of the east channel are each about ``W/4`` (15.9 um) from their window pins.
 
 Lanes, adder tree and spare cells
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The multipliers and accumulators of lanes 0 to 3 are columns from west to east below the window pins, each ``W/4`` = 16.75 um wide. Lanes 0 and 1 lie under the west channel, which is centred on their common boundary, and lanes 2 and 3 under the east channel. The adder tree is placed in the rows above the macro row near the centre of the north edge, beside the ``up_sum`` pins. Its inputs from the lane columns cross the macro row on M5, which the macros leave free.
+The multipliers and accumulators of lanes 0 to 3 are placed as columns from west to east below the window pins, each ``W/4`` = 15.876 um wide. A column's top edge is just below the window pins (70.452 um), and it reaches down as far as its cells need at 70% density. In part-place-1 each column held about 3,300 cells and was 44 um tall. Global placement runs once with the columns as regions and once more, incrementally, without them. The first pass fixes the order of the lanes, and the second shortens their paths. In part-place-1 the lane centres came to x = 9, 23, 41 and 55 um. Lanes 0 and 1 lie under the west channel, which is centred on their common boundary, and lanes 2 and 3 under the east channel.
 
-Spare cells (2% of the cells, 560 at the estimate) are spread beside the four scalers, about 140 beside each. They are inverters, NAND, NOR, XOR, AOI and OAI gates and flip-flops, with their inputs tied, and they count in ``A_cells``.
+The adder tree and the registers of the north ports have no region. The adder tree's inputs from the lane columns cross the macro row on M5, which the macros leave free.
+
+Spare cells are 2% of the synthesized cells, spread over the four lanes and seven kinds, rounded to 15 of each kind in each lane (420 in part-place-1). The kinds are ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``SDFHx1``. Each lane's spares have their inputs tied low by one tie cell and stand in a block centred on that lane's scaler. The spare flip-flops are on the scan chains (3,079 scan flip-flops in part-place-1, 60 of them spares). The spares count in ``A_cells``.
 
 Pins
 ^^^^
@@ -83,7 +90,17 @@ east        ``win_out``, at the heights of ``win_in``                           
 south       none                                                                   0
 =========== ====================================================================== ===== ======
 
-The north pins stand on every second free M5 track between the partition's M5 straps. A strap pair (two 0.12 um straps 0.072 um apart, with signal spacing on both sides) spans 0.384 um and blocks 8 of the 43 tracks in each 2.064 um strap pitch. That gives 17 pins per pitch and a span of 54.1 um for the 446 pins, centred on the edge. They are placed in three groups from west to east: the lane 0 and 1 data (``bc_wdata[63:0]``, ``up_rdata[63:0]``), the common group with ``clk`` at ``W/2``, and the lane 2 and 3 data.
+``clk`` stands at the centre of the north edge (x = 31.74 um, on the nearest M5 track). The other north pins are placed in three regions from west to east: the lane 0 and 1 data (``bc_wdata[63:0]``, ``up_rdata[63:0]``), the common ports, and the lane 2 and 3 data. A strap pair (two 0.12 um straps 0.072 um apart, with signal spacing on both sides) spans 0.384 um and blocks 8 of the 43 M5 tracks in each 2.064 um strap pitch. Every second one of the 35 free tracks gives 17 pins per pitch, and each region is sized for that with 5% to spare (0.1275 um a pin):
+
+============================== ===== =================
+Region                         Pins  x (um)
+============================== ===== =================
+lanes 0 and 1 data             128   3.39 to 19.70
+common ports                   189   19.70 to 43.80
+lanes 2 and 3 data             128   43.80 to 60.12
+============================== ===== =================
+
+The pin placer puts the pins two M5 tracks (0.096 um) apart wherever the straps allow, closer than the regions assume, so each group fills only part of its region. In part-place-1 the north pins spanned x = 7.16 to 56.32 um.
 
 Top
 ---
@@ -91,70 +108,92 @@ Top
 Outline
 ^^^^^^^
 
-The bounding box is set by the lower band:
+The top's floorplan script sizes the bounding box from the partition's abstract. The partitions stand 2 um from the west and south edges, rounded up to the partition grid (2.16 um). The partition pitch is ``W`` + 10 um rounded up to 0.432 um, which makes every channel 10.368 um when ``W`` is on that grid. East of ``u_part3`` a margin of 8 um is left for ``win_wrap``, rounded up so that the width is a multiple of two sites (8.1 um). The band above the partitions is 12 um rounded down to a row (11.88 um), because the strip under the notch is a channel between partitions and may not exceed 12 um. The height is twice the band height:
 
 .. math::
 
-   \text{width} = 2 + 4W + 3 \cdot 10 + 8 = 308, \qquad \text{band height} = 2 + H + 12 = 148, \qquad \text{height} = 2 \cdot 148 = 296
+   \text{width} = 2.16 + 4W + 3 \times 10.368 + 8.1 = 41.364 + 4W, \qquad \text{height} = 2 \, (2.16 + H + 11.88) = 2H + 28.08
 
-It is split into quadrants of 154 x 148 um. The program-control partition occupies the upper east quadrant, which is the notch of the L. The inner corner of the L is at (154, 148).
+The bounding box is split into quadrants at its centre, which is the inner corner of the L. The program-control partition occupies the upper east quadrant, which is the notch. The die outline is the L itself. Its rows stop two rows (0.54 um) short of the notch's edges, because the grid generator drops a follow-pin rail that lies on a notch edge.
 
-======================== ============== ============== ================================================
-Region                   x (um)         y (um)         Contents
-======================== ============== ============== ================================================
-west margin              0 to 2         2 to 136       tie cells of ``u_part0.win_in[63:32]``
-south margin             0 to 308       0 to 2         none (the band's spare height)
-``u_part0``              2 to 69        2 to 136       partition
-channel                  69 to 79       2 to 136       window link, wrap repeaters
-``u_part1``              79 to 146      2 to 136       partition
-channel                  146 to 156     2 to 136       window link, wrap repeaters
-``u_part2``              156 to 223     2 to 136       partition
-channel                  223 to 233     2 to 136       window link, wrap repeaters
-``u_part3``              233 to 300     2 to 136       partition
-``win_wrap`` margin      300 to 308     2 to 136       ``win_wrap``
-strip                    0 to 308       136 to 148     broadcast and read-out stages, repeaters, clock root
-upper west quadrant      0 to 154       148 to 296     hub, FIFOs, APB registers
-notch                    154 to 308     148 to 296     program-control partition (outside the cluster)
-======================== ============== ============== ================================================
+=============================== ===================== ===================== ==============================
+Partition abstract              Die (um)              Inner corner (um)     Source
+=============================== ===================== ===================== ==============================
+62.208 x 125.280 um (trial)     290.196 x 279.180     (145.098, 139.590)    top-place-1
+63.504 x 127.440 um             295.380 x 282.960     (147.690, 141.480)    part-place-1 outline, derived
+=============================== ===================== ===================== ==============================
 
-The partition origins sit on the same 0.432 um and 2.16 um grid as the partition's own outline, so that the partitions' pins land on the top's tracks. The channels are therefore 10 um to 10.43 um wide, and the strip 12 um, within the 12 um limit for channels between partitions. The 2 um west margin is kept so that the wrap wires can drop from M6 to ``u_part0``'s window pins outside the partition. When ``W`` and ``H`` are redone, the box follows from the same formula and the channel, strip and margin widths stay.
+Run top-place-1 was floorplanned on an earlier trial abstract of the partition. With the partition of part-place-1 the same rules give the regions below. The first estimate of 308 x 296 um came from 67 x 134 um partitions by the same formulas.
+
+======================== ================== ================== ================================================
+Region                   x (um)             y (um)             Contents
+======================== ================== ================== ================================================
+west margin              0 to 2.160         2.160 to 129.600   drop of the wrap wires to ``u_part0.win_in``
+south margin             0 to 295.380       0 to 2.160         none
+``u_part0``              2.160 to 65.664    2.160 to 129.600   partition
+channel                  65.664 to 76.032   2.160 to 129.600   window link, wrap repeaters
+``u_part1``              76.032 to 139.536  2.160 to 129.600   partition
+channel                  139.536 to 149.904 2.160 to 129.600   window link, wrap repeaters
+``u_part2``              149.904 to 213.408 2.160 to 129.600   partition
+channel                  213.408 to 223.776 2.160 to 129.600   window link, wrap repeaters
+``u_part3``              223.776 to 287.280 2.160 to 129.600   partition
+``win_wrap`` margin      287.280 to 295.380 2.160 to 129.600   ``win_wrap``
+strip                    0 to 295.380       129.600 to 141.480 broadcast and read-out stages, repeaters
+upper west quadrant      0 to 147.690       141.480 to 282.960 hub, FIFOs, APB registers
+notch                    147.690 to 295.380 141.480 to 282.960 program-control partition (outside the cluster)
+======================== ================== ================== ================================================
+
+The partition origins sit on the same 0.432 um and 2.16 um grid as the partition's own outline, so that the partitions' pins land on the top's tracks. The 2.16 um west margin is kept so that the wrap wires can drop from M6 to ``u_part0``'s window pins outside the partition.
+
+The strip is 11.88 um from the partitions' north edges to the notch floor, within the 12 um limit for channels. The floorplan script rounds the band height down to a row and stops with an error if the strip would exceed 12 um. The figure is from the script's rule; no recorded run has placed this outline yet.
 
 Lower band
 ^^^^^^^^^^
 
-The partitions stand in a row, unmirrored, so each ``win_out`` faces the next partition's ``win_in`` across a channel at the same height and the link is a straight 10 um M4 wire. ``u_part2`` and ``u_part3`` lie wholly under the notch, and the strip is the only top-level area between them and the program-control partition.
+The partitions stand in a row, unmirrored, so each ``win_out`` faces the next partition's ``win_in`` across a channel at the same height and the link is a straight 10.368 um M4 wire. ``u_part2`` and ``u_part3`` lie wholly under the notch, and the strip is the only top-level area between them and the program-control partition.
 
-The strip holds a broadcast register and a read-out register for each partition, placed directly above it, so that every partition receives operations and coefficients after the same number of cycles over wires of similar length. It also holds the lockup latches at the partitions' scan entries, the repeaters and the root of the clock tree. If every functional north port of a partition were registered there, its 426 scan flip-flops (0.36 um2 each) would fill 155 um2 of the 804 um2 above it, or 19%.
+The strip holds a broadcast stage and a read-out stage for each partition, fenced directly above it from 1 um above the partition to 0.54 um below the notch floor (a fence of ``W`` x 10.61 um). Every partition therefore receives operations and coefficients after the same number of cycles over wires of similar length. A strip's stages are one flip-flop for each of the partition's 427 functional north ports, which as ``SDFHx1`` cells take 156 um2, 23% of the 674 um2 fence.
 
-The north ports of ``u_part2`` and ``u_part3``, up to 2 x 426 = 852 signals, pass the inner corner eastward. The strip carries 250 M4 and 187 M6 tracks, so these buses also run on M6 over the partitions and drop into the strip at their registers.
+The north ports of ``u_part2`` and ``u_part3`` (2 x 427 signals) pass the inner corner eastward. The strip carries 253 M4 and 189 M6 tracks, so these buses also run on M6 over the partitions and drop into the strip at their registers. In top-place-1 the trial global route overflowed (up to 51) at the channel mouths by the inner corner, where every bus to the east strips bends. The top's placement therefore holds each channel mouth, from 10 um below the partitions' north edges to the top of the strip, to 20% density while cells are placed, so that the repeaters spread along the strips. No run with this change is recorded yet.
 
-``win_wrap`` (32 flip-flops) stands in the 8 um margin east of ``u_part3``, beside ``u_part3.win_out[63:32]``. Its output returns to ``u_part0.win_in[31:0]`` on M6 over the four partitions, about 300 um. Without repeaters such a wire has 3.6 kohm and 53 fF (the ASAP7 platform's M6 values), an RC/2 of 94 ps, well inside the 578.8 ps input budget of ``win_in``. Repeaters that the slew limit asks for stand in the channels, which the route crosses every 77 um. Rows in the channels and margins are shorter than 14 um, so the floorplan script places a tap cell in each row that holds cells.
+``win_wrap`` (32 flip-flops) is fenced in the 8.1 um margin east of ``u_part3``, from 1 um east of the partition to the die edge, beside ``u_part3.win_out[63:32]``. Its output returns to ``u_part0.win_in[31:0]`` on M6 over the four partitions, about 285 um. Without repeaters such a wire has 3.4 kohm and 50 fF (the ASAP7 platform's M6 values), an RC/2 of 85 ps, well inside the 578.8 ps input budget of ``win_in``. The partitions leave the top no rows, so repeaters that the slew limit asks for can stand only in the channels and the strip. The route crosses a channel every 73.9 um.
 
 Upper west quadrant
 ^^^^^^^^^^^^^^^^^^^
 
-The hub is placed at the inner corner. It holds the clock entry, the operation register, the sequencer, the two ``fakeram7_256x32`` coefficient macros (8.36 x 42.0 um) and the final reduction. At the corner the clock enters directly above the root of its tree, and the broadcast reaches the strip above the near partitions (``u_part1`` at 41.5 um, ``u_part2`` at 35.5 um) and the far ones (``u_part0`` at 118.5 um, ``u_part3`` at 112.5 um) over alike distances on both sides. The decoded operations arrive on the notch edges beside it.
+The hub is placed at the inner corner. It holds the clock entry, the operation register, the sequencer, the coefficient store and the final reduction. At the corner the broadcast reaches the strips above the near partitions (``u_part1`` at 40 um, ``u_part2`` at 34 um from the corner to the strip's centre) and the far ones (``u_part0`` at 114 um, ``u_part3`` at 108 um) over alike distances on both sides.
 
-The sample and result FIFOs stand at the south-west of the quadrant beside their pins on the west edge, and the APB registers at the north edge beside the APB pins. The top's own logic and macros take about 2,500 um2 (14,000 cells at 0.13 um2 and 702 um2 of coefficient macros), 11% of the quadrant's 22,792 um2. The quadrant's size is fixed by the SoC floorplan, and its empty rows take fill and decap cells.
+The two ``fakeram7_256x32`` coefficient macros (8.36 x 42.0 um, R0, pins on the west edge facing the hub logic) stand one above the other against the notch's west edge. Their east edges stand at least 2 um west of the core's inset edge, with x rounded down to the 0.432 um grid, which puts them 2.82 um from the notch. The lower macro starts 20 um above the notch floor, which leaves the corner to the operation pins and the operation register, and the upper one 4 um above it, both rounded up to 2.16 um:
+
+============================== ====================== ======================
+Macro                          top-place-1            part-place-1 outline
+============================== ====================== ======================
+``u_coef_store.u_bank0``       (133.920, 159.840)     (136.512, 162.000)
+``u_coef_store.u_bank1``       (133.920, 207.360)     (136.512, 209.520)
+============================== ====================== ======================
+
+The sample and result FIFOs and the APB registers have no region. In top-place-1 the top's logic gathered along the south of the quadrant between the west pins and the corner, and the APB logic near the north pins. The top's own logic is 2,990 um2 at synthesis after the FIFO change, coefficient macros included. That is 14% of the quadrant's 20,935 um2 even if all of it stood there. The quadrant's size is fixed by the SoC floorplan, and its empty rows take fill and decap cells.
 
 Top pins
 ^^^^^^^^
 
-=================================== ========================================================================== ===== ======
-Edge                                Ports                                                                      Pins  Layer
-=================================== ========================================================================== ===== ======
-west (x = 0, y from 148)            ``smp_valid``, ``smp_data``, ``smp_ready``, ``res_valid``, ``res_data``,   260   M4
-                                    ``res_ready``
-north (y = 296)                     ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,       103   M5
-                                    ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``scan_en``,
-                                    ``test_mode``, ``scan_in``, ``scan_out``
-notch, east-facing (x = 154)        ``clk`` and ``rst_n`` at the inner corner, ``op_valid``, ``op_ready``,     36    M4
-                                    ``op_data[31:0]``
-notch, north-facing (y = 148)       ``op_data[63:32]``, beside the inner corner                                32    M5
-east, south                         none                                                                       0
-=================================== ========================================================================== ===== ======
+The top's pins stand on every fourth track (0.192 um), M4 on vertical edges and M5 on horizontal ones. Positions are for the part-place-1 outline.
 
-The 431 pins stand on every fourth track (0.192 um), so the west group spans 49.9 um, the north group 19.8 um and the two notch groups 6.9 and 6.1 um.
+========================================= ========================================================================== ===== ====== ========================
+Edge                                      Ports                                                                      Pins  Layer  Span
+========================================= ========================================================================== ===== ====== ========================
+west (x = 0)                              ``smp_valid``, ``smp_ready``, ``smp_data``, then ``res_valid``,            260   M4     y 143.87 to 193.98
+                                          ``res_ready``, ``res_data``
+notch's west edge, facing east            ``clk`` and ``rst_n`` at the corner, ``op_valid``, ``op_ready``,           36    M4     y 143.87 to 150.59
+(x = 147.69)                              ``op_data[31:0]``
+notch floor, facing north (y = 141.48)    ``op_data[63:32]``                                                         32    M5     x 156.30 to 162.25
+north (y = 282.96)                         ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,       103   M5     x 63.76 to 83.72
+                                          ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``scan_en``,
+                                          ``test_mode``, ``scan_in``, ``scan_out``
+east, south                               none                                                                       0
+========================================= ========================================================================== ===== ====== ========================
+
+The west and corner pins start one grid step (2.16 um) above the notch floor. The sample and result pins stand at the south end of the quadrant's west edge. ``op_data[63:32]`` starts four grid steps (8.64 um) east of the corner, because every bus from the hub to the east strips bends in the strip's routing cells right at the corner and pins there would leave it no tracks to turn in.
 
 Routing layers
 --------------
@@ -165,28 +204,48 @@ Layer Direction   Partition                                Top
 M1    vertical    cell pins, supply rails                  cell pins, supply rails
 M2    horizontal  supply rails, signals                    supply rails, signals
 M3    vertical    signals                                  signals
-M4    horizontal  signals, west and east pins              signals, west and notch pins
-M5    vertical    signals, supply straps, north pins       signals, north and notch pins
+M4    horizontal  signals, west and east pins              signals, west and notch-edge pins
+M5    vertical    signals, strap pairs, north pins         signals, straps over the top's rows, north and
+                                                           notch-floor pins
 M6    horizontal  not used                                 signals, also over the partitions
 M7    vertical    not used                                 signals, also over the partitions
-M8    horizontal  not used                                 supply mesh only
+M8    horizontal  not used                                 supply mesh only, landing on the partitions' straps
 M9    vertical    not used                                 supply mesh only, fed at the SoC's bumps
 ===== =========== ======================================== ===================================================
 
-Over a partition the top uses M6 and M7 only, so the partition's M1 to M5 stay its own.
+Signals are routed on M2 to M5 in a partition and on M2 to M7 at the top, whose clock nets take M5 to M7. Over a partition the top uses M6 and M7 only, so the partition's M1 to M5 stay its own.
+
+Port budgets
+------------
+
+Each partition is timed alone, with the delay outside its ports set as below. Every budget counts from the mean clock arrival at the partition's registers, in ``func``, and every minimum delay is 0 ps. The 25 ps setup uncertainty is set on the clock, so a port's share inside the partition is 788.8 ps (813.8 - 25) less the delay outside.
+
+North ports
+^^^^^^^^^^^
+
+The broadcast and read-out ports meet a strip register outside the partition, and are registered inside it.
+
+=========================================================== ===== ================ ====================
+Ports                                                       Dir   Outside (ps)     Inside (ps)
+=========================================================== ===== ================ ====================
+``srst_n``, ``bc_uop``, ``bc_coef``, ``bc_wdata``           in    500              288.8
+``up_rdata``, ``up_sum``, ``up_exp``                        out   500              288.8
+=========================================================== ===== ================ ====================
+
+The scan ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are not registered and take 40% of the period outside, 325.5 ps in ``func`` and 4 ns in ``shift``. The 500 ps outside cover the strip register's clock-to-output or setup and the wire between the strip and the partition's pin. In top-place-1 the paths from the strips into ``u_part2`` and ``u_part3`` had +480 and +481 ps of slack on the partitions' trial views.
 
 Window link
------------
+^^^^^^^^^^^
 
-The link from a partition's register-file read data to the W registers of the next partition is a single-cycle path, timed from the mean clock arrival at the partitions' registers. Its 813.8 ps are split as follows:
+The link from a partition's register-file read data to the W registers of the next partition is a single-cycle path. Its 813.8 ps are split as follows:
 
 =============================== ======== ===========================================================
 Part                            ps       Contents
 =============================== ======== ===========================================================
 ``clk`` to ``win_out``          430      macro clock-to-output (252), read multiplexer, lane 3 output
-                                         select and 16.75 um to the east edge
-channel                         10       10 um of M4 (203 ohm, 1.9 fF)
-``win_in`` to W                 210      16.75 um to lane 0's W registers, window multiplexer, setup
+                                         select and 15.9 um to the east edge
+channel                         10       10.368 um of M4 (211 ohm, 2.0 fF)
+``win_in`` to W                 210      15.9 um to lane 0's W registers, window multiplexer, setup
 setup uncertainty               25
 clock OCV and skew              35       between the registers of the two partitions
 margin                          103.8
@@ -195,7 +254,7 @@ total                           813.8
 
 The macro's 252 ps is its typical-view clock-to-output of 218 ps with the 10% derate for a typical-only view and 5% OCV (218 x 1.10 x 1.05). The macro's clock pin is balanced with the partition's registers, so it counts from the mean arrival too.
 
-Each partition is timed alone, with the other side's share, the channel, the clock allowance and the margin as the delay outside its port. The 25 ps uncertainty is set on the clock, so the port delays are:
+The partition takes the other side's share, the channel, the clock allowance and the margin as the delay outside its port:
 
 ============== ================ ===================================
 Port           Delay (ps)       Derivation
@@ -204,16 +263,26 @@ Port           Delay (ps)       Derivation
 ``win_in``     input, 578.8     813.8 - 25 - 210
 ============== ================ ===================================
 
-Both count from the mean clock arrival at the partition's registers, in ``func``. Their minimum delays are 0 ps. Hold across the link depends on the skew between the two partitions, so it is judged in the flat timing of the link, which also gives the true setup margin of every hop and of both ``win_wrap`` paths.
+Hold across the link depends on the skew between the two partitions, so it is judged in the flat timing of the link, which also gives the true setup margin of every hop and of both ``win_wrap`` paths. At the top, ``win_wrap`` captures ``u_part3.win_out[63:32]`` across the 8.1 um margin, after the 430 ps of ``u_part3``. Its output reaches ``u_part0.win_in[31:0]`` over about 285 um within the 578.8 ps input delay, less the clock-to-output of ``win_wrap``.
 
-At the top, ``win_wrap`` captures ``u_part3.win_out[63:32]`` across the 8 um margin, after the 430 ps of ``u_part3``. Its output reaches ``u_part0.win_in[31:0]`` over about 300 um within the 578.8 ps input delay, less the clock-to-output of ``win_wrap``.
+The placed figures so far rest on ideal clocks and the typical-only macro view, so they are estimates:
+
+=========================================== ========================= ==============
+Path                                        Figure                    Run
+=========================================== ========================= ==============
+``clk`` to ``win_out`` in the partition     367 ps of 430 ps          part-place-1
+``win_in`` to the W registers               +80 ps slack              part-place-1
+window hops between partitions              +309 ps slack             top-place-1
+``u_part3`` to ``win_wrap``                 +298 ps slack             top-place-1
+``win_wrap`` to ``u_part0``                 +203 ps slack             top-place-1
+=========================================== ========================= ==============
 
 Clocks
 ------
 
-``clk`` enters on the east-facing notch edge at the inner corner. The root of the tree is placed in the strip at x = 151, the centre of the channel between ``u_part1`` and ``u_part2``, 3 um from the entry. Two branches of 77 um reach x = 74 and x = 228, and four legs of 38.5 um reach the partitions' clock pins, which sit at the centre of each partition's north edge (x = 35.5, 112.5, 189.5 and 266.5, y = 136). The four arms are equal by construction.
+``clk`` and ``rst_n`` enter on the notch's west edge at the inner corner, beside the hub. The top's tree is built by clock tree synthesis with a skew target of 20 ps. It takes each partition's ``clk`` pin, at the centre of the partition's north edge (x = 31.74 um in the partition, y = ``H``), as a sink whose insertion delay is the partition's own, read from its timing views. The top's registers (the hub, the strips, the FIFOs and ``win_wrap``) are then clocked at the same mean arrival as the registers inside the partitions, and the port budgets of both levels hold at once. For the part-place-1 outline the clock pins of ``u_part1`` and ``u_part2`` are 54 and 48 um from the entry (Manhattan distance), and those of ``u_part0`` and ``u_part3`` are 128 and 122 um.
 
-The top's tree takes each partition's clock pin as a sink whose insertion delay is the partition's own, read from its timing views. The top's registers (the hub, the strip, the FIFOs and ``win_wrap``) are then clocked at the same mean arrival as the registers inside the partitions, and the port budgets of both levels hold at once.
+The coefficient macros would get a tree of their own from the tree builder, clocked far from the hub's registers. They are therefore disconnected from the clock while the tree is built and then connected to the nearest ungated leaf of the register tree, through a copy of that leaf's buffer, so their clock passes as many cells as the registers' clock does.
 
 The 35 ps for clock OCV and skew on the window link holds while
 
@@ -221,7 +290,7 @@ The 35 ps for clock OCV and skew on the window link holds while
 
    s + 0.10 L \le 35 \text{ ps}
 
-where ``s`` is the skew between the two partitions' registers and ``L`` the clock latency below their last common buffer (5% late on the launch side and 5% early on the capture side). ``L`` contains the whole insertion delay of the partition's own tree. At zero skew it may be at most 350 ps. ``u_part1`` and ``u_part2`` share only the root, so their hop has the largest ``L``.
+where ``s`` is the skew between the two partitions' registers and ``L`` the clock latency below their last common buffer (5% late on the launch side and 5% early on the capture side). ``L`` contains the whole insertion delay of the partition's own tree. At zero skew it may be at most 350 ps.
 
 ``pclk`` enters on the north edge and clocks the APB registers and their synchronizers only. In ``shift`` both clocks run at 10 ns on the same trees.
 
@@ -240,53 +309,103 @@ total         3.0%    21.0 mV
 
 The drops are analysed at the typical corner (0.70 V) with the workload's activity. Each ``fakeregfile_128x64`` draws 2.0 mW and each ``fakeram7_256x32`` 1.2 mW.
 
-The partition's grid is M1 and M2 rails under M5 straps, with one VDD and one VSS strap of 0.12 um, 0.072 um apart, every 2.064 um (43 M5 tracks). That is the widest pitch on the M5 tracks that puts four straps of each rail over every 8.36 um macro (8.36 / 4 = 2.09 um). The top's M8 straps cross the partitions, and its via stacks land on the partitions' M5 straps at the crossings. The partition's own analysis takes those landing points as its supply sources, never the whole length of a strap, because between two landings a strap carries the current of everything below it.
+Partition grid
+^^^^^^^^^^^^^^
 
-A macro draws its current ``I = P/V`` evenly along its height ``h``, shared by ``n`` straps of resistance ``r`` per micrometre. Between two landing points ``s`` apart the drop is
+The partition's grid is M1 and M2 rails under M5 strap pairs, one VDD and one VSS strap of 0.12 um, 0.072 um apart, every 2.064 um (43 M5 tracks). That is the widest pitch on the M5 tracks that puts four straps of each rail over every 8.36 um macro (8.36 / 4 = 2.09 um). The pairs are placed symmetric about the centre line, where the inner macros abut and a strap would find no macro stripe to join. A pair within 0.3 um of the west or east edge would block the M4 window pins with its via stacks, so the pattern then moves by half a pitch. At ``W`` = 63.504 um it needs no move, and the 30 pairs start at x = 1.68 um. The macros' own M4 stripes join the straps that cross them. The straps are the partition's supply pins.
+
+Top grid
+^^^^^^^^
+
+============================ ======= ================ ================== =========================================
+Layer                        Width   Pitch per rail   VDD to VSS         Role
+============================ ======= ================ ================== =========================================
+M1, M2                       0.018   every row                           follow-pin rails
+M5                           0.12    5.4              2.7                straps over the top's rows
+M5 over coefficient macros   0.12    2.16             1.08               join the macros' M4 supply bars
+M8                           1.6     10.8             5.4                mesh, lands on the partitions' M5 straps
+M9                           1.6     10.8             5.4                mesh, fed at the bumps
+============================ ======= ================ ================== =========================================
+
+Widths and pitches are in micrometres. Each via stack from M8 down to M5 has pads on M6 and M7, with a 0.078 um cut pitch for the V6 spacing rule. The pads block the M6 tracks under their M8 strap, so M8 takes 10.8 um per rail, which keeps M6 open over the partitions for the buses to the east strips.
+
+Relative to a partition's origin, the top's M8 strap centres lie at y = 4.59 + 10.8k um for VDD and y = 9.99 + 10.8k um for VSS. The via stacks land on the partition's M5 straps at those heights, 12 VDD and 11 VSS landings on each strap of a 127.44 um partition. The partition's own analysis takes those landing points as its supply sources, never the whole length of a strap, because between two landings a strap carries the current of everything below it. The heights are a setting of the partition's flow and must follow any change of the top's M8 pitch or offset.
+
+Strap drop under a macro
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A macro draws its current ``I = P/V`` evenly along its height ``h``, shared by ``n`` straps of resistance ``r`` per micrometre. Between two landing points ``s`` apart (``s`` no more than ``h``) the drop is
 
 .. math::
 
    \Delta V = \frac{I \, r \, s^2}{8 \, n \, h}
 
-For a register-file macro, ``I`` = 2.0 mW / 0.70 V = 2.86 mA, ``n`` = 4 and ``h`` = 33.6 um. The ASAP7 platform's M5 resistance of 19.3 ohm/um at 0.024 um (0.463 ohm per square) gives ``r`` = 3.86 ohm/um for a 0.12 um strap. Fed 33.6 um apart, the straps alone drop 11.6 mV (1.65%), more than the whole partition share. The top's M8 straps of each rail therefore cross the partitions at most 16.8 um apart, which gives 2.9 mV (0.41%) and leaves 4.1 mV for the rails and the logic. At the slow corner's 0.63 V the same case drops 3.2 mV of 6.3 mV. A coefficient macro (1.71 mA, 42.0 um tall) under the same straps and spacing drops 1.4 mV.
+For a register-file macro, ``I`` = 2.0 mW / 0.70 V = 2.86 mA, ``n`` = 4 and ``h`` = 33.6 um. The ASAP7 platform's M5 resistance of 19.3 ohm/um at 0.024 um (0.463 ohm per square) gives ``r`` = 3.86 ohm/um for a 0.12 um strap.
 
-The top's M8 and M9 mesh carries power only. It is fed at the SoC's bumps, modelled as 16 um pads on a 50 um pitch for each rail, about 27 per rail over the 68,376 um2 of the L.
+=================================== ============= =====================================
+Landings of each rail               Drop          Remark
+=================================== ============= =====================================
+33.6 um (the macro's ends only)     11.6 mV       over the partition's 7.0 mV share
+16.8 um                             2.9 mV        widest spacing allowed
+10.8 um (the top's M8 pitch)        1.2 mV        0.17%, leaves 5.8 mV for rails and logic
+=================================== ============= =====================================
+
+At the slow corner's 0.63 V the 10.8 um case drops 1.3 mV of 6.3 mV. A coefficient macro (1.71 mA, 42.0 um tall) under three or four of its own M5 straps per rail, with the same 10.8 um landings, drops 0.6 to 0.8 mV of the top's share.
+
+Bumps
+^^^^^
+
+The top's M8 and M9 mesh carries power only. It is fed at the SoC's bumps, modelled as 16 um pads on a 50 um pitch for each rail in a checkerboard, with VDD pads centred at 25 + 50i um and VSS pads at 50 + 50i um in x and y. On the L of the part-place-1 outline (62,805 um2) that gives 27 VDD and 16 VSS pads. Each pad feeds the M9 straps of its net under it at three points 6 um apart, which the IR analysis takes as its sources.
 
 Threshold voltages
 ------------------
 
-Synthesis maps to LVT and RVT cells only. SLVT cells come in only as swaps on paths that fail after placement, such as the multiplier's carry-save stage, which misses the period at RVT. SLVT cells are at most 32% of the cells at each level and in the cluster, which at the estimated counts gives:
+Synthesis maps to LVT and RVT cells only. SLVT cells come in only as swaps on paths that fail after placement, such as the multiplier's carry-save stage, which misses the period at RVT. SLVT cells are at most 32% of the cells at each level and in the cluster:
 
-=========== ================== ==============
-Level       Cells (estimate)   SLVT at most
-=========== ================== ==============
-partition   28,000             8,960
-top         14,000             4,480
-cluster     126,000            40,320
-=========== ================== ==============
+=========== ================== ===================================== ==============
+Level       Cells              Run                                   SLVT at most
+=========== ================== ===================================== ==============
+partition   22,231 placed      part-place-1                          7,113
+top         25,199 placed      top-place-1, before the FIFO change   8,063
+cluster     114,123            four partitions and the top           36,519
+=========== ================== ===================================== ==============
 
-The share counts instances of standard cells (SLVT cells end in ``_SL``), without fill, decap and tap cells and without macros. The cluster counts the top and four partitions. Each level within 32% keeps the cluster within 32%, but the cluster is still counted.
+The share counts instances of standard cells (SLVT cells end in ``_SL``), without fill, decap and tap cells and without macros. Each level within 32% keeps the cluster within 32%, but the cluster is still counted. Part-place-1 placed 42% LVT, 58% RVT and no SLVT cells.
 
 Floorplan rules
 ---------------
 
-The floorplan check script holds each placed level to these rules:
+The floorplan check holds each placed partition to these rules:
 
 ============================ ===================================================================
 Rule                         Value
 ============================ ===================================================================
-partition outline            from the formula above, ``W`` on 0.432 um and ``H`` on 2.16 um
+outline                      ``W`` on 0.432 um and ``H`` on 2.16 um, ``H/W`` = 2.0 within 0.1
 starting utilization         53.1% to 54.0% (the floorplan's cells, taps and macros over the core)
 macros                       the four register files in one row, south edge at ``2H/3``
-                             rounded to 2.16 um, orientations as in the macro table
+                             rounded down to 2.16 um, positions and orientations as in the
+                             macro table, pin edges of each pair facing their channel
 keep-out                     1.08 um along each macro's pin edge
-window pins                  same heights on both edges, 0.192 um apart, below the macro row
-partition pins               north 446 on M5, west 64 on M4, east 64 on M4 at the same heights,
-                             none south
-top outline                  the L of the outline table, partitions unmirrored
-channels                     10 to 10.43 um between partitions, strip 12 um, ``win_wrap`` margin 8 um
+window pins                  same heights on both edges, 0.192 um apart with bit 63 highest,
+                             below the macro row
+partition pins               north 446 on M5, west 64 on M4, east 64 on M4, none south,
+                             ``clk`` within 1.032 um of the north edge's centre, north pins in
+                             the three groups in order, no signal pin above M5
+scan                         8 chains, every scan flip-flop on exactly one
+============================ ===================================================================
+
+No script checks the top's floorplan yet. Its floorplan script builds it as below, and stops with an error if a channel exceeds 12 um:
+
+============================ ===================================================================
+Rule                         Value
+============================ ===================================================================
+top outline                  the L of the outline formulas, partitions unmirrored in a row
+channels                     10.368 um between partitions, at most 12 um
+strip                        11.88 um, within the 12 um limit (see Outline)
+``win_wrap`` margin          8.1 um
 top pins                     per edge as in the top pin table
-routing layers               partition signals on M1 to M5, top signals on M1 to M7,
+routing layers               partition signals up to M5, top signals up to M7,
                              M8 and M9 supply only
-supply landings              top M8 straps of each rail at most 16.8 um apart over the partitions
+supply landings              top M8 straps of each rail 10.8 um apart over the partitions,
+                             at most 16.8 um
 ============================ ===================================================================

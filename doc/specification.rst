@@ -31,6 +31,23 @@ The product of step ``k`` is
 
 computed exactly, then shifted right arithmetically (toward minus infinity) by the coefficient word's ``scale[3:0]`` and added to the accumulator in 40-bit two's complement. Taps of different scales therefore sum correctly, and a coefficient bank swap never rescales a block in flight. With at most 256 taps the accumulator cannot overflow, since each term is at most 2^27 in magnitude.
 
+Size
+----
+
+A partition is planned at about 20,600 cells and the top's own logic at about 12,000, so the cluster is about 94,400 cells at synthesis. The counts are synthesized cells, before spare cells, tap cells and the buffers that placement adds:
+
+============================== ======== ================================================================
+Level                          Cells    Run
+============================== ======== ================================================================
+partition, ``LANES`` = 4       20,580   part-place-1, 3,019 of them registers
+partition, ``LANES`` = 3       15,451   synthesis with ``LANES`` = 3 (``make lanes3``)
+top's own logic                12,029   synthesis after the FIFO change (one clock gate per entry),
+                                        2,990 um2 with the coefficient macros
+top's own logic, first         16,527   top-place-1, one clock gate for all FIFO storage
+============================== ======== ================================================================
+
+These figures replace the first estimates of 28,000 cells per partition and 14,000 for the top. The outlines that follow from them are derived in the chapter "Floorplan, clocks and budgets".
+
 Register file
 -------------
 

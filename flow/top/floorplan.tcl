@@ -43,7 +43,11 @@ set part_east [expr {$part_x0 + 3 * $part_pitch + $part_width}]
 set die_width [snap_up [expr {$part_east + 8 * $um}] [expr {2 * 54 * $um / 1000}]]
 set part_y0 [snap_up [expr {2 * $um}] $grid_y]
 set part_top [expr {$part_y0 + $part_height}]
-set band_height [snap_up [expr {$part_top + 12 * $um}] $row_height]
+# the strip under the notch is a channel between partitions, so it may not exceed 12 um
+set band_height [expr {($part_top + 12 * $um) / $row_height * $row_height}]
+if {$band_height - $part_top > 12 * $um} {
+  error "strip of [microns [expr {$band_height - $part_top}]] um under the notch is over 12 um"
+}
 set die_height [expr {2 * $band_height}]
 set notch_x [expr {$die_width / 2}]
 set notch_y $band_height
