@@ -187,7 +187,7 @@ west (x = 0)                              ``smp_valid``, ``smp_ready``, ``smp_da
 notch's west edge, facing east            ``clk`` and ``rst_n`` at the corner, ``op_valid``, ``op_ready``,           36    M4     y 143.87 to 150.59
 (x = 147.69)                              ``op_data[31:0]``
 notch floor, facing north (y = 141.48)    ``op_data[63:32]``                                                         32    M5     x 156.30 to 162.25
-north (y = 282.96)                         ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,       103   M5     x 63.76 to 83.72
+north (y = 282.96)                        ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,       103   M5     x 63.76 to 83.72
                                           ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``scan_en``,
                                           ``test_mode``, ``scan_in``, ``scan_out``
 east, south                               none                                                                       0
