@@ -86,7 +86,7 @@ SUM data word, one per block: bits 63:0 hold the I sum and bits 127:64 the Q sum
 APB
 ---
 
-The APB port follows AMBA APB (psel, penable, pready, pslverr). Addresses are byte addresses of 32-bit words; ``paddr[1:0]`` is ignored. Registers in the ``pclk`` domain answer in the first access cycle, except a transfer whose setup phase falls in the cycle in which the APB reset synchronizer releases, which is answered one cycle later. Registers in the core domain and the coefficient banks are reached through a request and acknowledge handshake, so their transfers have wait states (typically 4 to 6 ``pclk`` cycles).
+The APB port follows AMBA APB (psel, penable, pready, pslverr). Addresses are byte addresses of 32-bit words; ``paddr[1:0]`` is ignored. Registers in the ``pclk`` domain answer in the first access cycle, except a transfer whose setup phase begins at the first rising ``pclk`` edge after ``presetn`` rises, while the APB reset synchronizer still holds the APB side, which is answered with one wait state. Registers in the core domain and the coefficient banks are reached through a request and acknowledge handshake, so their transfers have wait states (typically 4 to 6 ``pclk`` cycles).
 
 ============== ========== ======== ======== =====================================================
 Address        Name       Access   Domain   Fields
@@ -146,6 +146,8 @@ APB reset during a core-side transfer                the core carries it out exa
 core reset during a core-side transfer               a request already carried out completes
                                                      normally; one not yet carried out ends with
                                                      ``pslverr``
+common reset during a core-side transfer             carried out before the reset or not at all,
+                                                     never after it
 ==================================================== ===============================================
 
 Partition ports

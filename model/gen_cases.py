@@ -25,6 +25,8 @@ CMD_CORE_RESET = 0x07
 CMD_APB_RESET = 0x08
 CMD_STALL = 0x09
 CMD_FIGURE = 0x0A
+CMD_CLOCK = 0x0B
+CMD_TEST_MODE = 0x0C
 
 RELEASE_SAMPLES = 0
 RELEASE_OPS = 1
@@ -50,6 +52,7 @@ READ_EITHER = 0x10
 READ_BY_FLAG = 0x20
 READ_NONE = 0x30
 APB_ZERO_WAIT = 0x40
+APB_ONE_WAIT = 0x80
 
 PCLK_REGISTERS = (model.ADDR_ID, model.ADDR_STATUS, model.ADDR_SCRATCH)
 CORE_REGISTERS = (model.ADDR_CTRL, model.ADDR_BEXP, model.ADDR_ERROR)
@@ -123,6 +126,15 @@ class Case:
     def stall(self, port, probability=0, shortest=0, longest=0):
         self.command(CMD_STALL, port, 0, probability, shortest, longest)
 
+    def pace(self, port, gap):
+        self.stall(port, 256, gap, gap)
+
+    def clock(self, stopped):
+        self.command(CMD_CLOCK, int(stopped))
+
+    def test_mode(self, on):
+        self.command(CMD_TEST_MODE, int(on))
+
     def send_samples(self, words):
         self.samples += words
         for cluster in self.models:
@@ -175,7 +187,7 @@ class Case:
     # APB
 
     def apb(self, address, write=False, data=0, mask=FULL, post=False, response=None, read_check=READ_EXACT,
-            flag=0, alternate=0, expected=None):
+            flag=0, alternate=0, expected=None, one_wait=False):
         if expected is None:
             results = [cluster.apb(address, write, data, self.core_in_reset) for cluster in self.models]
             slverr, expected = results[0]
@@ -190,6 +202,8 @@ class Case:
         sub |= READ_NONE if write else read_check
         if (address & 0xFFC) in PCLK_REGISTERS and self.quiet_transfers > 0 and not post:
             sub |= APB_ZERO_WAIT
+        if one_wait:
+            sub |= APB_ONE_WAIT
         self.quiet_transfers += 1
         if (address & 0xFFC) in CORE_REGISTERS or address >= model.ADDR_COEF0:
             self.core_transfers += 1
@@ -476,6 +490,18 @@ def case_short_blocks(seed):
     for index in range(6):
         taps = [1, 4, 2, 3, 1, 4][index]
         case.send_op(model.KIND_FIR, taps, 5 * index, 3, 0xFFFF, 0x60 + index, samples=random_samples(rng, 3))
+    case.wait_results()
+    case.stall(PORT_RESULTS)
+
+    # one-block operations taken exactly 32 cycles apart, so a block starts 32 - T cycles after the
+    # dump of a T-tap block before it, which for T = 18 is that block's read-out slot
+    plan = [16, 17, 18, 19, 20, 21, 18, 18, 17, 19]
+    case.send_samples(random_samples(rng, len(plan)))
+    case.pace(PORT_OPS, 31)
+    for index, taps in enumerate(plan):
+        case.send_op(model.KIND_FIR, taps, 100 + 3 * index, 1, 0xFFFF, 0x68 + index)
+    case.wait_results()
+    case.stall(PORT_OPS)
     case.finish()
     return case
 
@@ -714,6 +740,17 @@ def case_reset_core(seed):
     case.wait_results()
     case.read(model.ADDR_STATUS)
     case.read(model.ADDR_BEXP)
+
+    # a core reset in test mode, where the reset pins act without their synchronizers
+    case.test_mode(True)
+    case.core_reset_assert()
+    case.wait(WAIT_CLK, 2)
+    case.core_reset_release()
+    case.send_op(model.KIND_FIR, 16, 3, 2, 0xFFFF, 0xE5, samples=random_samples(rng, 2))
+    case.wait_results()
+    case.test_mode(False)
+    case.read(model.ADDR_STATUS)
+    case.read(model.ADDR_BEXP)
     case.finish()
     return case
 
@@ -780,6 +817,37 @@ def case_reset_apb(seed):
 
     # the core never stopped
     case.wait_results()
+    case.read(model.ADDR_BEXP)
+
+    # a release at a falling edge puts the setup phase of the next transfer in the cycle in which the
+    # synchronizer releases, so that transfer is answered one cycle later
+    case.apb_reset_assert(asynchronous=False)
+    case.wait(WAIT_PCLK, 5)
+    case.apb_reset_release(asynchronous=False)
+    case.apb(model.ADDR_ID, one_wait=True)
+    case.read(model.ADDR_SCRATCH)
+
+    # a write waits for a stopped core clock through a whole APB reset, and the clock restarts as the
+    # first transfer after the reset begins, which must wait for the write and read its own register
+    index = 31
+    old_word = case.coef_value(0, index)
+    new_word = model.pack_coef(-31, 31, 2)
+    case.clock(stopped=True)
+    case.apb(coef_address(0, index), write=True, data=new_word, post=True, response=RESPONSE_EITHER)
+    case.wait(WAIT_PCLK, 2)
+    case.wait(WAIT_PS, 1000)
+    case.apb_reset_assert()
+    case.wait(WAIT_PCLK, 6)
+    case.wait(WAIT_PS, 2000)
+    case.apb_reset_release()
+    case.apb(model.ADDR_CTRL, post=True)
+    case.wait(WAIT_PCLK, 1)
+    case.clock(stopped=False)
+    case.apb_sync()
+    case.mark_unknown(0, index)
+    case.apb(coef_address(0, index), read_check=READ_EITHER, expected=new_word, alternate=old_word,
+             response=RESPONSE_OKAY)
+    case.write(coef_address(0, index), old_word)
     case.read(model.ADDR_BEXP)
     case.send_op(model.KIND_FIR, 32, 0, 2, 0xFFFF, 0xF1, samples=random_samples(rng, 2))
     case.wait_results()
@@ -853,6 +921,29 @@ def case_reset_both(seed):
         case.read(model.ADDR_BEXP)
         case.read(model.ADDR_STATUS)
         case.read(model.ADDR_SCRATCH)
+
+    # a swap request waits for a stopped core clock through the start of an APB reset, and the clock
+    # restarts with a core reset too short for the APB side to see, so the core refuses the request in
+    # reset and leaves the common reset with bank 0 active and no swap pending
+    case.clock(stopped=True)
+    case.apb(model.ADDR_CTRL, write=True, data=1, post=True, response=RESPONSE_EITHER, expected=1)
+    case.wait(WAIT_PCLK, 3)
+    case.command(CMD_APB_RESET, 1, 1)
+    case.wait(WAIT_PCLK, 4)
+    case.clock(stopped=False)
+    case.core_reset_assert(asynchronous=True)
+    case.common_reset_models()
+    case.wait(WAIT_CLK, 1)
+    case.command(CMD_CORE_RESET, 0, 1)
+    case.core_in_reset = False
+    case.wait(WAIT_PCLK, 8)
+    case.command(CMD_APB_RESET, 0, 1)
+    case.read(model.ADDR_CTRL)
+    case.wait(WAIT_CLK, 400)
+    case.read(model.ADDR_CTRL)
+    case.send_op(model.KIND_FIR, 64, 0, 2, 0xFFFF, 0x38, samples=random_samples(rng, 2))
+    case.wait_results()
+    case.read(model.ADDR_BEXP)
     case.finish()
     return case
 

@@ -25,11 +25,14 @@ module pvpu_tb;
   localparam logic [7:0] CMD_APB_RESET = 8'h08;
   localparam logic [7:0] CMD_STALL = 8'h09;
   localparam logic [7:0] CMD_FIGURE = 8'h0a;
+  localparam logic [7:0] CMD_CLOCK = 8'h0b;
+  localparam logic [7:0] CMD_TEST_MODE = 8'h0c;
 
   // apb command flags
   localparam int APB_WRITE = 0;
   localparam int APB_POST = 1;
   localparam int APB_ZERO_WAIT = 6;
+  localparam int APB_ONE_WAIT = 7;
   localparam logic [1:0] RESPONSE_OKAY = 2'd0;
   localparam logic [1:0] RESPONSE_ERROR = 2'd1;
   localparam logic [1:0] RESPONSE_EITHER = 2'd2;
@@ -42,6 +45,7 @@ module pvpu_tb;
   real period_ns = 0.8138;
   real pclk_phase_ns = 1.0;
   logic clk = 1'b0;
+  bit clk_stopped = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
@@ -138,11 +142,12 @@ module pvpu_tb;
   int res_end = 0;
 
   // stall patterns: chance in 256 per cycle of an idle burst
+  // a chance of 256 paces the port instead, with exactly the shortest gap after every free cycle
   int stall_chance [0:3] = '{0, 0, 0, 0};
   int stall_shortest [0:3] = '{0, 0, 0, 0};
   int stall_longest [0:3] = '{0, 0, 0, 0};
   int stall_left [0:3] = '{0, 0, 0, 0};
-  logic [31:0] random_state [0:3] = '{32'h1, 32'h2, 32'h3, 32'h4};
+  logic [31:0] random_state [0:4] = '{32'h1, 32'h2, 32'h3, 32'h4, 32'h5};
 
   // apb request from the script
   bit apb_request = 1'b0;
@@ -154,6 +159,7 @@ module pvpu_tb;
   logic [1:0] apb_request_response = '0;
   logic [1:0] apb_request_check = '0;
   bit apb_request_zero_wait = 1'b0;
+  bit apb_request_one_wait = 1'b0;
   int apb_request_flag = 0;
   bit apb_flag [0:15];
   int apb_state = 0;
@@ -193,6 +199,10 @@ module pvpu_tb;
     if (stall_chance[port] == 0) begin
       return 1'b0;
     end
+    if (stall_chance[port] > 255) begin
+      stall_left[port] = stall_shortest[port];
+      return 1'b0;
+    end
     draw = next_random(port);
     if (int'(draw[7:0]) >= stall_chance[port]) begin
       return 1'b0;
@@ -207,9 +217,12 @@ module pvpu_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.8138;
     end
+    // a stopped core clock rests low
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !clk_stopped) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -341,6 +354,15 @@ module pvpu_tb;
     res_ready <= !core_hold && !idle;
   end
 
+  // between transfers the bus carries values that the slave must ignore
+  task automatic idle_bus();
+    logic [31:0] draw;
+    draw = next_random(4);
+    pwrite <= draw[0];
+    paddr <= draw[1] ? draw[13:2] : {7'h0, draw[4:2], 2'b00};
+    pwdata <= next_random(4);
+  endtask
+
   // apb master
   always @(posedge pclk) begin
     bit idle;
@@ -363,6 +385,8 @@ module pvpu_tb;
             paddr <= apb_request_address;
             pwdata <= apb_request_write ? apb_request_data : 32'h0;
             apb_state = 1;
+          end else begin
+            idle_bus();
           end
         end
         1: begin
@@ -372,9 +396,13 @@ module pvpu_tb;
         end
         default: begin
           if (pready) begin
+            if (apb_request_one_wait && apb_wait != 1) begin
+              fail($sformatf("APB access to 0x%03h took %0d wait states instead of one", apb_request_address, apb_wait));
+            end
             apb_check();
             psel <= 1'b0;
             penable <= 1'b0;
+            idle_bus();
             apb_state = 0;
             apb_request = 1'b0;
           end else begin
@@ -493,6 +521,7 @@ module pvpu_tb;
     apb_request_response = flags[3:2];
     apb_request_check = flags[5:4];
     apb_request_zero_wait = flags[APB_ZERO_WAIT];
+    apb_request_one_wait = flags[APB_ONE_WAIT];
     apb_request_flag = int'(word[111:108]);
     apb_request_address = word[107:96];
     apb_request_mask = word[95:64];
@@ -623,7 +652,7 @@ module pvpu_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    for (int port = 0; port < 4; port++) begin
+    for (int port = 0; port < 5; port++) begin
       random_state[port] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (port + 1);
     end
     case_path = test_name == "random" ? $sformatf("%s/random_s%0d.hex", cases_dir, seed) : $sformatf("%s/%s.hex", cases_dir, test_name);
@@ -705,6 +734,12 @@ module pvpu_tb;
         end
         CMD_FIGURE: begin
           figure(word);
+        end
+        CMD_CLOCK: begin
+          clk_stopped = sub[0];
+        end
+        CMD_TEST_MODE: begin
+          test_mode = sub[0];
         end
         default: begin
           fail($sformatf("unknown case command %h", word));
