@@ -1,4 +1,4 @@
-# continuous integration: sources, bench and mutants at both levels, the partition's flow
+# continuous integration: sources and bench at both levels, coverage and mutants at the top, the partition's flow
 # through placement with its equivalence and floorplan checks, early sign-off of both
 # levels, and the project's own short checks
 CI := $(BUILD)/ci
@@ -16,7 +16,7 @@ ci-model:
 
 ci-bench:
 	$(SIGNOFF) run signoff/pvpu_part.toml --only lock,design,bench --out $(CI)/part-bench
-	$(SIGNOFF) run signoff/pvpu_top.toml --only lock,design,bench --out $(CI)/top-bench
+	$(SIGNOFF) run signoff/pvpu_top.toml --only lock,design,bench,coverage --out $(CI)/top-bench
 
 ci-mutants:
 	$(SIGNOFF) run signoff/pvpu_top.toml --only mutants --out $(CI)/top-mutants
