@@ -1,6 +1,4 @@
-# continuous integration: sources and bench at both levels, coverage and mutants at the top, the partition's flow
-# through placement with its equivalence and floorplan checks, early sign-off of both
-# levels, and the project's own short checks
+# continuous integration
 CI := $(BUILD)/ci
 SIGNOFF := signoff
 
