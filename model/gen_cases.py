@@ -361,6 +361,14 @@ def lane_samples(groups, values):
     return words
 
 
+def constant_pair_samples(groups, even, odd):
+    return [model.pack_samples([even, odd, even, odd])] * (4 * groups)
+
+
+def sum_totals(word):
+    return model.signed(word, 64), model.signed(word >> 64, 64)
+
+
 def lowpass(taps, cutoff, scale):
     centre = (taps - 1) / 2
     words = []
@@ -535,6 +543,45 @@ def case_lane_mask(seed):
         mask = int(rng.integers(0, 1 << 16))
         case.send_op(model.KIND_FIR, 42, 0, 2, mask, 0x90 + index, samples=random_samples(rng, 2))
         case.send_op(model.KIND_SUM, 23, 10, 1, mask, 0x98 + index, samples=random_samples(rng, 1))
+    case.wait_results()
+    case.read(model.ADDR_BEXP)
+
+    # full-length carries in the sum
+    # Taps and samples both alternate in sign, so even lanes and odd lanes grow to opposite values of
+    # about 254 x 2^20. The first two taps are trimmed so that 254 taps from word 0 sum to 2 in I and Q,
+    # and an even lane and an odd lane on samples of 512 and -511 then add up to 2. The lane values are
+    # kept odd, because the 4:2 compression before the final add then leaves a carry from bit 3 to bit 43,
+    # where even values with the same totals start it above bit 10.
+    alternating = [model.pack_coef(-2047, 2047, 0), model.pack_coef(2047, -2047, 0)] * 128
+    alternating[0] = model.pack_coef(-2043, 2045, 0)
+    alternating[1] = model.pack_coef(2045, -2043, 0)
+    case.load(0, 0, alternating)
+    case.swap()
+    near_zero = [(254, 0, 1 << 2, (-265945217, 265945219)), (254, 0, 1 << 9, (265945219, -265945217)),
+                 (254, 0, 1 << 2 | 1 << 9, (2, 2)), (254, 0, 1 << 1 | 1 << 10, (2, 2)), (254, 0, 0x8421, (4, 4)),
+                 (254, 0, 0x1248, (4, 4)), (254, 0, 0x00A5, (4, 4)), (254, 0, 0x5A00, (4, 4)),
+                 (254, 0, 0xFFFF, (16, 16)), (254, 1, 1 << 2 | 1 << 9, (-2, 4)), (255, 0, 0x8421, (-4090, 4098))]
+    below_zero = [(254, 0, 1 << 2 | 1 << 9, (-2, -2)), (254, 0, 0x8421, (-4, -4))]
+
+    # largest totals
+    # A total stays below 2^39 in magnitude, so bits 39 to 43 only ever carry the sign. Lanes of one
+    # parity give the largest totals that these taps reach, and lanes of both parities give zero from
+    # partition sums of about 2^36.
+    largest_i = [(256, 0, 0x5555, (274736351280, -16)), (256, 0, 0xAAAA, (-274736351280, -16)),
+                 (256, 0, 0x00A5, (0, -8))]
+    largest_q = [(256, 0, 0x5555, (0, 274736351264)), (256, 0, 0xAAAA, (0, -274736351296)),
+                 (256, 0, 0x00A5, (0, -8))]
+    plans = [((512, 0), (-511, 0), near_zero), ((511, 0), (-512, 0), below_zero),
+             ((-32768, -32768), (32767, 32767), largest_i), ((32767, -32768), (-32768, 32767), largest_q)]
+    tag = 0xA0
+    for even, odd, plan in plans:
+        # one-tap sums fill the 16 groups of history with the pattern
+        case.send_op(model.KIND_SUM, 1, 0, 16, 0xFFFF, tag, samples=constant_pair_samples(16, even, odd))
+        tag += 1
+        for taps, base, mask, totals in plan:
+            case.send_op(model.KIND_SUM, taps, base, 1, mask, tag, samples=constant_pair_samples(1, even, odd))
+            assert sum_totals(case.results[-1]) == totals, sum_totals(case.results[-1])
+            tag += 1
     case.wait_results()
     case.read(model.ADDR_BEXP)
     case.finish()

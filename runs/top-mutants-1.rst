@@ -32,4 +32,4 @@ seed 2, control logic     19 of 20        20 of 20
 
 Coverage of the RTL by all runs: 99.82% of lines and 99.58% of branches (238 of 239). The one line not reached is the aligned load of both window registers, which the sequencer never issues.
 
-A weakness found by reasoning, not by the mutant draw: no SUM case had a carry running more than 31 bit positions through the final 44-bit sum, so a prefix adder missing its last level passed every run. A case with carries to bit 43 is being added.
+A weakness found by reasoning, not by the mutant draw: no SUM case had a carry running more than 31 bit positions through the final 44-bit sum, so a prefix adder missing its last level passed every run. Bench run ``test=lane_mask`` now adds SUM operations whose totals are near zero from lane sums of about 2^28 of opposite signs, with carries from bit 3 to bit 43. It fails the prefix adder without its span-32 level (it reads 0xFFFFFFF000000002 for a total of 2) and without its span-16 level, each made by hand in a copy of the RTL.
