@@ -61,12 +61,14 @@ LIBS_tt := $(TYPICAL_LIB_FILES)
 part-synth: $(PART)/synth/pvpu_part.v
 part-floorplan: $(PART)/floorplan/pvpu_part.odb
 part-place: $(PART)/place/pvpu_part.odb
+part-cts: $(PART)/cts/pvpu_part.odb
+part-route: $(PART)/route/pvpu_part.odb
 part-abstract: $(PART)/abstract/pvpu_part.lef $(foreach corner,$(PART_CORNERS),$(PART)/abstract/pvpu_part_$(corner).lib)
-.PHONY: all part-synth part-floorplan part-place part-abstract part-equiv part-check ci-part
+.PHONY: all part-synth part-floorplan part-place part-cts part-route part-final part-views part-abstract part-equiv part-check ci-part
 
 PART_KEEP_MODULES := pvpu_lane pvpu_cmac
 $(PART)/synth/inputs.sha256: $(PART_RTL) $(PART_SDC) tools/synth.tcl
-$(PART)/synth/inputs.sha256: STAGE_SETTINGS += $(PART_KEEP_MODULES)
+$(PART)/synth/inputs.sha256: private STAGE_SETTINGS += $(PART_KEEP_MODULES)
 $(PART)/synth/pvpu_part.v: $(PART)/synth/inputs.sha256
 	$(call started,pvpu_part synthesis)
 	@rm -rf $(@D)/stages
@@ -95,6 +97,90 @@ $(PART)/place/pvpu_part.odb: $(PART)/place/inputs.sha256
 	  openroad -no_init -no_splash -exit flow/part/picture.tcl $(call logged,$(@D)/picture.log)
 	@grep -h "^spares\|^scan\|^worst slack\|^tns\|^Design area" $(@D)/place.log
 
+# clock tree, then setup and hold repair at the slow and fast corners together
+CTS_SCRIPTS := flow/part/settings.tcl flow/part/route_settings.tcl flow/part/cts.tcl flow/common/read_sdc.tcl
+$(PART)/cts/inputs.sha256: $(PART)/place/pvpu_part.odb $(CTS_SCRIPTS) $(PART_SDC)
+$(PART)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(PART)/cts/pvpu_part.odb: $(PART)/cts/inputs.sha256
+	$(call started,pvpu_part clock tree)
+	@$(PART_ENV) PLACED_DB=$(PART)/place/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part.sdc \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(PNR_RUN) flow/part/cts.tcl $(call logged,$(@D)/cts.log)
+	@grep -h "^mean clock arrival\|^worst slack\|^tns\|^Design area" $(@D)/cts.log
+
+# global route, repair on its wires, detailed route on M2 to M5
+ROUTE_SCRIPTS := flow/part/settings.tcl flow/part/route_settings.tcl flow/part/route.tcl flow/common/read_sdc.tcl
+$(PART)/route/inputs.sha256: $(PART)/cts/pvpu_part.odb $(ROUTE_SCRIPTS) $(PART_SDC)
+$(PART)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(PART)/route/pvpu_part.odb: $(PART)/route/inputs.sha256
+	$(call started,pvpu_part routing)
+	@$(PART_ENV) CTS_DB=$(PART)/cts/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part.sdc \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(PNR_RUN) flow/part/route.tcl $(call logged,$(@D)/route.log)
+	@grep -h "^worst slack\|^tns\|GRT-9011\|^router markers" $(@D)/route.log
+
+# Fill, the final database, netlist and parasitics. The later outputs share the final folder,
+# so each has a stamp of its own there.
+FINAL := $(PART)/final
+$(FINAL)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAGE_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PRECIOUS: $(FINAL)/%.sha256
+
+FINISH_SCRIPTS := flow/part/route_settings.tcl flow/part/finish.tcl
+$(FINAL)/finish.sha256: $(PART)/route/pvpu_part.odb $(FINISH_SCRIPTS)
+$(addprefix $(FINAL)/pvpu_part.,odb def v spef) &: $(FINAL)/finish.sha256
+	$(call started,pvpu_part finish)
+	@$(PART_ENV) ROUTED_DB=$(PART)/route/pvpu_part.odb \
+	  $(PNR_RUN) flow/part/finish.tcl $(call logged,$(@D)/finish.log)
+
+# setup and hold of each mode at the slow and fast corners, on the extracted parasitics
+PART_MODES := func shift
+$(FINAL)/timing_%.sha256: $(FINAL)/pvpu_part.odb $(FINAL)/pvpu_part.spef flow/part/report.tcl \
+  flow/common/read_sdc.tcl $(PART_SDC)
+$(FINAL)/timing_%.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(FINAL)/timing_%.txt: $(FINAL)/timing_%.sha256
+	$(call started,pvpu_part timing $*)
+	@$(PART_ENV) MODE=$* FINAL_DB=$(FINAL)/pvpu_part.odb SPEF_FILE=$(FINAL)/pvpu_part.spef \
+	  SDC_FILE=flow/sdc/pvpu_part_$*.sdc SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(PNR_RUN) flow/part/report.tcl $(call logged,$(@D)/timing_$*.log)
+	@grep -h "^$* \|^tns" $(@D)/timing_$*.log | tee $@
+
+# GDS: the routed DEF with the kit's cell layouts; the register-file macro has none and stays a box
+PYTHON_EXE ?= python3
+CELL_GDS := $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FINAL)/gds.sha256: $(FINAL)/pvpu_part.def scripts/merge_gds.py
+$(FINAL)/gds.sha256: private STAGE_SETTINGS += $(CELL_GDS)
+$(FINAL)/pvpu_part.gds: $(FINAL)/gds.sha256
+	$(call started,pvpu_part GDS)
+	@$(PYTHON_EXE) scripts/merge_gds.py --top pvpu_part --def $(FINAL)/pvpu_part.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --gds $(CELL_GDS) --black-box fakeregfile_128x64 -o $@ $(call logged,$(@D)/gds.log)
+	@cat $(@D)/gds.log
+
+# views for the top, each corner in a session of its own, from the routed partition
+VIEW_SCRIPTS := flow/part/abstract.tcl flow/part/timing_model.tcl flow/common/read_sdc.tcl \
+  flow/sdc/pvpu_part_views.sdc flow/sdc/pvpu_part_common.sdc
+$(FINAL)/views.sha256: $(FINAL)/pvpu_part.odb $(FINAL)/pvpu_part.spef $(VIEW_SCRIPTS)
+$(FINAL)/views.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
+$(FINAL)/pvpu_part.lef: $(FINAL)/views.sha256
+	$(call started,pvpu_part LEF)
+	@$(PART_ENV) DB=$(FINAL)/pvpu_part.odb $(PNR_RUN) flow/part/abstract.tcl $(call logged,$(@D)/abstract.log)
+$(FINAL)/pvpu_part_%.lib: $(FINAL)/views.sha256
+	$(call started,pvpu_part timing view $*)
+	@$(PART_ENV) DB=$(FINAL)/pvpu_part.odb SPEF_FILE=$(FINAL)/pvpu_part.spef CORNER=$* LIB_FILES="$(LIBS_$*)" \
+	  SDC_FILE=flow/sdc/pvpu_part_views.sdc \
+	  $(PNR_RUN) flow/part/timing_model.tcl $(call logged,$(@D)/view_$*.log)
+
+$(FINAL)/pvpu_part.png: $(FINAL)/pvpu_part.def flow/part/picture.tcl
+	@DEF_FILE=$(FINAL)/pvpu_part.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/part/picture.tcl $(call logged,$(@D)/picture.log)
+
+part-final: $(FINAL)/pvpu_part.gds $(addprefix $(FINAL)/timing_,$(addsuffix .txt,$(PART_MODES))) \
+  $(FINAL)/pvpu_part.png
+part-views: $(FINAL)/pvpu_part.lef $(foreach corner,$(PART_CORNERS),$(FINAL)/pvpu_part_$(corner).lib)
+
 # the placed netlist against the RTL, scan held off and its outputs left out
 part-equiv: $(PART)/equiv/pass
 $(PART)/equiv/inputs.sha256: $(PART)/place/pvpu_part.odb $(PART_RTL) tools/equiv.sh scripts/remove_ports.py
@@ -118,14 +204,14 @@ part-check: $(PART)/place/pvpu_part.odb
 ABSTRACT_SCRIPTS := flow/part/abstract.tcl flow/part/timing_model.tcl flow/common/read_sdc.tcl \
   flow/sdc/pvpu_part_views.sdc flow/sdc/pvpu_part_common.sdc
 $(PART)/abstract/inputs.sha256: $(PART)/place/pvpu_part.odb $(ABSTRACT_SCRIPTS)
-$(PART)/abstract/inputs.sha256: STAGE_SETTINGS += $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
+$(PART)/abstract/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
 $(PART)/abstract/pvpu_part.lef: $(PART)/abstract/inputs.sha256
 	$(call started,pvpu_part abstract)
-	@$(PART_ENV) PLACED_DB=$(PART)/place/pvpu_part.odb \
+	@$(PART_ENV) DB=$(PART)/place/pvpu_part.odb \
 	  $(PNR_RUN) flow/part/abstract.tcl $(call logged,$(@D)/abstract.log)
 $(PART)/abstract/pvpu_part_%.lib: $(PART)/abstract/inputs.sha256
 	$(call started,pvpu_part timing model $*)
-	@$(PART_ENV) PLACED_DB=$(PART)/place/pvpu_part.odb CORNER=$* LIB_FILES="$(LIBS_$*)" \
+	@$(PART_ENV) DB=$(PART)/place/pvpu_part.odb CORNER=$* LIB_FILES="$(LIBS_$*)" \
 	  SDC_FILE=flow/sdc/pvpu_part_views.sdc \
 	  $(PNR_RUN) flow/part/timing_model.tcl $(call logged,$(@D)/model_$*.log)
 

@@ -200,4 +200,4 @@ rdo_en       1        P + 2   ``up_rdata`` takes the read data
 rdo_bank     1        P + 2   bank whose read data goes to ``up_rdata``
 ============ ======== ======= =================================================================
 
-``bc_wdata`` is sampled at P together with the ``bc_uop`` of its micro-op, and its write lands at P + 2. In ``bc_wdata`` and ``up_rdata`` lane ``j`` occupies bits ``32j + 31`` to ``32j``. ``bc_coef`` is loaded one cycle after ``bc_uop`` of the same step (its micro-op's P + 1) and reaches the lane coefficient registers at P + 2, together with W0. The accumulators act at P + 5. ``up_rdata`` is loaded at P + 2, ``up_exp`` and ``up_sum`` at P + 7 for a dump micro-op whose P + 5 loads the dump registers.
+``bc_wdata`` is sampled at P together with the ``bc_uop`` of its micro-op, and its write lands at P + 2. In ``bc_wdata`` and ``up_rdata`` lane ``j`` occupies bits ``32j + 31`` to ``32j``. The partition reads ``bc_coef[27:0]``. Bits 31:28 (``scale[7:4]``) are reserved and not read. ``bc_coef`` is loaded one cycle after ``bc_uop`` of the same step (its micro-op's P + 1) and reaches the lane coefficient registers at P + 2, together with W0. The accumulators act at P + 5. ``up_rdata`` is loaded at P + 2, ``up_exp`` and ``up_sum`` at P + 7 for a dump micro-op whose P + 5 loads the dump registers.

@@ -1,3 +1,14 @@
 run,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,note
 part-place-1,pvpu_part,placement,0.0251,0.0,0.0071,0,,4421,SS ideal clock; 54.9% utilization; global route trial without overflow
 top-place-1,pvpu_top,placement,0.0265,0.0,0.0055,51,,36068,SS ideal clock on the partitions' trial views; trial global route overflow 0 to 51 at the inner-corner channel mouths
+part-cts-1,pvpu_part,clock tree,0.0070,0.0,0.0100,,,4591,SS and FF repair on placement estimates; macros on their nearest leaf about 40 ps late at SS
+part-cts-2,pvpu_part,clock tree,0.0060,0.0,0.0100,,,4549,each macro on its own buffer at the tree level nearest the registers' mean arrival (-6.9 to -1.8 ps)
+part-route-1,pvpu_part,detailed route,0.0051,0.0,0.0049,0,1,,detailed router from M1; slacks on global routes after repair; 287 s of detailed route
+part-route-2,pvpu_part,detailed route,0.0082,0.0,0.0060,0,6,,same scripts as part-route-1; 499 s of detailed route
+part-route-3,pvpu_part,detailed route,0.0138,0.0,0.0071,0,10,,macro clocks aimed 40 ps early; router from M1; not adopted
+part-route-4,pvpu_part,detailed route,0.0138,0.0,0.0071,0,0,,macro clocks aimed 40 ps early; router from M2; 55 s of detailed route
+part-route-5,pvpu_part,detailed route,0.0082,0.0,0.0060,0,0,,balanced macro clocks; router from M2; 33 s of detailed route; extracted SS setup 8.9 ps and FF hold 7.8 ps
+part-signoff-1,pvpu_part,sign-off,0.0144,0.0,0.0055,0,7,3411.1,SIGNOFF FAIL on part-route-2: structure; routing 7 markers; drc 16 V0.M1.AUX.3; record; area is cell area
+part-signoff-2,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF FAIL on part-route-5 with structure alone (bc_coef[31:28] unread); recorded; area is cell area
+part-signoff-ir-1,pvpu_part,sign-off (ir),,,,,,,ir alone with the top's 360 VDD and 330 VSS landing points: 0.54% (3.75 mV at 0.70 V) against 1.0%
+part-signoff-3,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF PASS on part-route-5 with the allowance for bc_coef[31:28]; IR fed at the M5 pins; area is cell area

@@ -1,4 +1,4 @@
-include = "signoff/pvpu_part.limits.toml"
+include = ["signoff/pvpu_part.limits.toml", "signoff/pvpu_part_sources.toml"]
 design = "designs/pvpu_part.json"
 
 # the locked planned size is twice the specification's 28,000 cells, so the bar
@@ -72,3 +72,8 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["bc_coef[28]", "bc_coef[29]", "bc_coef[30]", "bc_coef[31]"]
+reason = "scale[7:4] of a coefficient word is reserved and the lanes ignore it, so the partition does not register those bits"

@@ -1,0 +1,196 @@
+source flow/part/settings.tcl
+source flow/part/route_settings.tcl
+set design $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# slow and fast corners together, the macros' typical view in both
+define_corners ss ff
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner ff $lib
+}
+read_db $::env(PLACED_DB)
+source flow/common/read_sdc.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-$route_layer_top -clock M2-$route_layer_top
+
+# The platform estimates clock wires at 51 ohm/um. The tree's long wires are routed on M5, which
+# has 19 ohm/um.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# The tree builder would give the macros a tree of their own, clocked well before the registers.
+# Their clock pins are taken off the clock net here and hung on the register tree after it is built.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach pin $macro_clock_pin_names {
+    set iterm [$inst findITerm $pin]
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Leaf nets that reach the clock port through buffers and inverters alone, not through a gate
+set clock_port_net [[$block findBTerm clk] getNet]
+proc reaches_clock_port {net} {
+  global clock_port_net
+  while {$net ne $clock_port_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      return 0
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set free_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $free_leaves $net]} {
+    continue
+  }
+  if {[reaches_clock_port $net]} {
+    dict set free_leaves $net [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lrange [$iterm getAvgXY] 1 2
+      } else {
+        continue
+      }
+    }]
+  }
+}
+
+# Each macro gets a buffer of its own beside its clock pins. The macro's two clock pins would load
+# a shared leaf with about as much as 80 register clock pins.
+set macro_insts [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers {}
+foreach inst $macro_insts {
+  set pins [lmap iterm $macro_clock_pins {
+    if {[$iterm getInst] ne $inst} {
+      continue
+    }
+    set iterm
+  }]
+  lassign [lrange [[lindex $pins 0] getAvgXY] 1 2] x y
+  set best NULL
+  set best_distance inf
+  dict for {net points} $free_leaves {
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "clock tree: no register leaf reaches the clock port beside [$inst getName]"
+  }
+  foreach iterm $pins {
+    $iterm connect $best
+  }
+  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ suffix
+  set buffer [insert_buffer -buffer_cell $clock_macro_buffer \
+    -load_pins [lmap iterm $pins {get_pins "[$inst getName]/[[$iterm getMTerm] getName]"}] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clock_$suffix -net_name clknet_$suffix]
+  dict set macro_buffers [$inst getName] [list [$block findInst [get_full_name $buffer]] $best]
+}
+detailed_placement
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+source flow/common/read_sdc.tcl
+estimate_parasitics -placement
+
+# The macro's buffer is driven from the level of the register tree that brings the macro's clock
+# pin nearest to its aim at the slow corner, counted from the mean arrival of the registers.
+proc arrival_ss {pin} {
+  with_output_to_variable text {
+    report_arrival -scene ss -digits 3 [get_pins $pin]
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising arrival of clk at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+set mean [mean_clock_arrival clk ss]
+dict for {name entry} $macro_buffers {
+  lassign $entry buffer net
+  set input [$buffer findITerm A]
+  set best_net $net
+  set best_offset inf
+  while {$net ne "NULL" && $net ne $clock_port_net} {
+    $input connect $net
+    estimate_parasitics -placement
+    set offset [expr {[arrival_ss $name/[lindex $macro_clock_pin_names 0]] - $mean}]
+    if {abs($offset - $macro_clock_offset) < abs($best_offset - $macro_clock_offset)} {
+      set best_net $net
+      set best_offset $offset
+    }
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  $input connect $best_net
+  puts [format "macro clock %s from %s, %+.1f ps from the mean arrival at ss" $name [$best_net getName] $best_offset]
+}
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
+
+# setup and hold at both corners, with hold margin for the flat timing of the cluster
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $reports/cts_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $reports/cts_hold_$corner.txt
+}
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_latency -digits 1 > $reports/cts_latency.txt
+foreach corner {ss ff} {
+  puts [format "mean clock arrival %s %.1f" $corner [mean_clock_arrival clk $corner]]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $results/$design.odb
+write_def $results/$design.def

@@ -1,0 +1,25 @@
+# clock tree, skew in ps
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# register-file macros on the register tree, aimed at this offset from the registers' mean
+# arrival at SS, in ps
+set macro_clock_pin_names {rclk wclk}
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_offset 0
+
+# timing repair, in ps
+set setup_margin 5
+set hold_margin 10
+
+# finish: fill of both thresholds, since the filler must match the implant of the cells beside it
+set fill_cells {}
+foreach vt {L R} {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${kind}_ASAP7_75t_$vt
+  }
+}

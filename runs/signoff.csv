@@ -1,0 +1,17 @@
+name,figure,value
+pvpu_part,bench_cycles,16606
+pvpu_part,bench_cycles_per_output,10
+pvpu_part,bench_workload_end_ns,13058
+pvpu_part,bench_workload_start_ns,9904
+pvpu_part,cell_area_um2,3411.09
+pvpu_part,core_area_um2,8058.66
+pvpu_part,die_area_um2,8092.95
+pvpu_part,excepted_endpoints,0
+pvpu_part,exceptions,4
+pvpu_part,hold_slack_ns,0.010347
+pvpu_part,period_ns,0.8138
+pvpu_part,power_mw,39.9974
+pvpu_part,setup_slack_ns,0.014822
+pvpu_part,synth_cells,20576
+pvpu_part,timed_endpoints,13952
+pvpu_part,wire_length_um,123921
