@@ -12,3 +12,10 @@ part-signoff-1,pvpu_part,sign-off,0.0144,0.0,0.0055,0,7,3411.1,SIGNOFF FAIL on p
 part-signoff-2,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF FAIL on part-route-5 with structure alone (bc_coef[31:28] unread); recorded; area is cell area
 part-signoff-ir-1,pvpu_part,sign-off (ir),,,,,,,ir alone with the top's 360 VDD and 330 VSS landing points: 0.54% (3.75 mV at 0.70 V) against 1.0%
 part-signoff-3,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF PASS on part-route-5 with the allowance for bc_coef[31:28]; IR fed at the M5 pins; area is cell area
+top-cts-1,pvpu_top,clock tree,0.0594,0.0,0.0062,,,,trial views with a 2 fF clock pin; scan_en budget of the flow constraints; repeaters kept out of the channel mouths; flow constraints on placement estimates
+top-route-1,pvpu_top,detailed route,0.0333,0.0,0.0086,0,0,,trial views; M8 at 10.8 um for each rail; notch pins two tracks back; slack on global-route estimates
+top-final-1,pvpu_top,final views,-0.0180,-0.0211,-0.0122,0,0,,trial views; extracted; func SS missed on op_data[35] routed 180 um; shift reset crossings missed by 3.795 ns before the shift constraint fix
+top-cts-2,pvpu_top,clock tree,0.0,0.0,0.0068,,,36842,final partition views; tree to 40 ps then evened to 20 ps; top registers 285.7 to 305.3 ps at SS; flow constraints on placement estimates
+top-final-2,pvpu_top,final views,0.0173,0.0,0.0081,0,0,37028,final partition views; extracted; func SS setup and FF hold in func and shift; clock slew 37.7 ps at TT
+flat-timing-1,pvpu_top+pvpu_part,flat timing,0.0147,0.0,0.0081,,,,both levels' final netlists and extracted parasitics; func SS setup and FF hold; fails as it should on a 700 ps period
+part-signoff-4,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF PASS recorded; IR fed at the top's 360 VDD and 330 VSS landing points: 0.54% (3.75 mV) against 1.0%; 712 s on 4 cores
