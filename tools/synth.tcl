@@ -41,6 +41,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# reset bypass cells stay as instantiated, so the raw reset leaves the functional cone
+set bypass [get_cells -hierarchical *reset_sync.u_bypass_*]
+if {[llength $bypass]} {
+  set_dont_touch $bypass
+}
+
 synthesize -stages $results/stages
 write_netlist $results/$design.v
 
