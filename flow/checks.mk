@@ -8,7 +8,7 @@ checks-top: top-scan stats
   fourstate-negative latency-negative part-scan-negative stats-negative
 
 CHECK_RTL = rtl/pvpu_pkg.sv $(filter-out rtl/pvpu_pkg.sv,$(sort $(wildcard rtl/pvpu_*.sv)))
-CHECK_MODELS = $(sort $(wildcard rtl/macros/*.sv)) tb/models/ICGx1_ASAP7_75t_R.v
+CHECK_MODELS = $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard tb/models/*.v))
 
 # four-state reset run of the top and of the partition alone, from an unknown start
 fourstate_top = python3 scripts/sim_check.py --name fourstate-top --log $(1) \

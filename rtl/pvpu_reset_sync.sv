@@ -14,6 +14,22 @@ module pvpu_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // test-mode bypass
+  // The bypass is built from kit cells and kept through synthesis. Left to synthesis, it was
+  // merged into one cell with a redundant term that keeps the raw reset in the functional cone.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(test_mode_n),
+    .B2(stage2),
+    .Y(rst_out_n)
+  );
 
 endmodule

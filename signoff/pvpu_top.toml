@@ -59,3 +59,30 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside pins, synchronized for assertion and release"
+
+# the synchronized reset of each domain reaches the other only through two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.stage2", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "each side sees the other's reset for the common-reset exchange and the CORE_RESET status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake_apb.req", "u_handshake_core.ack", "u_handshake_core.common_req", "u_handshake_apb.common_ack", "u_handshake_core.reset_note", "u_apb.reset_note_ack"]
+reason = "request and acknowledge levels of the four-phase handshakes, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake_apb.req_addr", "u_handshake_apb.req_write", "u_handshake_apb.req_wdata"]
+reason = "request payload, held stable while the request is high and used by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake_core.resp_rdata", "u_handshake_core.resp_err"]
+reason = "response, held stable while the acknowledge is high and taken by the APB side only after its synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[58]", "op_data[59]", "op_data[60]", "op_data[61]", "op_data[62]", "op_data[63]", "paddr[0]", "paddr[1]"]
+reason = "op_data[63:58] is reserved and ignored, and APB addresses are word addresses, so paddr[1:0] is ignored"
