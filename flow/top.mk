@@ -3,7 +3,7 @@
 TOP := $(BUILD)/pvpu_top
 TOP_RTL := rtl/pvpu_pkg.sv $(filter-out rtl/pvpu_pkg.sv,$(sort $(wildcard rtl/pvpu_*.sv)))
 TOP_SDC := $(wildcard flow/sdc/pvpu_top*.sdc)
-PART_ABSTRACT ?= $(PART)/abstract
+PART_ABSTRACT ?= $(PART)/final
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PART_ABSTRACT)/pvpu_part.lef
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_ss.lib
 TOP_ENV = DESIGN_NAME=pvpu_top RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) SDC_FILE=flow/sdc/pvpu_top.sdc
@@ -52,3 +52,121 @@ $(TOP)/place/pvpu_top.png: $(TOP)/place/pvpu_top.odb flow/top/picture.tcl
 # sign-off's supply sources at the bumps, as the power grid lays them out
 signoff/pvpu_top_bumps.toml: $(TOP)/pdn/pvpu_top.odb
 	cp $(TOP)/pdn/bumps.toml $@
+
+# clock tree, routing and the final views, each stage on both corners with the partition's views
+TOP_FAST_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_ff.lib
+TOP_CORNER_ENV = $(TOP_PNR_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" ADDITIONAL_FAST_LIBS="$(TOP_FAST_LIBS)"
+TOP_CORNER_SCRIPTS := flow/top/corners.tcl flow/top/clock_report.tcl flow/common/read_sdc.tcl
+
+top-cts: $(TOP)/cts/pvpu_top.odb
+.PHONY: top-cts
+
+$(TOP)/cts/inputs.sha256: $(TOP)/place/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
+  flow/top/cts.tcl $(TOP_CORNER_SCRIPTS)
+$(TOP)/cts/inputs.sha256: STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(TOP)/cts/pvpu_top.odb: $(TOP)/cts/inputs.sha256
+	$(call started,pvpu_top clock tree)
+	@$(TOP_CORNER_ENV) START_ODB=$(TOP)/place/pvpu_top.odb \
+	  $(PNR_RUN) flow/top/cts.tcl $(call logged,$(@D)/cts.log)
+	@grep -h "^clock:" $(@D)/cts.log; cat $(@D)/cts_clock.txt
+
+top-route: $(TOP)/route/pvpu_top.odb
+.PHONY: top-route
+
+$(TOP)/route/inputs.sha256: $(TOP)/cts/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
+  flow/top/route.tcl flow/top/built_sdc.tcl $(TOP_CORNER_SCRIPTS)
+$(TOP)/route/inputs.sha256: STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(TOP)/route/pvpu_top.odb: $(TOP)/route/inputs.sha256
+	$(call started,pvpu_top routing)
+	@$(TOP_CORNER_ENV) START_ODB=$(TOP)/cts/pvpu_top.odb \
+	  $(PNR_RUN) flow/top/route.tcl $(call logged,$(@D)/route.log)
+	@grep -h "^route:\|GRT-9011\|GRT-9038\] Overflow of\|Total  " $(@D)/route.log; head -20 $(@D)/route_timing.txt
+
+# final views: fill, netlist and extracted parasitics, then timing in each mode and corner on its own
+TOP_FINAL := $(TOP)/final
+top-final: $(TOP_FINAL)/timing.txt
+.PHONY: top-final
+
+$(TOP_FINAL)/inputs.sha256: $(TOP)/route/pvpu_top.odb $(TOP_MACRO_LIBS) flow/top/finish.tcl
+$(TOP_FINAL)/pvpu_top.spef: $(TOP_FINAL)/inputs.sha256
+	$(call started,pvpu_top final views)
+	@$(TOP_PNR_ENV) START_ODB=$(TOP)/route/pvpu_top.odb \
+	  $(PNR_RUN) flow/top/finish.tcl $(call logged,$(@D)/finish.log)
+
+TOP_MODES := func shift
+TOP_TIMING_CORNERS := ss ff tt
+TOP_TIMING := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_TIMING_CORNERS),$(TOP_FINAL)/summary_$(mode)_$(corner).txt))
+$(TOP_FINAL)/summary_%.txt: $(TOP_FINAL)/pvpu_top.spef $(TOP_SDC) $(PART_ABSTRACT)/pvpu_part_ss.lib \
+  $(PART_ABSTRACT)/pvpu_part_ff.lib $(PART_ABSTRACT)/pvpu_part_tt.lib flow/top/timing.tcl flow/top/clock_report.tcl
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  DESIGN_NAME=pvpu_top REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner LIB_FILES="$(LIBS_$(word 2,$(subst _, ,$*)))" \
+	  ADDITIONAL_LIBS="$(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_$$corner.lib" \
+	  FINAL_ODB=$(TOP_FINAL)/pvpu_top.odb SPEF_FILE=$(TOP_FINAL)/pvpu_top.spef \
+	  $(PNR_RUN) flow/top/timing.tcl $(call logged,$(@D)/timing_$*.log)
+
+# every mode and corner in one table; negative slack or a clock slew over 60 ps at the typical
+# corner fails the stage once all of them are written
+$(TOP_FINAL)/timing.txt: $(TOP_TIMING)
+	@cat $^ | tee $@.new
+	@mv $@.new $@
+	@awk '{ for (i = 4; i <= 10; i += 2) if ($$i + 0 < 0) bad = 1 } \
+	  $$2 == "tt" && $$12 + 0 > 60 { bad = 1 } END { exit bad }' $@ \
+	  || { echo "top timing: negative slack or clock slew over 60 ps"; exit 1; }
+
+# the assembled layout: the kit's cells and the partitions' own layouts in the routed top, the
+# coefficient macros as black boxes
+PART_FINAL ?= $(PART)/final
+top-gds: $(TOP_FINAL)/pvpu_top.gds
+.PHONY: top-gds
+
+$(TOP_FINAL)/pvpu_top.gds: $(TOP_FINAL)/pvpu_top.spef $(PART_FINAL)/pvpu_part.gds flow/top/merge_gds.py
+	$(call started,pvpu_top layout merge)
+	@KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$(TOP_FINAL)/pvpu_top.def \
+	  ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" BLACK_BOXES=fakeram7_256x32 GDS_OUT=$@ \
+	  GDS_FILES="$(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART_FINAL)/pvpu_part.gds" \
+	  $(PYTHON_EXE) flow/top/merge_gds.py $(call logged,$(@D)/merge_gds.log)
+	@grep "^merge:" $(@D)/merge_gds.log
+
+# supply sources of the partition's drop analysis: where the top's via stacks land on its straps
+signoff/pvpu_part_sources.toml: $(TOP)/pdn/pvpu_top.odb flow/top/landings.tcl
+	START_ODB=$< SOURCES_FILE=$@ $(PNR_RUN) flow/top/landings.tcl > $(TOP)/pdn/landings.log 2>&1 \
+	  || { tail -20 $(TOP)/pdn/landings.log; exit 1; }
+	@grep "^landings:" $(TOP)/pdn/landings.log
+
+# flat timing of both levels from their final netlists and extracted parasitics
+FLAT := $(BUILD)/flat
+flat-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,ss ff,$(FLAT)/flat_$(mode)_$(corner).pass))
+	@cat $(^:.pass=.txt)
+.PHONY: flat-timing flat-timing-check
+
+$(FLAT)/pvpu_part.spef: $(PART_FINAL)/pvpu_part.def flow/top/extract.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$< SPEF_OUT=$@ MACRO_LEFS="$(ADDITIONAL_LEFS)" \
+	  $(PNR_RUN) flow/top/extract.tcl > $(@D)/extract_part.log 2>&1 || { tail -20 $(@D)/extract_part.log; exit 1; }
+
+FLAT_INPUTS = PART_NETLIST=$(PART_FINAL)/pvpu_part.v TOP_NETLIST=$(TOP_FINAL)/pvpu_top.v \
+  PART_SPEF=$(FLAT)/pvpu_part.spef TOP_SPEF=$(TOP_FINAL)/pvpu_top.spef \
+  MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(ADDITIONAL_LEFS)"
+FLAT_LIBS = $(LIBS_$(1)) $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+$(FLAT)/flat_%.pass: $(FLAT)/pvpu_part.spef $(TOP_FINAL)/pvpu_top.spef $(PART_FINAL)/pvpu_part.v $(TOP_SDC) \
+  flow/top/flat_timing.tcl flow/top/clock_report.tcl
+	$(call started,flat timing $*)
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner SDC_FILE=flow/sdc/pvpu_top_$$mode.sdc \
+	  LIB_FILES="$(call FLAT_LIBS,$(word 2,$(subst _, ,$*)))" $(FLAT_INPUTS) \
+	  $(PNR_RUN) flow/top/flat_timing.tcl $(call logged,$(@D)/flat_$*.log)
+	@grep -h "^result" $(@D)/flat_$*.txt > $@
+
+# the same check on a copy of the functional constraints with the core period cut to 700 ps must
+# fail, or the flat timing proves nothing
+flat-timing-check: $(FLAT)/pvpu_part.spef $(TOP_FINAL)/pvpu_top.spef $(PART_FINAL)/pvpu_part.v
+	@rm -rf $(FLAT)/cut && mkdir -p $(FLAT)/cut
+	@sed 's/-period 813.8 /-period 700.0 /' flow/sdc/pvpu_top_func.sdc > $(FLAT)/cut/pvpu_top_func.sdc
+	@grep -q -- "-period 700.0 " $(FLAT)/cut/pvpu_top_func.sdc
+	@if REPORTS_DIR=$(FLAT)/cut MODE=func CORNER=ss SDC_FILE=$(FLAT)/cut/pvpu_top_func.sdc \
+	  LIB_FILES="$(call FLAT_LIBS,ss)" $(FLAT_INPUTS) \
+	  $(PNR_RUN) flow/top/flat_timing.tcl > $(FLAT)/cut/flat.log 2>&1; then \
+	  echo "flat timing passed with a 700 ps core period"; exit 1; fi
+	@grep -q "^result: negative slack" $(FLAT)/cut/flat_func_ss.txt
+	@echo "flat timing fails as it should on a 700 ps core period:"; grep "^overall" $(FLAT)/cut/flat_func_ss.txt

@@ -18,6 +18,11 @@ set pclk_scan_delay [expr {0.4 * 10000.0}]
 
 source flow/sdc/pvpu_top_common.sdc
 
+# scan_en changes only between shift and capture, at the 10 ns test clock, and is constant in both
+# sign-off modes. it reaches the far strip through about 300 um of buffers, which is timed here at
+# the core period from the port itself, in place of the 40% share, so repair does not chase it
+set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
+
 # asynchronous resets
 # rst_n and presetn only feed their own two-flop reset synchronizers, so each is bounded
 # to one core period and has no hold check

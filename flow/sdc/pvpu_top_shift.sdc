@@ -20,9 +20,8 @@ set pclk_scan_delay 4000.0
 source flow/sdc/pvpu_top_common.sdc
 
 # resets
-# test_mode bypasses both reset synchronizers, so in shift the reset ports are ordinary
-# inputs of their own clock
-set_input_delay {*}$core_outside -max $clk_scan_delay [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_outside -max $pclk_scan_delay [get_ports presetn]
-set_input_delay {*}$apb_outside -min 0.0 [get_ports presetn]
+# both resets stay released for the whole shift, and test_mode bypasses their synchronizers. a reset
+# port that switched here would reach the other clock's synchronizer too, a crossing that no
+# bound of one core period can hold behind a 4 ns input delay, so both are held at 1
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]

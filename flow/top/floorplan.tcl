@@ -111,11 +111,22 @@ proc fence {name x1 y1 x2 y2 pattern} {
   }
   return $count
 }
+# the upper operation word takes the west end of the strip above u_part2, below its pins
+set word_width [expr {8 * $um}]
 for {set i 0} {$i < 4} {incr i} {
-  set strip_cells($i) [fence strip$i $part_x($i) [expr {$part_top + $halo}] \
+  set strip_west($i) [expr {$i == 2 ? $part_x($i) + $word_width : $part_x($i)}]
+  set strip_cells($i) [fence strip$i $strip_west($i) [expr {$part_top + $halo}] \
     [expr {$part_x($i) + $part_width}] [expr {$notch_y - $inset}] "^u_strip$i\[./\]"]
 }
 set wrap_cells [fence win_wrap [expr {$part_east + $halo}] $part_y0 $die_width $part_top {^u_win_wrap[./]}]
+
+# upper operation word at the inner corner
+# op_data[63:32] enters on the notch's south edge, where every bus to the east strips turns the
+# corner, and its wires to a register in the hub were routed round the channels. the register's
+# bits stand right below their pins instead, so the input budget covers only the short way in and
+# the way round the corner to the sequencer has a whole cycle
+set word_cells [fence operation_word $part_x(2) [expr {$part_top + $halo}] \
+  $strip_west(2) [expr {$notch_y - $inset}] {^u_op_decode\.word\\?\[(3[2-9]|4[0-9]|5[0-7])\\?\]}]
 
 source flow/top/pins.tcl
 
@@ -128,10 +139,11 @@ puts $report "die [microns $die_width] x [microns $die_height] um, notch x >= [m
 puts $report "core inset at the notch [microns $inset] um"
 for {set i 0} {$i < 4} {incr i} {
   puts $report "u_part$i [microns $part_x($i)] [microns $part_y0] to [microns [expr {$part_x($i) + $part_width}]] [microns $part_top]"
-  puts $report "strip$i [microns $part_x($i)] [microns [expr {$part_top + $halo}]] to [microns [expr {$part_x($i) + $part_width}]] [microns [expr {$notch_y - $inset}]], $strip_cells($i) cells"
+  puts $report "strip$i [microns $strip_west($i)] [microns [expr {$part_top + $halo}]] to [microns [expr {$part_x($i) + $part_width}]] [microns [expr {$notch_y - $inset}]], $strip_cells($i) cells"
 }
 puts $report "channel [microns $channel] um"
 puts $report "win_wrap [microns [expr {$part_east + $halo}]] [microns $part_y0] to [microns $die_width] [microns $part_top], $wrap_cells cells"
+puts $report "upper operation word [microns $part_x(2)] to [microns $strip_west(2)], $word_cells cells"
 foreach name $coefficient_macros {
   lassign $macro_location($name) x y
   puts $report "$name [microns $x] [microns $y]"

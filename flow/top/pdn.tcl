@@ -13,13 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
 # M1 and M2 rails, M5 straps over the top's rows, and an M8 and M9 mesh that carries power only.
-# M8 crosses the partitions every 5.4 um for each rail, which spaces the landings on their M5 straps.
-# the M5 to M8 stacks land on M6 and M7 pads, which take 78 nm cut pitch for the V6 spacing rule
+# M8 crosses the partitions every 10.8 um for each rail, which spaces the landings on their M5 straps.
+# the M5 to M8 stacks land on M6 and M7 pads, which take 78 nm cut pitch for the V6 spacing rule.
+# each pad blocks the M6 tracks under its M8 strap, so a 5.4 um pitch closed 57% of M6 over the
+# partitions and global routing overflowed where the buses to the east strips cross their edges
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.35
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

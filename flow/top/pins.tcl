@@ -33,10 +33,14 @@ proc pin_row {ports edge edge_at start step} {
 }
 
 # clock, reset and operations at the inner corner, on both notch edges
-# clk and rst_n take the corner itself, so the clock tree starts beside the hub
+# clk and rst_n take the corner itself, so the clock tree starts beside the hub. the upper half of
+# op_data starts four grid steps east of the corner, because every bus from the hub to the east
+# strips bends in the strip's gcells right at the corner, and pins there left no tracks to turn in.
+# the router takes the notch as an obstruction, so these pins stand two tracks back from its edges
+set notch_clearance [expr {2 * $track_pitch}]
 set corner_pins [concat clk rst_n op_valid op_ready [bus op_data 0 31]]
-pin_row $corner_pins east $notch_x [expr {$notch_y + $grid_y}] $pin_pitch
-pin_row [bus op_data 32 63] north $notch_y [expr {$notch_x + $grid_y}] $pin_pitch
+pin_row $corner_pins east [expr {$notch_x - $notch_clearance}] [expr {$notch_y + $grid_y}] $pin_pitch
+pin_row [bus op_data 32 63] north [expr {$notch_y - $notch_clearance}] [expr {$notch_x + 4 * $grid_y}] $pin_pitch
 
 # samples and results on the west edge, at the south end of the upper west quadrant beside the FIFOs
 set sample_pins [concat smp_valid smp_ready [bus smp_data 0 127]]

@@ -16,21 +16,60 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # signals on M2 to M7, M6 and M7 over the partitions; M8 and M9 carry power only
 set_routing_layers -signal M2-M7
 
+# channel mouths
+# every bus from the hub to the strips east of the inner corner bends there, and placement put its
+# repeaters at the bends, over the channel mouths, where global routing then ran out of tracks.
+# partial blockages hold the mouths to 20% while cells are placed, so the repeaters spread along
+# the strips. they go before the check, since the mouths' fixed tap cells lie under them
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+set partitions [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pvpu_part"} continue
+  list $inst [[$inst getBBox] xMin]
+}]]
+set strip_top [[lindex [[$block findRegion strip0] getBoundaries] 0] yMax]
+set mouths {}
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  set box [[lindex $west 0] getBBox]
+  set mouth [odb::dbBlockage_create $block [$box xMax] [expr {[$box yMax] - 10 * $um}] \
+    [[[lindex $east 0] getBBox] xMin] $strip_top]
+  $mouth setMaxDensity 20
+  lappend mouths $mouth
+}
+
 # first placement, which the scan chains are ordered by
 global_placement -timing_driven -density 0.6
 source flow/top/scan_stitch.tcl
 
 global_placement -timing_driven -incremental -density 0.6
+
+# lockup latches
+# the incremental placement pulls each latch toward the chain's flip-flop before it, once 190 um
+# away across the band, and the half cycle from the latch into the partition then failed. each
+# goes back beside its partition's scan input and is held there from the first legal placement
+set lockup_latches {}
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_lockup_(\d+)_(\d+)$} [$inst getName] -> part chain]} continue
+  set pin [[[$block findInst u_part$part] findITerm "scan_in\[$chain\]"] getBBox]
+  $inst setLocation [$pin xMin] [expr {[$pin yMax] + $um}]
+  lappend lockup_latches $inst
+}
 estimate_parasitics -placement
 repair_design
 
 # timing is repaired on legal places, since buffers of the first placement that fell in the notch
 # or over a partition move far when they are legalized
 detailed_placement
+foreach inst $lockup_latches {
+  $inst setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+foreach mouth $mouths {
+  odb::dbBlockage_destroy $mouth
+}
 check_placement
 
 # placed timing at the slow corner with the partitions' views, ideal clocks, first as repair saw it

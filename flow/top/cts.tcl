@@ -1,0 +1,126 @@
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+source flow/top/corners.tcl
+read_db $::env(START_ODB)
+source flow/common/read_sdc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# clock wires are estimated on M5, where the trunks run, in place of the platform's clock value
+# of 51 ohm/um, which is for M2 and M3
+set_wire_rc -clock -layer M5
+
+# coefficient macros
+# the tree builder would give the macros a tree of their own beside the partitions, clocked far
+# from the hub's registers. they leave the clock before the tree is built and hang on a leaf of
+# the register tree afterwards
+set block [ord::get_db_block]
+set coefficient_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    [$inst findITerm clk] disconnect
+    lappend coefficient_macros $inst
+  }
+}
+
+# trees of clk and pclk
+# the partitions' clk pins are sinks whose own insertion delay, from their timing views, is
+# balanced against the top's registers, so the top's leaves at a partition pin arrive earlier by it.
+# the builder keeps back about 40 ps for routing and, held to 20 ps, once left the east strips
+# 56 ps late; it builds to 40 ps and the tree is then evened out to 20 ps
+clock_tree_synthesis -max_skew 40 -apply_ndr half
+repair_clock_tree -max_skew 20 -no_timing -judge_by skew
+
+# a leaf net of the clk tree that no clock gate lies above
+proc ungated_leaf {net} {
+  set seen 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [incr seen] > 64} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}
+}
+
+foreach macro $coefficient_macros {
+  set pin [[$macro findITerm clk] getBBox]
+  set pin_x [$pin xMin]
+  set pin_y [$pin yMin]
+  set best ""
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {[[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      if {![ungated_leaf $net]} continue
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the clk tree for [$macro getName]"
+  }
+
+  # a copy of the leaf's buffer beside the macro, on the leaf's own parent net, so the macro's
+  # clock passes as many cells as the registers' and its slew stays that of a leaf
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+  [$macro findITerm clk] connect $parent
+  set name [$macro getName]
+  regsub -all {[.]} $name _ name
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins [$macro getName]/clk] \
+    -location [list [ord::dbu_to_microns [expr {$pin_x - 2 * [$block getDbUnitsPerMicron]}]] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name clkbuf_$name -net_name clknet_$name
+  puts "clock: [$macro getName] on [$parent getName] by a [[$leaf_buffer getMaster] getName], as the leaf [$best getName]"
+}
+
+# constraints again on the built tree, so the port delays count from the mean register arrival
+set ::clock_tree_built 1
+source flow/common/read_sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair at both corners
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# tree and timing at both corners
+estimate_parasitics -placement
+source flow/top/clock_report.tcl
+clock_report $reports/cts_clock.txt [dict create ss [lindex $::env(ADDITIONAL_LIBS) end] \
+  ff [lindex $::env(ADDITIONAL_FAST_LIBS) end]]
+report_clock_skew > $reports/cts_skew.txt
+report_clock_latency >> $reports/cts_skew.txt
+set timing $reports/cts_timing.txt
+report_checks -path_delay max -corner ss -format slack_only > $timing
+report_checks -path_delay min -corner ss -format slack_only >> $timing
+report_checks -path_delay max -corner ff -format slack_only >> $timing
+report_checks -path_delay min -corner ff -format slack_only >> $timing
+report_tns -digits 1 >> $timing
+report_checks -path_delay max -corner ss -group_path_count 3 -digits 1 >> $timing
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 >> $timing
+
+write_db $results/pvpu_top.odb
+write_def $results/pvpu_top.def

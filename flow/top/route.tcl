@@ -1,0 +1,91 @@
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+source flow/top/corners.tcl
+read_db $::env(START_ODB)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+source flow/top/built_sdc.tcl
+
+# signals on M2 to M7, clock trunks on M5 to M7; over the partitions the abstract leaves M6 and M7
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# notch
+# the program-control partition owns it, so every routing layer is closed there
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax]} {
+    set notch_x $x
+  }
+  if {$y > [$die yMin] && $y < [$die yMax]} {
+    set notch_y $y
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    $notch_x $notch_y [$die xMax] [$die yMax]
+}
+
+# no buffers against crosstalk, which no limit here asks for and which the repair would otherwise
+# put on every long wire over the partitions
+set_signoff_parts -noise_cures 0
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair on the global routes at both corners
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# a call that stalls leaves its wires, and the next one goes on from them
+proc route_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file r]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $markers
+}
+
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set markers [route_markers $reports/route_drc.rpt]
+  puts "route: call $call, $markers router violations"
+  if {$markers == 0} {
+    break
+  }
+}
+
+# repair on extracted parasitics at both corners, which routes each round again
+if {$markers == 0} {
+  repair_routed_timing -setup_margin 5 -hold_margin 5 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+  detailed_route -check_only -output_drc $reports/route_drc.rpt
+  set markers [route_markers $reports/route_drc.rpt]
+  puts "route: after repair on extracted parasitics, $markers router violations"
+}
+
+set timing $reports/route_timing.txt
+report_checks -path_delay max -corner ss -format slack_only > $timing
+report_checks -path_delay min -corner ss -format slack_only >> $timing
+report_checks -path_delay max -corner ff -format slack_only >> $timing
+report_checks -path_delay min -corner ff -format slack_only >> $timing
+report_tns -digits 1 >> $timing
+report_checks -path_delay max -corner ss -group_path_count 3 -digits 1 >> $timing
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 >> $timing
+
+write_db $results/pvpu_top.odb
+write_def $results/pvpu_top.def
+if {$markers > 0} {
+  error "$markers router violations remain, listed in $reports/route_drc.rpt"
+}
