@@ -236,7 +236,7 @@ Clock        Period                   Domain
 ``pclk``     10 ns (func and shift)   APB registers, asynchronous to ``clk``
 ============ ======================== =========================================================
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. In ``func``, ``clk`` may stop or slow while ``pclk`` runs, and core-side APB transfers then wait for it.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and ``presetn`` are held released (high), and both clocks run at 10 ns. In ``func``, ``clk`` may stop or slow while ``pclk`` runs, and core-side APB transfers then wait for it.
 
 Resets
 ------
