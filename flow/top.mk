@@ -170,3 +170,15 @@ flat-timing-check: $(FLAT)/pvpu_part.spef $(TOP_FINAL)/pvpu_top.spef $(PART_FINA
 	  echo "flat timing passed with a 700 ps core period"; exit 1; fi
 	@grep -q "^result: negative slack" $(FLAT)/cut/flat_func_ss.txt
 	@echo "flat timing fails as it should on a 700 ps core period:"; grep "^overall" $(FLAT)/cut/flat_func_ss.txt
+
+# picture of the routed top
+top-picture: $(TOP_FINAL)/pvpu_top.png
+.PHONY: top-picture
+$(TOP_FINAL)/pvpu_top.png: $(TOP_FINAL)/pvpu_top.def flow/top/picture_final.tcl
+	DEF=$(TOP_FINAL)/pvpu_top.def PNG=$@ ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture_final.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
+
+# the README's picture, cut to 64 colours
+runs/pvpu_top_routed.png: $(TOP_FINAL)/pvpu_top.png
+	convert $< -resize 640x -colors 64 PNG8:$@

@@ -19,3 +19,6 @@ top-cts-2,pvpu_top,clock tree,0.0,0.0,0.0068,,,36842,final partition views; tree
 top-final-2,pvpu_top,final views,0.0173,0.0,0.0081,0,0,37028,final partition views; extracted; func SS setup and FF hold in func and shift; clock slew 37.7 ps at TT
 flat-timing-1,pvpu_top+pvpu_part,flat timing,0.0147,0.0,0.0081,,,,both levels' final netlists and extracted parasitics; func SS setup and FF hold; fails as it should on a 700 ps period
 part-signoff-4,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF PASS recorded; IR fed at the top's 360 VDD and 330 VSS landing points: 0.54% (3.75 mV) against 1.0%; 712 s on 4 cores
+part-signoff-5,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF PASS again after the top's reset synchronizer changed (a file of the partition's bench); partition netlist and GDS byte-identical to part-signoff-4
+top-final-3,pvpu_top,final views,0.0,0.0,0.0080,0,0,,kept reset bypass; router closed in the third call after taking up the marked nets' wires; clock slew 62.8 ps at TT on u_strip2 over the 60 ps limit; east partitions' clocks 22 ps late
+flat-timing-2,pvpu_top+pvpu_part,flat timing,-0.0092,-0.0451,0.0086,,,,on top-final-3; func SS misses on op_data[34:57] into the operation register by 9.2 ps because the east partitions' late clocks move the mean; shift passes

@@ -69,8 +69,15 @@ set unannotated [lmap line [split $annotation \n] {
   if {![string match { *} $line]} continue
   string trim $line
 }]
-set missing [lsearch -all -inline -not -regexp $unannotated {/CON$|/spare_|/H$|/L$}]
-puts $report "unannotated drivers [llength $unannotated], of them not ties or spares [llength $missing]"
+set missing {}
+foreach pin [lsearch -all -inline -not -regexp $unannotated {/CON$|/spare_|/H$|/L$}] {
+  # an output that drives no load, such as an adder's unused sum, has no wire to extract
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction == input"]
+  if {[llength $loads]} {
+    lappend missing $pin
+  }
+}
+puts $report "unannotated drivers [llength $unannotated], of them loaded and not ties or spares [llength $missing]"
 if {[llength $missing]} {
   close $report
   error "drivers without parasitics: [lrange $missing 0 9]"

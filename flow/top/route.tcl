@@ -57,12 +57,35 @@ proc route_markers {file} {
   return $markers
 }
 
-for {set call 1} {$call <= 3} {incr call} {
+# nets named by the router's violations
+proc marked_nets {file} {
+  set channel [open $file r]
+  set names [lsort -unique [regexp -all -inline -line {net:[^ ]+} [read $channel]]]
+  close $channel
+  return [lmap name $names {string range $name 4 end}]
+}
+
+# a call that stalls on a few knots at the inner corner leaves them to the next one with the
+# marked nets' wires taken up, so that they are routed again on their guides
+for {set call 1} {$call <= 5} {incr call} {
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
   set markers [route_markers $reports/route_drc.rpt]
   puts "route: call $call, $markers router violations"
   if {$markers == 0} {
     break
+  }
+  if {$call >= 2} {
+    set taken 0
+    foreach name [marked_nets $reports/route_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr taken
+      }
+    }
+    puts "route: wires of $taken marked nets taken up"
   }
 }
 
