@@ -63,7 +63,7 @@ top-cts: $(TOP)/cts/pvpu_top.odb
 
 $(TOP)/cts/inputs.sha256: $(TOP)/place/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
   flow/top/cts.tcl $(TOP_CORNER_SCRIPTS)
-$(TOP)/cts/inputs.sha256: STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(TOP)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
 $(TOP)/cts/pvpu_top.odb: $(TOP)/cts/inputs.sha256
 	$(call started,pvpu_top clock tree)
 	@$(TOP_CORNER_ENV) START_ODB=$(TOP)/place/pvpu_top.odb \
@@ -75,7 +75,7 @@ top-route: $(TOP)/route/pvpu_top.odb
 
 $(TOP)/route/inputs.sha256: $(TOP)/cts/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
   flow/top/route.tcl flow/top/built_sdc.tcl $(TOP_CORNER_SCRIPTS)
-$(TOP)/route/inputs.sha256: STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(TOP)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
 $(TOP)/route/pvpu_top.odb: $(TOP)/route/inputs.sha256
 	$(call started,pvpu_top routing)
 	@$(TOP_CORNER_ENV) START_ODB=$(TOP)/cts/pvpu_top.odb \

@@ -43,10 +43,10 @@ name = "shift"
 sdc = ["flow/sdc/pvpu_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "pvpu_part/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops become scan flip-flops after the floorplan and are stitched, with lockup latches, after placement"
+reason = "flip-flops become scan flip-flops after the floorplan and are stitched, with lockup latches, after placement; the partitions' chain inputs then come from the lockup latches and are compared as in functional mode"
 
 [[allow]]
 what = "latch"
