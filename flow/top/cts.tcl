@@ -32,8 +32,10 @@ foreach inst [$block getInsts] {
 # balanced against the top's registers, so the top's leaves at a partition pin arrive earlier by it.
 # the builder keeps back about 40 ps for routing and, held to 20 ps, once left the east strips
 # 56 ps late; it builds to 40 ps and the tree is then evened out to 20 ps
-clock_tree_synthesis -max_skew 40 -apply_ndr half
-repair_clock_tree -max_skew 20 -no_timing -judge_by skew
+# the east strips' leaves once reached 79 ps of slew at SS and 63 ps at TT, over the 60 ps limit
+# at TT, so the leaves are held to 60 ps at SS as well
+clock_tree_synthesis -max_skew 40 -max_sink_slew 60 -apply_ndr half
+repair_clock_tree -max_skew 20 -max_slew 60 -no_timing -judge_by skew
 
 # a leaf net of the clk tree that no clock gate lies above
 proc ungated_leaf {net} {

@@ -55,6 +55,9 @@ foreach inst [$block getInsts] {
   lappend lockup_latches $inst
 }
 estimate_parasitics -placement
+
+# a buffer on every port, so that no port meets logic directly
+buffer_ports
 repair_design
 
 # timing is repaired on legal places, since buffers of the first placement that fell in the notch
