@@ -177,7 +177,7 @@ The sample and result FIFOs and the APB registers have no region. In top-place-1
 Top pins
 ^^^^^^^^
 
-The top's pins stand on every fourth track (0.192 um), M4 on vertical edges and M5 on horizontal ones. Positions are for the part-place-1 outline.
+The top's pins stand on every fourth track (0.192 um), M4 on vertical edges and M5 on horizontal ones. Positions are for the part-place-1 outline with the band rounded up; top-final-4 rounds it down, which lowers the notch and the pins on it by 0.27 um.
 
 ========================================= ========================================================================== ===== ====== ========================
 Edge                                      Ports                                                                      Pins  Layer  Span
@@ -355,7 +355,7 @@ At the slow corner's 0.63 V the 10.8 um case drops 1.3 mV of 6.3 mV. A coefficie
 Bumps
 ^^^^^
 
-The top's M8 and M9 mesh carries power only. It is fed at the SoC's bumps, modelled as 16 um pads on a 50 um pitch for each rail in a checkerboard, with VDD pads centred at 25 + 50i um and VSS pads at 50 + 50i um in x and y. On the L of the part-place-1 outline (62,805 um2) that gives 27 VDD and 16 VSS pads. Each pad feeds the M9 straps of its net under it at three points 6 um apart, which the IR analysis takes as its sources.
+The top's M8 and M9 mesh carries power only. It is fed at the SoC's bumps, modelled as 16 um pads on a 50 um pitch for each rail in a checkerboard, with VDD pads centred at 25 + 50i um and VSS pads at 50 + 50i um in x and y. Each pad feeds the M9 straps of its net under it at points 6 um apart, which the IR analysis takes as its sources. The list that the flow generates from the built grid of top-final-4 holds 117 VDD and 75 VSS points.
 
 Threshold voltages
 ------------------

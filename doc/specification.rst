@@ -9,6 +9,8 @@ The group memory, sliced datapath, sliding-window data transfer and block floati
 
 Ports, registers and formats seen from outside are given in the Pathein-VPU interface document. This document gives the behaviour behind them. The floorplan, clocks and budgets are in the chapter "Floorplan, clocks and budgets".
 
+The RTL that this specification describes is frozen at commit bb2b44b.
+
 Lanes
 -----
 

@@ -22,3 +22,6 @@ part-signoff-4,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF PASS reco
 part-signoff-5,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF PASS again after the top's reset synchronizer changed (a file of the partition's bench); partition netlist and GDS byte-identical to part-signoff-4
 top-final-3,pvpu_top,final views,0.0,0.0,0.0080,0,0,,kept reset bypass; router closed in the third call after taking up the marked nets' wires; clock slew 62.8 ps at TT on u_strip2 over the 60 ps limit; east partitions' clocks 22 ps late
 flat-timing-2,pvpu_top+pvpu_part,flat timing,-0.0092,-0.0451,0.0086,,,,on top-final-3; func SS misses on op_data[34:57] into the operation register by 9.2 ps because the east partitions' late clocks move the mean; shift passes
+top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0084,0,902,,SIGNOFF FAIL on top-final-3: electrical (53 unbuffered ports); equiv and rtl (partition scan inputs); clocks (slew 62.3 ps at TT; port skew 46.0 ps); ir 5.29% VDD; drc M6.W.2 772 and V7.M7.EN.1 130
+top-final-4,pvpu_top,final views,0.0,0.0,0.0067,0,0,,port buffers and a 60 ps leaf slew aim; clock slew 52.5 ps at TT; partitions within 10.5 ps of the top's mean; router closed in the first call
+flat-timing-3,pvpu_top+pvpu_part,flat timing,0.0,0.0,0.0067,,,,on top-final-4; passes in func and shift at SS and FF; window hops +237 ps; win_wrap into u_part0 +35.1 ps
