@@ -25,3 +25,4 @@ flat-timing-2,pvpu_top+pvpu_part,flat timing,-0.0092,-0.0451,0.0086,,,,on top-fi
 top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0084,0,902,,SIGNOFF FAIL on top-final-3: electrical (53 unbuffered ports); equiv and rtl (partition scan inputs); clocks (slew 62.3 ps at TT; port skew 46.0 ps); ir 5.29% VDD; drc M6.W.2 772 and V7.M7.EN.1 130
 top-final-4,pvpu_top,final views,0.0,0.0,0.0067,0,0,,port buffers and a 60 ps leaf slew aim; clock slew 52.5 ps at TT; partitions within 10.5 ps of the top's mean; router closed in the first call
 flat-timing-3,pvpu_top+pvpu_part,flat timing,0.0,0.0,0.0067,,,,on top-final-4; passes in func and shift at SS and FF; window hops +237 ps; win_wrap into u_part0 +35.1 ps
+top-signoff-2,pvpu_top,sign-off,0.0,0.0,0.0058,0,886,3617.8,SIGNOFF FAIL on top-final-4: ir 5.29% VDD; drc M6.W.2 767 and V7.M7.EN.1 119; clocks port skew 51.7 ps; electrical test_mode slew 466 ps; equiv and rtl pass
