@@ -26,3 +26,4 @@ top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0084,0,902,,SIGNOFF FAIL on top-final-
 top-final-4,pvpu_top,final views,0.0,0.0,0.0067,0,0,,port buffers and a 60 ps leaf slew aim; clock slew 52.5 ps at TT; partitions within 10.5 ps of the top's mean; router closed in the first call
 flat-timing-3,pvpu_top+pvpu_part,flat timing,0.0,0.0,0.0067,,,,on top-final-4; passes in func and shift at SS and FF; window hops +237 ps; win_wrap into u_part0 +35.1 ps
 top-signoff-2,pvpu_top,sign-off,0.0,0.0,0.0058,0,886,3617.8,SIGNOFF FAIL on top-final-4: ir 5.29% VDD; drc M6.W.2 767 and V7.M7.EN.1 119; clocks port skew 51.7 ps; electrical test_mode slew 466 ps; equiv and rtl pass
+top-final-5,pvpu_top,final views,0.0,0.0,0.0061,0,0,,test_mode left free in the flow constraints; clock slew 61.2 ps at TT and a 108.5 ps register spread at SS; not adopted
