@@ -13,32 +13,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
 # M1 and M2 rails, M5 straps over the top's rows, and an M8 and M9 mesh that carries power only.
-# M8 crosses the partitions every 10.8 um for each rail, which spaces the landings on their M5 straps.
-# the M5 to M8 stacks land on M6 and M7 pads, which take 78 nm cut pitch for the V6 spacing rule.
-# each pad blocks the M6 tracks under its M8 strap, so a 5.4 um pitch closed 57% of M6 over the
-# partitions and global routing overflowed where the buses to the east strips cross their edges
+# the mesh straps are 1.6 um wide, one of each rail every 5.4 um, so a 16 um bump lands on two or
+# three straps of its rail and M8 crosses the partitions' M5 straps every 5.4 um for each rail
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.35
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+
+# the M5 to M8 stacks keep eight rows of cuts at a 78 nm pitch for the V6 spacing rule.
+# each stack's M6 pad then stands 0.6 um tall, under the deck's 0.64 um limit for M6, where a full
+# array under a 1.6 um strap broke it, and every M7 pad encloses the V7 cuts at both ends
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # their supply pins are M5 straps, joined from the M8 mesh above by via stacks at each crossing
 define_pdn_grid -name partitions -macro -cells pvpu_part -halo {1 1 1 1}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 # coefficient macros
 # their M4 supply bars take M5 straps of their own, closer than the top's
 define_pdn_grid -name coefficient_store -macro -cells fakeram7_256x32 -halo {1 1 1 1}
 add_pdn_stripe -grid coefficient_store -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid coefficient_store -layers {M4 M5}
-add_pdn_connect -grid coefficient_store -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid coefficient_store -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 check_power_grid -net VDD -floorplanning
@@ -46,8 +48,8 @@ check_power_grid -net VSS -floorplanning
 
 # bumps
 # the SoC's bumps are 16 um pads on a 50 um pitch for each rail, VDD and VSS in a checkerboard.
-# each pad that lies on the L feeds the M9 straps of its net under it at three points, which the
-# sign-off's IR analysis takes as its sources
+# a pad joins each M9 strap of its rail that lies under it along the pad's whole height, so the
+# sign-off's drop analysis takes points every 1.6 um along those stretches as its sources
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
@@ -63,6 +65,7 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 }
 set pad 16.0
 set bump_pitch 50.0
+set point_step 1.6
 
 proc inside_outline {x y} {
   global notch_x notch_y die_width die_height
@@ -81,17 +84,22 @@ foreach net {VDD VSS} first {25.0 50.0} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       lappend straps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]] \
         [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
   set points {}
+  set bumps 0
   for {set bump_x $first} {$bump_x < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
     for {set bump_y $first} {$bump_y < $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
       if {![inside_outline $bump_x $bump_y]} continue
+      incr bumps
       foreach strap $straps {
-        lassign $strap x y_low y_high
-        if {abs($x - $bump_x) > $pad / 2} continue
-        foreach y [list [expr {$bump_y - 6}] $bump_y [expr {$bump_y + 6}]] {
+        lassign $strap x width y_low y_high
+        if {abs($x - $bump_x) > ($pad - $width) / 2} continue
+        set steps [expr {int(($pad - $point_step) / $point_step)}]
+        for {set step 0} {$step <= $steps} {incr step} {
+          set y [expr {$bump_y - ($pad - $point_step) / 2 + $step * $point_step}]
           if {$y > $y_low && $y < $y_high && [inside_outline $x $y]} {
             lappend points [format {["M9", %.3f, %.3f]} $x $y]
           }
@@ -102,6 +110,7 @@ foreach net {VDD VSS} first {25.0 50.0} {
   if {![llength $points]} {
     error "no bump feeds $net"
   }
+  puts "bumps: $net $bumps pads, [llength $points] points"
   puts $sources "sources.$net = \[[join $points {, }]\]"
 }
 close $sources
