@@ -323,13 +323,15 @@ Layer                        Width   Pitch per rail   VDD to VSS         Role
 M1, M2                       0.018   every row                           follow-pin rails
 M5                           0.12    5.4              2.7                straps over the top's rows
 M5 over coefficient macros   0.12    2.16             1.08               join the macros' M4 supply bars
-M8                           1.6     10.8             5.4                mesh, lands on the partitions' M5 straps
-M9                           1.6     10.8             5.4                mesh, fed at the bumps
+M8                           1.6     5.4              2.7                mesh, lands on the partitions' M5 straps
+M9                           1.6     5.4              2.7                mesh, fed at the bumps
 ============================ ======= ================ ================== =========================================
 
-Widths and pitches are in micrometres. Each via stack from M8 down to M5 has pads on M6 and M7, with a 0.078 um cut pitch for the V6 spacing rule. The pads block the M6 tracks under their M8 strap, so M8 takes 10.8 um per rail, which keeps M6 open over the partitions for the buses to the east strips.
+Widths and pitches are in micrometres. M8 and M9 straps stand 1.1 um apart, above the deck's 1.0 um spacing for long M8 and M9 edges. Each via stack from M8 down to M5 has pads on M6 and M7 and keeps eight rows of cuts at a 0.078 um pitch (the V6 spacing rule). Its M6 pad is then 0.60 um tall, within the deck's 0.64 um limit on the height of an M6 shape (M6.W.2), and each M7 pad encloses the V7 cuts at both ends (V7.M7.EN.1). A full array under a 1.6 um strap broke both rules in top-signoff-2. Each stack blocks the M6 tracks under 0.6 um of its M8 strap, 22% of M6 over the partitions at this pitch.
 
-Relative to a partition's origin, the top's M8 strap centres lie at y = 4.59 + 10.8k um for VDD and y = 9.99 + 10.8k um for VSS. The via stacks land on the partition's M5 straps at those heights, 12 VDD and 11 VSS landings on each strap of a 127.44 um partition. The partition's own analysis takes those landing points as its supply sources, never the whole length of a strap, because between two landings a strap carries the current of everything below it. The heights are a setting of the partition's flow and must follow any change of the top's M8 pitch or offset.
+Relative to a partition's origin, the top's M8 strap centres lie at y = 1.89 + 5.4k um for VDD and y = 4.59 + 5.4k um for VSS. The via stacks land on the partition's M5 straps at those heights, 24 VDD and 23 VSS landings on each strap of a 127.44 um partition. The partition's own analysis takes those landing points as its supply sources, never the whole length of a strap, because between two landings a strap carries the current of everything below it. The flow writes them from the top's built grid into the partition's sign-off configuration (``make signoff/pvpu_part_sources.toml``).
+
+The top's analysis reads the partition as a block that draws its own sign-off's power, and sinks that current at the middle of each of the block's supply pin shapes. With the partition's whole M5 straps as pins, all of a partition's current was drawn in one row at mid-height, and the top was charged with 2.7 um of 0.12 um strap between that row and the nearest landings, which belongs to the partition's share. The top therefore reads a copy of the partition's abstract whose supply pins are 0.12 x 1.6 um pads at the landings (``flow/top/supply_pins.py``). The straps stay under the abstract's M5 obstruction, and the top is judged up to the landings, which is where the partition's own analysis starts. On the routed layout of top-final-4 with this grid, the top dropped 5.29% on VDD with the whole straps as pins and 0.67% with the pads.
 
 Strap drop under a macro
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -347,15 +349,16 @@ Landings of each rail               Drop          Remark
 =================================== ============= =====================================
 33.6 um (the macro's ends only)     11.6 mV       over the partition's 7.0 mV share
 16.8 um                             2.9 mV        widest spacing allowed
-10.8 um (the top's M8 pitch)        1.2 mV        0.17%, leaves 5.8 mV for rails and logic
+10.8 um                             1.2 mV        0.17%
+5.4 um (the top's M8 pitch)         0.3 mV        0.04%, leaves 6.7 mV for rails and logic
 =================================== ============= =====================================
 
-At the slow corner's 0.63 V the 10.8 um case drops 1.3 mV of 6.3 mV. A coefficient macro (1.71 mA, 42.0 um tall) under three or four of its own M5 straps per rail, with the same 10.8 um landings, drops 0.6 to 0.8 mV of the top's share.
+A coefficient macro (1.71 mA, 42.0 um tall) under three or four of its own M5 straps per rail, with the same 5.4 um landings, drops 0.15 to 0.2 mV of the top's share.
 
 Bumps
 ^^^^^
 
-The top's M8 and M9 mesh carries power only. It is fed at the SoC's bumps, modelled as 16 um pads on a 50 um pitch for each rail in a checkerboard, with VDD pads centred at 25 + 50i um and VSS pads at 50 + 50i um in x and y. Each pad feeds the M9 straps of its net under it at points 6 um apart, which the IR analysis takes as its sources. The list that the flow generates from the built grid of top-final-4 holds 117 VDD and 75 VSS points.
+The top's M8 and M9 mesh carries power only. It is fed at the SoC's bumps, modelled as 16 um pads on a 50 um pitch for each rail in a checkerboard, with VDD pads centred at 25 + 50i um and VSS pads at 50 + 50i um in x and y. A pad joins the M9 straps of its net that lie wholly under it along the pad's height, so the IR analysis takes points every 1.6 um along those stretches as its sources. The outline holds 27 VDD and 16 VSS pads, and the list that the flow generates from the built grid holds 720 VDD and 460 VSS points.
 
 Threshold voltages
 ------------------
@@ -406,6 +409,6 @@ strip                        11.88 um, within the 12 um limit (see Outline)
 top pins                     per edge as in the top pin table
 routing layers               partition signals up to M5, top signals up to M7,
                              M8 and M9 supply only
-supply landings              top M8 straps of each rail 10.8 um apart over the partitions,
+supply landings              top M8 straps of each rail 5.4 um apart over the partitions,
                              at most 16.8 um
 ============================ ===================================================================

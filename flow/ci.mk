@@ -21,6 +21,6 @@ ci-mutants:
 
 ci-early: part-place part-abstract top-synth
 	$(SIGNOFF) run signoff/pvpu_part.toml --early $(PART)/place/pvpu_part.def --out $(CI)/part-early
-	$(SIGNOFF) run signoff/pvpu_top.toml --early $(TOP)/synth/pvpu_top.v -D part_views=$(PART)/abstract --out $(CI)/top-early
+	$(SIGNOFF) run signoff/pvpu_top.toml --early $(TOP)/synth/pvpu_top.v -D part_views=$(PART)/abstract -D part_lef=$(PART)/abstract/pvpu_part.lef --out $(CI)/top-early
 
 ci-checks: checks checks-negative

@@ -84,7 +84,7 @@ $(TOP)/route/pvpu_top.odb: $(TOP)/route/inputs.sha256
 
 # final views: fill, netlist and extracted parasitics, then timing in each mode and corner on its own
 TOP_FINAL := $(TOP)/final
-top-final: $(TOP_FINAL)/timing.txt
+top-final: $(TOP_FINAL)/timing.txt $(TOP_PART_LEF)
 .PHONY: top-final
 
 $(TOP_FINAL)/inputs.sha256: $(TOP)/route/pvpu_top.odb $(TOP_MACRO_LIBS) flow/top/finish.tcl
@@ -126,6 +126,11 @@ $(TOP_FINAL)/pvpu_top.gds: $(TOP_FINAL)/pvpu_top.spef $(PART_FINAL)/pvpu_part.gd
 	  GDS_FILES="$(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART_FINAL)/pvpu_part.gds" \
 	  $(PYTHON_EXE) flow/top/merge_gds.py $(call logged,$(@D)/merge_gds.log)
 	@grep "^merge:" $(@D)/merge_gds.log
+
+# the partition's abstract as the top's drop analysis reads it, with its supply pins at the landings
+TOP_PART_LEF := $(TOP)/pdn/pvpu_part.lef
+$(TOP_PART_LEF): signoff/pvpu_part_sources.toml $(PART_ABSTRACT)/pvpu_part.lef flow/top/supply_pins.py
+	$(PYTHON_EXE) flow/top/supply_pins.py $(PART_ABSTRACT)/pvpu_part.lef signoff/pvpu_part_sources.toml $@
 
 # supply sources of the partition's drop analysis: where the top's via stacks land on its straps
 signoff/pvpu_part_sources.toml: $(TOP)/pdn/pvpu_top.odb flow/top/landings.tcl

@@ -1,9 +1,11 @@
 include = ["signoff/pvpu_top.limits.toml", "signoff/pvpu_top_bumps.toml"]
 design = "design.json"
 
-# the partition's views; CI points this at the placed partition's trial views
+# the partition's views, and the copy of its abstract with its supply pins at the top's landings;
+# CI points both at the placed partition's trial views
 [vars]
 part_views = "build/pvpu_part/final"
+part_lef = "build/pvpu_top/pdn/pvpu_part.lef"
 
 # the locked planned size is twice the specification's 14,000 cells of the top's own,
 # so the bar is held at 1.5 times the specification's figure: 0.75 of the locked one
@@ -17,7 +19,7 @@ gds = "build/pvpu_top/final/pvpu_top.gds"
 
 [[macro]]
 name = "pvpu_part"
-lef = "$part_views/pvpu_part.lef"
+lef = "$part_lef"
 gds = "build/pvpu_part/final/pvpu_part.gds"
 lib = { slow = "$part_views/pvpu_part_ss.lib", typical = "$part_views/pvpu_part_tt.lib", fast = "$part_views/pvpu_part_ff.lib" }
 report = "build/signoff/pvpu_part/report.json"
