@@ -3,9 +3,10 @@ CHECKS := $(BUILD)/checks
 # checks and checks-negative need the partition placed, checks-top the top as well
 checks: fourstate latency part-scan part-stats
 checks-negative: fourstate-negative latency-negative part-scan-negative stats-negative
-checks-top: top-scan stats
+checks-top: top-scan stats top-floorplan
 .PHONY: checks checks-negative checks-top fourstate latency part-scan top-scan part-stats stats lanes3 \
-  fourstate-negative latency-negative part-scan-negative stats-negative
+  fourstate-negative latency-negative part-scan-negative stats-negative top-floorplan top-floorplan-negative \
+  ir-split ir-split-negative
 
 CHECK_RTL = rtl/pvpu_pkg.sv $(filter-out rtl/pvpu_pkg.sv,$(sort $(wildcard rtl/pvpu_*.sv)))
 CHECK_MODELS = $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard tb/models/*.v))
@@ -107,3 +108,30 @@ $(LANES3)/synth/pvpu_part.v: $(LANES3)/pvpu_pkg.sv $(PART_RTL) $(PART_SDC) tools
 lanes3: $(LANES3)/synth/pvpu_part.v $(PART)/synth/pvpu_part.v
 	python3 scripts/cell_stats.py --label "LANES = 4" --level pvpu_part=$(PART)/synth/pvpu_part.v
 	python3 scripts/cell_stats.py --label "LANES = 3" --level pvpu_part=$(LANES3)/synth/pvpu_part.v
+
+# outline, channels, strip and margins of the placed top, against the floorplan's rules
+TOP_FLOORPLAN_DEF ?= $(TOP)/place/pvpu_top.def
+top_floorplan = python3 scripts/check_top_floorplan.py --def $(1) \
+  --lef $(PART_ABSTRACT)/pvpu_part.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+  --channel 10 12 --strip 11 12 --margin 2 --wrap-margin 8
+
+top-floorplan: $(BUILD)/pvpu_top/place/pvpu_top.odb
+	$(call top_floorplan,$(TOP_FLOORPLAN_DEF))
+
+top-floorplan-negative: $(BUILD)/pvpu_top/place/pvpu_top.odb
+	python3 tests/negative.py wide-channel --source $(TOP_FLOORPLAN_DEF) --out $(CHECKS)/negative/top_floorplan \
+	  -- $(call top_floorplan,$(TOP_FLOORPLAN_DEF))
+
+# static drop of each level against its share and of both together against 3% per rail, from the
+# reports of the last whole sign-off runs of the partition and the top
+PART_REPORT ?= $(BUILD)/signoff/pvpu_part/report.json
+TOP_REPORT ?= $(BUILD)/signoff/pvpu_top/report.json
+ir_split = python3 scripts/ir_split.py --level $(1) signoff/pvpu_part.limits.toml \
+  --level $(2) signoff/pvpu_top.limits.toml --total 3.0
+
+ir-split:
+	$(call ir_split,$(PART_REPORT),$(TOP_REPORT))
+
+ir-split-negative:
+	python3 tests/negative.py top-drop --source $(TOP_REPORT) --out $(CHECKS)/negative/ir_split \
+	  -- $(call ir_split,$(PART_REPORT),$(TOP_REPORT))

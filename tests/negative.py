@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -62,11 +63,40 @@ def slvt_share(copy):
         handle.write("\n".join(lines))
 
 
+def wide_channel(copy):
+    # u_part2 moves 3 um east, so one channel widens past 12 um and the next narrows below 10
+    text = open(copy).read()
+    match = re.search(r"^(\s*- u_part2 pvpu_part \+ (?:FIXED|PLACED) \( )(\d+)( \d+ \))", text, flags=re.M)
+    if not match:
+        raise FaultError(f"{copy}: no placed u_part2")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, flags=re.M)
+    if not units:
+        raise FaultError(f"{copy}: no UNITS")
+    x = int(match.group(2)) + 3 * int(units.group(1))
+    with open(copy, "w") as handle:
+        handle.write(text[:match.start()] + match.group(1) + str(x) + match.group(3) + text[match.end():])
+
+
+def top_drop(copy):
+    # the top's drop on VDD reads 2.5%, over its 2.0% share
+    report = json.load(open(copy))
+    for item in report["checks"]["ir"]["items"]:
+        if item["name"] == "drop/VDD":
+            item["text"] = re.sub(r"^\s*[0-9.]+ %", "2.5 %", item["text"])
+            break
+    else:
+        raise FaultError(f"{copy}: no drop/VDD item")
+    with open(copy, "w") as handle:
+        json.dump(report, handle)
+
+
 FAULTS = {
     "missing-reset": (missing_reset, "the register-file clear flag of the sequencer loses its reset", r"is unknown"),
     "late-coefficient": (late_coefficient, "one more coefficient register in every broadcast strip", r"after 5 edges"),
     "cut-scan-link": (cut_scan_link, "one scan flip-flop's scan input tied low", r"chain \d+: .*MISS"),
     "slvt-share": (slvt_share, "four of every ten logic cells swapped to SLVT", r"SLVT share: .*MISSED"),
+    "wide-channel": (wide_channel, "u_part2 moved 3 um east", r"^MISS  channel u_part1 to u_part2"),
+    "top-drop": (top_drop, "the top's VDD drop raised to 2.5%", r"^MISS  VDD pvpu_top"),
 }
 
 
