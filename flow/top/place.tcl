@@ -56,9 +56,14 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# a buffer on every port, so that no port meets logic directly
+# a buffer on every port, so that no port meets logic directly.
+# test_mode is held by case analysis in the flow's constraints, which hides its net from buffering
+# and repair, and its wire to the partitions then switched too slowly. it is freed for these two
+# steps alone, so the clock tree is still built with it held
+unset_case_analysis [get_ports test_mode]
 buffer_ports
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # timing is repaired on legal places, since buffers of the first placement that fell in the notch
 # or over a partition move far when they are legalized

@@ -39,12 +39,23 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # repair on the global routes at both corners
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# the tree is evened out again on the global routes, since a branch that doubles back from the
+# east strip to the inner corner came out 40 ps later than the tree builder's own estimate
+repair_clock_tree -max_skew 20 -max_slew 60 -no_timing -judge_by skew
+
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+source flow/top/clock_report.tcl
+clock_report $reports/route_clock_global.txt [dict create ss [lindex $::env(ADDITIONAL_LIBS) end] \
+  ff [lindex $::env(ADDITIONAL_FAST_LIBS) end]]
 
 # a call that stalls leaves its wires, and the next one goes on from them
 proc route_markers {file} {
