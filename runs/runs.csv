@@ -27,3 +27,6 @@ top-final-4,pvpu_top,final views,0.0,0.0,0.0067,0,0,,port buffers and a 60 ps le
 flat-timing-3,pvpu_top+pvpu_part,flat timing,0.0,0.0,0.0067,,,,on top-final-4; passes in func and shift at SS and FF; window hops +237 ps; win_wrap into u_part0 +35.1 ps
 top-signoff-2,pvpu_top,sign-off,0.0,0.0,0.0058,0,886,3617.8,SIGNOFF FAIL on top-final-4: ir 5.29% VDD; drc M6.W.2 767 and V7.M7.EN.1 119; clocks port skew 51.7 ps; electrical test_mode slew 466 ps; equiv and rtl pass
 top-final-5,pvpu_top,final views,0.0,0.0,0.0061,0,0,,test_mode left free in the flow constraints; clock slew 61.2 ps at TT and a 108.5 ps register spread at SS; not adopted
+part-signoff-6,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF PASS fed at the landings of the top's 5.4 um M8 pitch; drop 0.354% VDD and 0.397% VSS
+top-final-6,pvpu_top,final views,0.0,0.0,0.0052,7,0,,mesh of 1.6 um straps every 5.4 um per rail with eight-row stacks; test_mode buffered; tree evened out on global routes (108.5 to 64.3 ps); register spread 58.2 ps at SS
+flat-timing-4,pvpu_top+pvpu_part,flat timing,0.0,0.0,0.0052,,,,on top-final-6 and part-signoff-6; met in func and shift at SS and FF; window hops +236 ps or more; win_wrap into u_part0 +109.4 ps
