@@ -2,7 +2,7 @@
 # the partition's abstract
 TOP := $(BUILD)/pvpu_top
 TOP_RTL := rtl/pvpu_pkg.sv $(filter-out rtl/pvpu_pkg.sv,$(sort $(wildcard rtl/pvpu_*.sv)))
-TOP_SDC := $(wildcard flow/sdc/pvpu_top*.sdc)
+TOP_SDC := $(filter-out %_views.sdc,$(wildcard flow/sdc/pvpu_top*.sdc))
 PART_ABSTRACT ?= $(PART)/final
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PART_ABSTRACT)/pvpu_part.lef
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_ss.lib

@@ -30,3 +30,5 @@ top-final-5,pvpu_top,final views,0.0,0.0,0.0061,0,0,,test_mode left free in the 
 part-signoff-6,pvpu_part,sign-off,0.0148,0.0,0.0103,0,0,3411.1,SIGNOFF PASS fed at the landings of the top's 5.4 um M8 pitch; drop 0.354% VDD and 0.397% VSS
 top-final-6,pvpu_top,final views,0.0,0.0,0.0052,7,0,,mesh of 1.6 um straps every 5.4 um per rail with eight-row stacks; test_mode buffered; tree evened out on global routes (108.5 to 64.3 ps); register spread 58.2 ps at SS
 flat-timing-4,pvpu_top+pvpu_part,flat timing,0.0,0.0,0.0052,,,,on top-final-6 and part-signoff-6; met in func and shift at SS and FF; window hops +236 ps or more; win_wrap into u_part0 +109.4 ps
+top-signoff-3,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF FAIL on top-final-6 only through four pending rows with nothing left under them; every check of the design passed
+top-signoff-4,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF PASS on top-final-6 after the pending rows were removed; drop 0.62% VDD and 1.02% VSS; port skew 20.3 ps

@@ -19,16 +19,16 @@ pvpu_top,bench_cycles,16606
 pvpu_top,bench_cycles_per_output,10
 pvpu_top,bench_workload_end_ns,13058
 pvpu_top,bench_workload_start_ns,9904
-pvpu_top,cell_area_um2,3617.76
+pvpu_top,cell_area_um2,3529.21
 pvpu_top,core_area_um2,83580.7
 pvpu_top,die_area_um2,83580.7
 pvpu_top,excepted_endpoints,652
 pvpu_top,exceptions,12
-pvpu_top,hold_slack_ns,0.005763
+pvpu_top,hold_slack_ns,0.002447
 pvpu_top,max_delays_ns,0.8138
 pvpu_top,period_ns,0.8138
-pvpu_top,power_mw,175.806
+pvpu_top,power_mw,175.712
 pvpu_top,setup_slack_ns,0
 pvpu_top,synth_cells,12226
 pvpu_top,timed_endpoints,26157
-pvpu_top,wire_length_um,377033
+pvpu_top,wire_length_um,350154
