@@ -90,6 +90,16 @@ def top_drop(copy):
         json.dump(report, handle)
 
 
+def lost_top_pin(copy):
+    # the abstract of the top loses the pin of op_data[40]
+    text = open(copy).read()
+    match = re.search(r"^  PIN op_data\[40\]\n.*?^  END op_data\[40\]\n", text, flags=re.M | re.S)
+    if not match:
+        raise FaultError(f"{copy}: no pin op_data[40]")
+    with open(copy, "w") as handle:
+        handle.write(text[:match.start()] + text[match.end():])
+
+
 FAULTS = {
     "missing-reset": (missing_reset, "the register-file clear flag of the sequencer loses its reset", r"is unknown"),
     "late-coefficient": (late_coefficient, "one more coefficient register in every broadcast strip", r"after 5 edges"),
@@ -97,6 +107,8 @@ FAULTS = {
     "slvt-share": (slvt_share, "four of every ten logic cells swapped to SLVT", r"SLVT share: .*MISSED"),
     "wide-channel": (wide_channel, "u_part2 moved 3 um east", r"^MISS  channel u_part1 to u_part2"),
     "top-drop": (top_drop, "the top's VDD drop raised to 2.5%", r"^MISS  VDD pvpu_top"),
+    "lost-top-pin": (lost_top_pin, "the top's abstract without the pin of op_data[40]",
+                     r"^MISS  pin op_data\[40\]: a port of the netlist, not in the LEF"),
 }
 
 

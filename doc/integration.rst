@@ -1,0 +1,184 @@
+Pathein-VPU integration notes
+=============================
+
+The cluster is integrated as one hardened block, ``pvpu_top``, which contains the four partitions ``u_part0`` to ``u_part3`` and the top's own logic. The SoC places one cluster beside each DSP core, with the core's program-control partition in the cluster's notch. The ports, registers and their behaviour are given in the Pathein-VPU interface document, and the floorplan and budgets in the chapter "Floorplan, clocks and budgets".
+
+The figures here come from the top's final layout of run top-final-6 and the partition of run part-signoff-6. Both levels pass sign-off (part-signoff-6 and top-signoff-4). Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
+
+Hand-off
+--------
+
+``make handoff`` writes the hand-off into ``build/handoff/``. The top's abstract, timing models and constraints are written there from the top's final database, and the other files are copied from the final folders of both levels. ``MANIFEST`` lists each file with its SHA-256 checksum, the run that it comes from and its source. A missing input stops the target.
+
+====================================== ============================================================================
+File                                   Contents
+====================================== ============================================================================
+``pvpu_top.gds``                       the assembled layout, the top with the four partitions' layouts, in which the
+                                       register-file and coefficient macros stay empty cells (the kit has no layout)
+``pvpu_top.lef``                       abstract of the cluster (outline, pins, obstructions)
+``pvpu_top_ss.lib``, ``_tt``, ``_ff``  timing models of the cluster, functional mode, one corner each
+``pvpu_top.v``                         final netlist of the top, with the partitions as instances of ``pvpu_part``
+``pvpu_top.spef``                      parasitics of the top's routing without the partitions' own wiring, one set for
+                                       all corners (the kit has one extraction rule set)
+``pvpu_top_func.sdc``                  sign-off constraints of the functional mode
+``pvpu_top_shift.sdc``                 sign-off constraints of scan shift
+``pvpu_part.lef``                      abstract of the partition
+``pvpu_part_ss.lib``, ``_tt``, ``_ff`` timing models of the partition
+``pvpu_part.gds``                      layout of the partition
+``MANIFEST``                           checksums, runs and sources
+``check.log``                          the check of the top's views (below)
+====================================== ============================================================================
+
+The timing models are written from the extracted top with the partitions' models of the same corner, each corner in a session of its own. They take the functional constraints without the driving cell, because the model would otherwise count that cell's delay into every arc. Each model has setup and hold arcs for the inputs, clock-to-output arcs for the outputs and the clock tree delays of ``clk`` and ``pclk`` (``min_clock_tree_path`` and ``max_clock_tree_path``). Their ``area`` (22,264.56 um2) is not the outline's area.
+
+The models leave out every path inside the cluster, the shift mode (``scan_en`` and ``test_mode`` have no arcs), power, and the bounds on the crossings between ``clk`` and ``pclk``, which are internal paths. Flat timing of both levels with their extracted parasitics covers the inside (flat-timing-4: met in ``func`` and ``shift`` at SS and FF).
+
+The two SDC files are the sign-off constraints as the timing tool reads them on the final layout, written out whole so that they need none of the project's other files. Times are in ps and capacitances in fF, the units of the ASAP7 libraries, and the files set no units of their own.
+
+The views' check (``flow/top/check_views.py``) compares the abstract's size and obstructions with the die outline in the final DEF, requires every port of the final netlist as a LEF pin and as a pin of each Liberty view, with its direction, and loads the abstract and the three views in the layout tool. ``make handoff-negative`` shows it failing on an abstract without the pin of ``op_data[40]``.
+
+Placing the cluster
+-------------------
+
+Outline
+^^^^^^^
+
+The cluster is an L. Its bounding box is 295.38 x 282.96 um, with the origin at the south-west corner, and the notch is its upper east quadrant:
+
+=========================== ============================== ==========================================
+Region                      x (um)                         y (um)
+=========================== ============================== ==========================================
+bounding box (LEF ``SIZE``) 0 to 295.38                    0 to 282.96
+lower band (partitions)     0 to 295.38                    0 to 141.48
+upper west quadrant         0 to 147.69                    141.48 to 282.96
+notch                       147.69 to 295.38               141.48 to 282.96
+=========================== ============================== ==========================================
+
+The notch belongs to the program-control partition and holds nothing of the cluster, neither cells nor supply shapes nor wires. LEF gives a macro only a rectangular size, and the kit's technology LEF defines no ``OVERLAP`` layer, so the abstract describes the notch through its obstructions. On every layer from the implants up to M9 the obstruction is one polygon, the L itself, so the notch is free on every layer. On M4 and M5 the polygon leaves a channel open from each pin on the notch edges to the edge (see Pins). The ``Pad`` layer carries no obstruction, because the cluster has no shape there and the bumps land on it.
+
+Pins
+^^^^
+
+Signal pins are 0.024 um wide and 0.084 um deep, on every fourth routing track (0.192 um apart):
+
+====================================== ================================================================= ===== ===== ================
+Edge                                   Ports                                                             Pins  Layer Span (um)
+====================================== ================================================================= ===== ===== ================
+west (x = 0)                           ``smp_valid``, ``smp_ready``, ``smp_data``, then ``res_valid``,   260   M4    y 143.62 to 193.75
+                                       ``res_ready``, ``res_data``
+notch, west edge (x = 147.69)          ``clk``, ``rst_n``, ``op_valid``, ``op_ready``,                   36    M4    y 143.62 to 150.36
+                                       ``op_data[31:0]``
+notch, floor (y = 141.48)              ``op_data[63:32]``                                                32    M5    x 156.29 to 162.26
+north (y = 282.96)                     ``pclk``, ``presetn``, the APB ports, ``scan_en``,                103   M5    x 63.74 to 83.74
+                                       ``test_mode``, ``scan_in``, ``scan_out``
+east, south                            none                                                              0
+====================================== ================================================================= ===== ===== ================
+
+The operation port and the core clock face the program-control partition across the notch edges. The pins on the notch edges stand two tracks (0.096 um) back from the edges, because the router took the notch as an obstruction and flagged pins that touched it. The abstract keeps the 0.096 um from each of these pins to the edge free of obstruction on the pin's layer, as wide as the pin, so the SoC's router reaches them from the notch. In the final DEF of top-final-6 no wire of another net and no supply shape lies in these channels.
+
+Routing layers
+^^^^^^^^^^^^^^
+
+The cluster routes signals on M1 to M7 and its supply mesh on M8 and M9, over the whole L. The SoC routes nothing across the cluster, and the notch is free for the program-control partition on every layer.
+
+Supplies
+--------
+
+The cluster has one supply, ``VDD`` and ``VSS``, at 0.63 V (SS, 100 C), 0.70 V (TT, 25 C) and 0.77 V (FF, 0 C). Its mesh is fed from the SoC's bumps on M9, and the grid assumes this bump pattern:
+
+=============== ================================================================================
+Item            Value
+=============== ================================================================================
+pads            16 um square, 50 um apart for each rail, in a checkerboard
+``VDD`` pads    centred at x = 25 + 50i um and y = 25 + 50j um (cluster coordinates)
+``VSS`` pads    centred at x = 50 + 50i um and y = 50 + 50j um
+within the L    27 ``VDD`` and 16 ``VSS`` pads
+M9 straps       1.6 um wide, 5.4 um apart for each rail, ``VDD`` to ``VSS`` 2.7 um
+M8 straps       the same widths and pitch, joined to M9 and down to the partitions' M5 straps
+=============== ================================================================================
+
+A pad joins the M9 straps of its own net that lie wholly under it. The abstract gives the M8 and M9 straps as the supply pins, together with the ends of the M1 and M2 rails at the outline, which are not meant as connections. Static drop is shared as 1.0% for a partition and 2.0% for the top, of 3% per rail. The drop from the SoC's supply to the bumps is outside that budget. The partition dropped 0.354% on ``VDD`` and 0.397% on ``VSS`` (part-signoff-6) and drew 40.0 mW on the workload. The top's sign-off gave 175.7 mW on the workload for the whole cluster (top-signoff-4), of which 169.3 mW are the four partitions' own runs and the two coefficient macros, and the rest the top's cells.
+
+Clocks
+------
+
+============ ============================== =================================================
+Clock        Period                         Use
+============ ============================== =================================================
+``clk``      813.8 ps (1228.8 MHz), 10 ns   core, partitions, register files, coefficient store
+             in shift
+``pclk``     10 ns (100 MHz)                APB registers and their synchronizers
+============ ============================== =================================================
+
+The two clocks are asynchronous to each other. Every crossing inside the cluster ends in a two-flop synchronizer or in a payload held under a synchronized handshake, so the SoC needs no timing between them.
+
+The clock tree delays are the timing models' ``min_clock_tree_path`` and ``max_clock_tree_path`` (``make handoff`` on top-final-6), rising edge at an input slew of 20 ps. The mean arrival at the registers comes from the clock report of the top's final timing in top-final-6:
+
+====== ======================== =============== ======================== ===============
+Corner ``clk`` min to max (ps)  ``clk`` mean    ``pclk`` min to max      ``pclk`` mean
+====== ======================== =============== ======================== ===============
+SS     279.5 to 351.0           320.3           122.9 to 129.9           126.3
+TT     196.5 to 253.2           227.4           89.5 to 95.3             91.1
+FF     148.2 to 202.0           175.0           69.8 to 74.9             70.7
+====== ======================== =============== ======================== ===============
+
+Port budgets
+^^^^^^^^^^^^
+
+Each port delay counts from the mean clock arrival at the cluster's registers, not from the clock pin. In the constraints every port delay names as its reference pin the clock pin of the register nearest that mean (``u_reduce.total_q[41]$_DFF_P_/CLK`` for ``clk`` and ``u_apb.scratch[24]$_SDFFE_PP0P_/CLK`` for ``pclk`` in top-final-6). The SoC's registers on these ports must therefore be clocked at the cluster's mean arrival, which is what a clock tree that takes the cluster's clock pin as a sink with the model's tree delay gives. Every minimum delay is 0 ps.
+
+============================================ ===== ================================ ===============
+Ports                                        Dir   Delay outside, ``func`` (ps)     Clock
+============================================ ===== ================================ ===============
+``smp_valid``, ``smp_data``                  in    325                              ``clk``
+``smp_ready``                                out   325                              ``clk``
+``op_valid``, ``op_data``                    in    450                              ``clk``
+``op_ready``                                 out   450                              ``clk``
+``res_valid``, ``res_data``                  out   285                              ``clk``
+``res_ready``                                in    285                              ``clk``
+``psel``, ``penable``, ``pwrite``,           in    5,000                            ``pclk``
+``paddr``, ``pwdata``
+``prdata``, ``pready``, ``pslverr``          out   5,000                            ``pclk``
+``scan_in[7:0]``, ``scan_en``, ``test_mode`` in    325.5 (40% of the period)        ``clk``
+``scan_out[7:0]``                            out   325.5                            ``clk``
+``scan_in[8]``, ``scan_out[8]``              in,   4,000                            ``pclk``
+                                             out
+============================================ ===== ================================ ===============
+
+In ``shift`` every port takes 4,000 ps at the 10 ns period. The constraints drive every input with ``BUFx2_ASAP7_75t_R`` and load every output with 5 fF. ``rst_n`` and ``presetn`` are bounded to 813.8 ps and have no hold check (see Reset). Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% OCV on cells and wires.
+
+Reset
+-----
+
+``rst_n`` (core) and ``presetn`` (APB) are active low. Each passes a two-flop synchronizer in its own clock domain for both assertion and release, so either may change at any time. Each clock must run for at least four of its cycles while its reset is asserted, and at power-up both resets must be asserted together, with both clocks running, for at least four ``pclk`` cycles. Either reset may also be used alone. What each one clears and keeps is given in the specification's "Resets" section.
+
+After a core reset the cluster clears its register files. ``smp_ready``, ``op_ready`` and ``res_valid`` stay low until the clear has finished, at least 259 ``clk`` cycles after the synchronized reset ends. The first transfer is accepted once ``smp_ready`` or ``op_ready`` rises. ``pready`` is low while the APB side is in reset.
+
+Scan
+----
+
+Every flip-flop is on a scan chain, and the clock gates are enabled in shift through ``scan_en``:
+
+======= ======================================================================== ==============
+Chains  Path                                                                     Flip-flops
+======= ======================================================================== ==============
+0 to 7  from ``scan_in[i]`` through the top's flip-flops, chain ``i`` of         2,250 to 2,256
+        ``u_part0`` to ``u_part3`` (a lockup latch at each partition entry)
+        and the top's flip-flops again to ``scan_out[i]``, on ``clk``
+8       from ``scan_in[8]`` through the APB registers to ``scan_out[8]``,        124
+        on ``pclk``
+======= ======================================================================== ==============
+
+The lengths come from the scan shift simulation (``make top-scan``) on the placed top of top-final-6. Chains 2 and 6 invert their data from ``scan_in`` to ``scan_out``, and the others do not. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn`` released (high), with both clocks at 10 ns. ``test_mode`` bypasses the reset synchronizers. In functional mode both ``scan_en`` and ``test_mode`` must be held at 0. No test patterns are handed off.
+
+Open items
+----------
+
+The sign-off misses that are still open stand in ``signoff/pending``, one row each with its figure and cause. That file holds the current list, and the README states which levels have passed.
+
+The views' check of this hand-off passes and notes two items:
+
+* 54 ``VDD`` and 61 ``VSS`` supply shapes reach 0.009 um beyond the outline. These are the M9 straps at the south edge and the ends of the M1 and M2 rails at the corners, and the GDS holds the same shapes.
+* The timing models leave out the exceptions with ``-to`` (the clock-crossing bounds), as the timing tool warns when it writes them. These concern only paths inside the cluster.
+
+The partition's rounding ECO will replace the partition's views and layout. The top is then assembled again on them, and the hand-off is rebuilt with ``HANDOFF_PART``, ``HANDOFF_TOP`` and the names of the new runs.
