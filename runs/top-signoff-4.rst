@@ -27,4 +27,4 @@ hold slack, worst                   +5.8 ps                 +2.4 ps
 power (workload)                    175.8 mW                175.7 mW
 =================================== ======================= =======================
 
-The worst drop of both rails is now at the coefficient macros and their clock buffers, not in a partition. The partitions' own drop (part-signoff-6, 0.354% and 0.397%) adds to it, 1.41% at most in total (``make ir-split``). The power, the drop and the timing through the macros rest on typical-only macro views, so they are estimates. The DRC deck ran on 174 of the die's 870 windows, as sign-off draws them, and 97,025 markers of 13 rules that stock ASAP7 blocks also break were not judged.
+The worst drop of both rails is now at the coefficient macros and their clock buffers, not in a partition. The partitions' own drop (part-signoff-6, 0.354% and 0.397%) adds to it, 1.41% at most in total (``make ir-split``). The power, the drop and the timing through the macros rest on typical-only macro views, so they are estimates. The DRC deck ran on 174 of the die's 870 windows, as sign-off draws them, and 97,025 markers of 13 rules that stock ASAP7 blocks also break were not judged. A second draw of 174 windows on the same layout (``--only drc --seed 2``) also passed, with 101,893 such markers. Together the two draws leave part of the die unchecked by the deck.
