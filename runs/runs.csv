@@ -32,3 +32,4 @@ top-final-6,pvpu_top,final views,0.0,0.0,0.0052,7,0,,mesh of 1.6 um straps every
 flat-timing-4,pvpu_top+pvpu_part,flat timing,0.0,0.0,0.0052,,,,on top-final-6 and part-signoff-6; met in func and shift at SS and FF; window hops +236 ps or more; win_wrap into u_part0 +109.4 ps
 top-signoff-3,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF FAIL on top-final-6 only through four pending rows with nothing left under them; every check of the design passed
 top-signoff-4,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF PASS on top-final-6 after the pending rows were removed; drop 0.62% VDD and 1.02% VSS; port skew 20.3 ps
+eco-part-1,pvpu_part,ECO routed,-0.0584,-1.937,0.0108,,0,3420.1,rounding ECO on the frozen partition; routed clean after removing 360 spare gates; setup misses 58.4 ps at SS; bench, equivalence, frozen and layout groups pass

@@ -1,0 +1,144 @@
+Rounding ECO of the partition
+=============================
+
+The scaler of every lane rounds its result half to even. The change was made after sign-off, as an engineering change order on the frozen partition, whose RTL, scripts and database stay as they were signed off. The outline, the pins and the floorplan of the top do not change.
+
+Rounding rule
+-------------
+
+The scaler shifts the 40-bit dump register left by the block exponent ``e`` and keeps the top 16 bits. With ``n = acc * 2^e`` taken in 40 bits, the fields of ``n`` are:
+
+============ ========== ======================================================
+Field        Bits       Use
+============ ========== ======================================================
+``upper``    39:24      the result before rounding
+``half``     23         the first bit below the result
+``sticky``   22:0 (OR)  any bit below ``half``
+============ ========== ======================================================
+
+The result is ``upper + 1`` when ``half`` is set and either ``sticky`` or ``upper[0]`` is set, and ``upper`` otherwise. An ``upper`` of 32767 is never incremented, so 32767.5 and more saturate to 32767. As a formula,
+
+.. math::
+
+   y = \mathrm{sat}_{16}\left(\mathrm{rne}\left(\frac{acc \cdot 2^{e}}{2^{24}}\right)\right)
+
+where rne rounds to the nearest integer and an exact half to the even one. The sticky bit is taken from the unshifted dump register, as the OR of its bits ``22 - e`` to 0 (none for ``e`` of 23 or more), selected by the mask ``(2^23 - 1) >> e``. It is therefore ready before the shifter's output, and the shifter and the incrementer stay as they were.
+
+=========================== ======= ============
+``acc * 2^e / 2^24``        Half up Half to even
+=========================== ======= ============
+1.5                         2       2
+2.5                         3       2
+-1.5                        -1      -2
+-2.5                        -2      -2
+32767.5                     32767   32767
+-32767.5                    -32767  -32768
+=========================== ======= ============
+
+Half up and half to even differ only at an exact half over an even ``upper``, where half up sets bit 0. Only bit 0 of each result changes, so exactly 8 registers of the partition take a new next state: ``result[0]`` and ``result[16]`` of each lane's scaler.
+
+Patch
+-----
+
+``eco/round_half_even.patch`` changes, against the frozen sources:
+
+* ``rtl/pvpu_scaler.sv``: the function ``round_half_even`` with the sticky bit, in place of ``round_half_up``
+* ``model/pvpu_model.py``: ``round_scaled`` rounds half to even, and the self-test expects it, with exact halves of both signs, after a shift, and at the saturation limit
+* ``model/gen_cases.py``: the mixed-scale case ends with two blocks of exact halves. A tap of 3 on 21845 sets the exponent to 23, so every odd product is an exact half, and 32767.5 and -32767.5 occur. A tap of 2047 on 32767 sets the exponent to 13, and samples near 1024 modulo 2048 fall exactly on, a least significant bit above and a least significant bit below a half.
+
+The frozen files are never edited. make copies them into ``build/eco/src``, applies the patch there with ``patch -p1`` and no fuzz, and stops if a hunk needs an offset or fails.
+
+Make targets
+------------
+
+====================== =================================================================================
+Target                 Result in ``build/eco``
+====================== =================================================================================
+``eco-src``            the patched copy of ``rtl``, ``model`` and ``tb``
+``eco-cases``          the copy's test cases, after the model's self-test
+``eco-synth``          the patched partition, synthesized by the partition's own script and settings
+``eco-route``          the patch on the frozen database, placed, repaired on placement and routed
+``eco-final``          a repair round on the extracted wires, further router calls, then fill, database,
+                       DEF, netlist, SPEF, GDS, LEF, Liberty of each corner, timing and the LEF check
+``eco-equiv``          the final netlist proved equal to the patched RTL
+``eco``                all of the above
+``eco-lef-negative``   the LEF check on the new abstract with one pin shape moved, which must fail
+``eco-bench-negative`` the mixed-scale run with the frozen scaler, which must fail, and with the patched one
+====================== =================================================================================
+
+Every stage runs on 4 threads. The frozen partition in ``build/pvpu_part`` is read and hashed into the stamps, and is never a make prerequisite, so no ECO target can rebuild it.
+
+Physical ECO
+------------
+
+``flow/eco/cones.py`` compares the flat netlists of the frozen partition and of the patched synthesis. Both are simulated over random patterns, from the registers' outputs and the inputs, which keep their names in both. A register whose next state differs is changed. The patch takes each changed register's fan-in cone from the patched netlist back to nets that the frozen netlist already carries with the same values, and copies only the gates in between. Of equal frozen nets the one driven nearest the changed register is taken, and a frozen gate output that already has more than six loads is not, so that no frozen path is slowed down.
+
+``flow/eco/route.tcl`` then works on the frozen final database:
+
+#. the fill is taken out, and the patch's cells and nets are made and connected
+#. the registers' old inputs are swept backwards, gate by gate, while nothing else reads them
+#. the spare gates are taken out. They stood in the scalers' clusters, where routing was tightest already, and their inputs shared one tie net a lane. The spare flip-flops stay, since the clock tree and the scan chains pass through them
+#. each new cell starts at the mean place of the cells that it connects, and is legalized with 8 sites of padding on each side, every frozen cell LOCKED and PLACED again afterwards
+#. repair sizes and buffers the new cells alone on placement estimates, the frozen cells held by dont_touch
+#. the incremental global route wires the changed nets, and the fill goes back wherever no new cell stands
+#. every signal net is routed again, globally and in detail, on M2 to M5, the clock nets keeping their wires
+#. the router is called again while its markers fall, and where they stop falling the marked nets' wires are taken up first
+
+``flow/eco/repair.tcl`` extracts the routed patch and repairs setup once more on those wires, the new cells alone, then legalizes and routes the changes incrementally. ``flow/eco/droute.tcl`` calls the router on that database until no marker stays. The partition's own ``flow/part/finish.tcl``, ``report.tcl``, ``abstract.tcl`` and ``timing_model.tcl`` write the final views, each timing view in a session of its own from the views' constraints without a driving cell. ``flow/eco/check_lef.py`` holds the new abstract to the frozen one: macro, class, size, and every pin's direction, use and shapes.
+
+The antenna step of the partition flow is not repeated, because the kit has no antenna rules.
+
+Results
+-------
+
+The patch and its cells, from the make run of ``eco-route`` and ``eco-final`` (stages route, repair and droute in ``build/eco``):
+
+=============================================== ==============================================
+Figure                                          Value
+=============================================== ==============================================
+registers with a new next state                 8 (``result[0]`` and ``result[16]`` of 4 lanes)
+cells of the patch, from the patched netlist    338, on 324 frozen nets
+cells added by both repair rounds               128
+cells added, removed, moved, resized            466, 368 (360 spare gates, 8 swept), 0, 0
+frozen cells, fill aside                        25,143
+fill cells back in their frozen places          25,496 of 26,099
+router markers, route stage                     573, 23, 0 over 3 calls
+router markers, repair and droute stages        51 to 11 over 6 calls, then 0 after 8 more
+synthesized cells of the patched partition      20,551 (3,940 um2), against 20,580 frozen
+=============================================== ==============================================
+
+Checks run on the result, each named by its output folder under ``build/eco``:
+
+================================================ ======================================================
+Run                                              Result
+================================================ ======================================================
+model self-test of the patched copy              pass, 151 blocks
+``so-bench`` (lock, design, bench)               pass, 12 runs, 16,606 cycles in the workload
+``eco-bench-negative``                           frozen scaler fails 8 result words of mixed_scale;
+                                                 patched scaler passes
+``equiv`` (final netlist against patched RTL)    equivalent
+``equiv_synth`` (patched netlist against RTL)    equivalent
+``equiv_negative`` (patched netlist, frozen RTL) not equivalent, at the 8 changed registers
+``lef_check.txt``                                pass: 576 pins, 2,014 pin shapes, 63.504 x 127.44 um
+``eco-lef-negative``                             fails on one moved pin shape, as it must
+``so-logic`` (equiv, rtl, frozen)                equiv 6 of 6 and rtl 6 of 6 pass; frozen failed on
+                                                 the 8 swept gates, which were then listed
+``so-frozen`` (frozen)                           pass, 7 of 7; cells_moved 0, nets_rerouted 15,837
+``so-layout`` (routing, placement, grid, macros) pass; cell area 3,420.1 um2, wire 138,090 um
+``so-timing`` (slack, electrical, clocks)        electrical and clocks pass; slack fails: func SS
+                                                 setup -58.4 ps, 92 of 6,686 endpoints, -1.937 ns in
+                                                 all; hold +10.8 ps
+================================================ ======================================================
+
+The flow's own report of the final database (``timing_func.txt``) gives func SS setup -75.5 ps, TNS -3,425 ps, and FF hold +8.2 ps. The route stage alone, before the second repair round, gave -35.0 ps at SS on its extracted wires.
+
+Open items
+----------
+
+Setup at SS in func mode misses by 58.4 ps at sign-off. The worst paths run from the block exponent register ``exp_p0`` through the shift decode into the scalers' results, on both the new bit-0 logic and the frozen bits 20 to 31 that share the decode's buffers. The new cells hang on that decode, and both repair rounds kept the frozen cells as they were. The next attempt should give the patch its own buffered copy of the exponent from the register, or let repair size the frozen decode.
+
+The changed nets could not be routed among the frozen wires at the south ends of the pin channels, where the frozen layout was 116% full at global route already. Every signal net was therefore routed again, so the frozen wires are not kept, and the [frozen] table keeps no layers.
+
+The spare gates are gone. A later change must place new cells, as this one did.
+
+No whole sign-off run was made, and the groups coverage, mutants, gatesim, size, structure, crossings, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals were not run on the ECO.
