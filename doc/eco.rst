@@ -58,8 +58,9 @@ Target                 Result in ``build/eco``
 ``eco-cases``          the copy's test cases, after the model's self-test
 ``eco-synth``          the patched partition, synthesized by the partition's own script and settings
 ``eco-route``          the patch on the frozen database, placed, repaired on placement and routed
-``eco-final``          a repair round on the extracted wires, further router calls, then fill, database,
-                       DEF, netlist, SPEF, GDS, LEF, Liberty of each corner, timing and the LEF check
+``eco-final``          a repair round on the extracted wires, further router calls, the SLVT swap, then
+                       fill, database, DEF, netlist, SPEF, GDS, LEF, Liberty of each corner, timing and
+                       the LEF check
 ``eco-equiv``          the final netlist proved equal to the patched RTL
 ``eco``                all of the above
 ``eco-lef-negative``   the LEF check on the new abstract with one pin shape moved, which must fail
@@ -84,7 +85,11 @@ Physical ECO
 #. every signal net is routed again, globally and in detail, on M2 to M5, the clock nets keeping their wires
 #. the router is called again while its markers fall, and where they stop falling the marked nets' wires are taken up first
 
-``flow/eco/repair.tcl`` extracts the routed patch and repairs setup once more on those wires, the new cells alone, then legalizes and routes the changes incrementally. ``flow/eco/droute.tcl`` calls the router on that database until no marker stays. The partition's own ``flow/part/finish.tcl``, ``report.tcl``, ``abstract.tcl`` and ``timing_model.tcl`` write the final views, each timing view in a session of its own from the views' constraints without a driving cell. ``flow/eco/check_lef.py`` holds the new abstract to the frozen one: macro, class, size, and every pin's direction, use and shapes.
+``flow/eco/repair.tcl`` extracts the routed patch and repairs setup once more on those wires, the new cells alone, then legalizes and routes the changes incrementally. ``flow/eco/droute.tcl`` calls the router on that database until no marker stays.
+
+That database still missed setup at SS by 75.1 ps on its extracted wires, on paths from the block exponent register ``exp_p0`` through the shift decode into the scalers' results. ``flow/eco/vt_swap.tcl`` therefore gives every cell on a path with less than 5 ps of setup slack the SLVT flavour of its master, registers and clock cells aside, and repeats this while paths fail. The flavours share one footprint, so no cell moves and no wire changes. Two rounds swapped 551 cells, 2.7% of the partition's cells and well under the 32% cap, and brought the slack to +6.2 ps on the same wires. From this stage on the flow also reads the SLVT libraries, LEF and layout, and ``flow/eco/finish.tcl`` fills with SLVT fill as well, since a gap beside an SLVT cell takes fill of its implant.
+
+``flow/eco/finish.tcl`` and the partition's own ``report.tcl``, ``abstract.tcl`` and ``timing_model.tcl`` write the final views, each timing view in a session of its own from the views' constraints without a driving cell. ``flow/eco/check_lef.py`` holds the new abstract to the frozen one: macro, class, size, and every pin's direction, use and shapes.
 
 The antenna step of the partition flow is not repeated, because the kit has no antenna rules.
 

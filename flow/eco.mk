@@ -77,7 +77,7 @@ $(ECO)/route/pvpu_part.odb: $(ECO)/route/inputs.sha256
 	  $(ECO_PNR_RUN) flow/eco/route.tcl $(call logged,$(@D)/route.log)
 	@grep -h "^patch\|^sweep\|^fill\|^nets rerouted\|^worst slack\|^tns\|^router markers\|^cells against" $(@D)/route.log
 
-# fill, the final database, netlist and parasitics, with the partition's own finish
+# fill, the final database, netlist and parasitics, as the partition's own finish makes them
 ECO_FINAL := $(ECO)/final
 $(ECO_FINAL)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -85,11 +85,11 @@ $(ECO_FINAL)/%.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 .PRECIOUS: $(ECO_FINAL)/%.sha256
 
-$(ECO_FINAL)/finish.sha256: $(ECO)/droute/pvpu_part.odb $(FINISH_SCRIPTS)
+$(ECO_FINAL)/finish.sha256: $(ECO)/vtswap/pvpu_part.odb flow/part/route_settings.tcl flow/eco/finish.tcl
 $(addprefix $(ECO_FINAL)/pvpu_part.,odb def v spef) &: $(ECO_FINAL)/finish.sha256
 	$(call started,pvpu_part ECO finish)
-	@$(ECO_ENV) ROUTED_DB=$(ECO)/droute/pvpu_part.odb \
-	  $(ECO_PNR_RUN) flow/part/finish.tcl $(call logged,$(@D)/finish.log)
+	@$(ECO_ENV) ROUTED_DB=$(ECO)/vtswap/pvpu_part.odb \
+	  $(ECO_PNR_RUN) flow/eco/finish.tcl $(call logged,$(@D)/finish.log)
 
 ECO_TIMING_STAMPS := $(foreach mode,$(PART_MODES),$(ECO_FINAL)/timing_$(mode).sha256)
 $(ECO_TIMING_STAMPS): $(ECO_FINAL)/pvpu_part.odb $(ECO_FINAL)/pvpu_part.spef flow/part/report.tcl \
@@ -145,7 +145,7 @@ $(ECO)/equiv/inputs.sha256: $(ECO_FINAL)/pvpu_part.v $(ECO_SRC)/patched tools/eq
 $(ECO)/equiv/pass: $(ECO)/equiv/inputs.sha256
 	$(call started,pvpu_part ECO equivalence)
 	@rm -f $@
-	@THREADS=4 EQUIV_REMOVE_PORTS="scan_out" EQUIV_CONSTANTS="scan_en: 0" \
+	@THREADS=4 LIB_FILES="$(LIB_FILES)" EQUIV_REMOVE_PORTS="scan_out" EQUIV_CONSTANTS="scan_en: 0" \
 	  $(EQUIV_RUN) $(@D) pvpu_part $(ECO_FINAL)/pvpu_part.v $(ECO)/synth/stages $(ECO_RTL) \
 	  $(call logged,$(@D)/equiv.out)
 	@tail -1 $(@D)/equiv.out | tee $@
@@ -185,3 +185,27 @@ $(ECO)/droute/pvpu_part.odb: $(ECO)/droute/inputs.sha256
 	$(call started,pvpu_part ECO detailed route)
 	@$(ECO_ENV) REPAIRED_DB=$(ECO)/repair/pvpu_part.odb $(ECO_PNR_RUN) flow/eco/droute.tcl $(call logged,$(@D)/droute.log)
 	@grep -h "^router" $(@D)/droute.log
+
+# the cells on the paths that still miss setup take their SLVT flavour, which has the same footprint,
+# so no cell moves and no wire changes. This and every later stage read the SLVT views too
+eco_libs = $(call corner_libs,$(1)) \
+  $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _RVT_,$(lib)),$(subst _RVT_,_SLVT_,$(lib))))
+ECO_SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+$(ECO)/vtswap/% $(ECO_FINAL)/% $(ECO)/equiv/%: private LIB_FILES := $(strip $(call eco_libs,SS))
+$(ECO)/vtswap/% $(ECO_FINAL)/% $(ECO)/equiv/%: private SLOW_LIB_FILES := $(strip $(call eco_libs,SS))
+$(ECO)/vtswap/% $(ECO_FINAL)/% $(ECO)/equiv/%: private FAST_LIB_FILES := $(strip $(call eco_libs,FF))
+$(ECO_FINAL)/%: private TYPICAL_LIB_FILES := $(strip $(call eco_libs,TT))
+$(ECO_FINAL)/%: private LIBS_ss := $(strip $(call eco_libs,SS))
+$(ECO_FINAL)/%: private LIBS_ff := $(strip $(call eco_libs,FF))
+$(ECO_FINAL)/%: private LIBS_tt := $(strip $(call eco_libs,TT))
+$(ECO_FINAL)/%: private CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(ECO_FINAL)/%: private SC_LEF := $(SC_LEF) $(ECO_SLVT_LEF)
+
+$(ECO)/vtswap/inputs.sha256: $(ECO)/droute/pvpu_part.odb flow/eco/vt_swap.tcl flow/common/read_sdc.tcl $(PART_SDC)
+$(ECO)/vtswap/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(ECO)/vtswap/pvpu_part.odb: $(ECO)/vtswap/inputs.sha256
+	$(call started,pvpu_part ECO SLVT swap)
+	@$(ECO_ENV) ROUTED_DB=$(ECO)/droute/pvpu_part.odb SLVT_LEF=$(ECO_SLVT_LEF) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(ECO_PNR_RUN) flow/eco/vt_swap.tcl $(call logged,$(@D)/vt_swap.log)
+	@grep -h "^before\|^round\|^vt_swap" $(@D)/vt_swap.log

@@ -1,4 +1,4 @@
-# The hand-off to chip integration. The final folders of the top and of the partition are read, never
+# the hand-off to chip integration. The final folders of the top and of the partition are read, never
 # rebuilt: their files are named in the recipes and hashed into the stamp, and are no prerequisites
 # here. A partition from an ECO, with the top reassembled on it, is handed off by setting both folders
 # and the names of their runs.
