@@ -15,6 +15,22 @@ pvpu_part,setup_slack_ns,0.014822
 pvpu_part,synth_cells,20576
 pvpu_part,timed_endpoints,13952
 pvpu_part,wire_length_um,123921
+pvpu_part_eco,bench_cycles,16606
+pvpu_part_eco,bench_cycles_per_output,10
+pvpu_part_eco,bench_workload_end_ns,13058
+pvpu_part_eco,bench_workload_start_ns,9904
+pvpu_part_eco,cell_area_um2,3420.13
+pvpu_part_eco,core_area_um2,8058.66
+pvpu_part_eco,die_area_um2,8092.95
+pvpu_part_eco,excepted_endpoints,0
+pvpu_part_eco,exceptions,4
+pvpu_part_eco,hold_slack_ns,0.005385
+pvpu_part_eco,period_ns,0.8138
+pvpu_part_eco,power_mw,40.032
+pvpu_part_eco,setup_slack_ns,0.015489
+pvpu_part_eco,synth_cells,20547
+pvpu_part_eco,timed_endpoints,13952
+pvpu_part_eco,wire_length_um,138094
 pvpu_top,bench_cycles,16606
 pvpu_top,bench_cycles_per_output,10
 pvpu_top,bench_workload_end_ns,13058
@@ -32,3 +48,20 @@ pvpu_top,setup_slack_ns,0
 pvpu_top,synth_cells,12226
 pvpu_top,timed_endpoints,26157
 pvpu_top,wire_length_um,350154
+pvpu_top_eco,bench_cycles,16606
+pvpu_top_eco,bench_cycles_per_output,10
+pvpu_top_eco,bench_workload_end_ns,13058
+pvpu_top_eco,bench_workload_start_ns,9904
+pvpu_top_eco,cell_area_um2,3529.21
+pvpu_top_eco,core_area_um2,83580.7
+pvpu_top_eco,die_area_um2,83580.7
+pvpu_top_eco,excepted_endpoints,652
+pvpu_top_eco,exceptions,12
+pvpu_top_eco,hold_slack_ns,0.002447
+pvpu_top_eco,max_delays_ns,0.8138
+pvpu_top_eco,period_ns,0.8138
+pvpu_top_eco,power_mw,175.851
+pvpu_top_eco,setup_slack_ns,0
+pvpu_top_eco,synth_cells,12226
+pvpu_top_eco,timed_endpoints,26157
+pvpu_top_eco,wire_length_um,350154

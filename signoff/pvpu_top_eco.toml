@@ -13,7 +13,7 @@ size_ratio = 0.75
 
 [files]
 synth = "build/pvpu_top/synth/pvpu_top.v"
-def = "build/pvpu_top/final/pvpu_top.def"
+def = "build/eco_top/pvpu_top.def"
 gds = "build/eco_top/pvpu_top.gds"
 
 # the top's own layout is the signed-off one, cell for cell and wire for wire

@@ -1,5 +1,5 @@
 set results $::env(RESULTS_DIR)
-set margin 5.0
+set margin 15.0
 
 define_corners ss ff
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
@@ -37,6 +37,7 @@ puts "before: setup [worst max] hold [worst min]"
 # cells on failing setup paths take the SLVT flavour of their master, which has the same footprint,
 # so no cell moves and no wire changes. Registers and clock cells keep theirs
 set swapped 0
+set original {}
 for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
     -slack_max $margin]
@@ -52,6 +53,7 @@ for {set round 1} {$round <= 8} {incr round} {
       if {[[$inst getMaster] isSequential] || [regexp {^(ICG|DHL|DLL|SDF|DFF)} $base]} continue
       set faster [$db findMaster ${base}_ASAP7_75t_SL]
       if {$faster eq "NULL"} continue
+      dict set original [$inst getName] $master
       $inst swapMaster $faster
       incr round_swaps
     }
@@ -63,6 +65,22 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+# a swapped cell on a path whose hold margin fell below the flow's own goes back, since the
+# faster flavour speeds up the short paths through it as well
+set hold_margin 8.0
+set restored 0
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
+  -slack_max $hold_margin] {
+  foreach point [get_property $path points] {
+    if {[catch {get_full_name [get_cells -of_objects [get_property $point pin]]} name]} continue
+    if {![dict exists $original $name]} continue
+    [$block findInst $name] swapMaster [$db findMaster [dict get $original $name]]
+    dict unset original $name
+    incr restored
+  }
+}
+puts "hold: $restored cells back to their own flavour"
+set swapped [dict size $original]
 puts "vt_swap: $swapped cells to SLVT, setup [worst max] hold [worst min]"
 report_tns -digits 1
 report_checks -path_delay max -scenes ss -digits 1
