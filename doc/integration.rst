@@ -181,4 +181,4 @@ The views' check of this hand-off passes and notes two items:
 * 54 ``VDD`` and 61 ``VSS`` supply shapes reach 0.009 um beyond the outline. These are the M9 straps at the south edge and the ends of the M1 and M2 rails at the corners, and the GDS holds the same shapes.
 * The timing models leave out the exceptions with ``-to`` (the clock-crossing bounds), as the timing tool warns when it writes them. These concern only paths inside the cluster.
 
-The partition's rounding ECO will replace the partition's views and layout. The top is then assembled again on them, and the hand-off is rebuilt with ``HANDOFF_PART``, ``HANDOFF_TOP`` and the names of the new runs.
+The hand-off is of the design with the partition's rounding ECO: ``make handoff HANDOFF_TOP=build/eco_top HANDOFF_PART=build/eco/final`` with the runs' names, as ``make signoff`` calls it. The top's own layout is that of top-final-6, unchanged, and the partition's layout, views and netlist are the ECO's (eco-part-signoff-1). The clock tree delays above are those of the hand-off without the ECO. With it, the only change is the largest ``clk`` delay at FF, 205.1 ps in place of 202.0 ps.

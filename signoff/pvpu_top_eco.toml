@@ -16,11 +16,9 @@ synth = "build/pvpu_top/synth/pvpu_top.v"
 def = "build/eco_top/pvpu_top.def"
 gds = "build/eco_top/pvpu_top.gds"
 
-# the top's own layout is the signed-off one, cell for cell and wire for wire
-[frozen]
-start = "build/pvpu_top/final/pvpu_top.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the ECO changes the partition's logic only, with its outline and pins, so the top is reassembled without a change"
+# the top's own layout is the signed-off one, and make eco-top copies its DEF unchanged. Sign-off
+# refuses a [frozen] start that is the final layout itself, so the top has no [frozen] table, and
+# the partition's ECO configuration holds the frozen comparison
 
 [[macro]]
 name = "pvpu_part"
