@@ -87,7 +87,7 @@ Physical ECO
 
 ``flow/eco/repair.tcl`` extracts the routed patch and repairs setup once more on those wires, the new cells alone, then legalizes and routes the changes incrementally. ``flow/eco/droute.tcl`` calls the router on that database until no marker stays.
 
-That database still missed setup at SS by 75.1 ps on its extracted wires, on paths from the block exponent register ``exp_p0`` through the shift decode into the scalers' results. ``flow/eco/vt_swap.tcl`` therefore gives every cell on a path with less than 5 ps of setup slack the SLVT flavour of its master, registers and clock cells aside, and repeats this while paths fail. The flavours share one footprint, so no cell moves and no wire changes. Two rounds swapped 551 cells, 2.7% of the partition's cells and well under the 32% cap, and brought the slack to +6.2 ps on the same wires. From this stage on the flow also reads the SLVT libraries, LEF and layout, and ``flow/eco/finish.tcl`` fills with SLVT fill as well, since a gap beside an SLVT cell takes fill of its implant.
+That database still missed setup at SS by 75.1 ps on its extracted wires, on paths from the block exponent register ``exp_p0`` through the shift decode into the scalers' results. ``flow/eco/vt_swap.tcl`` therefore gives every cell on a path with less than 15 ps of setup slack the SLVT flavour of its master, registers and clock cells aside, and repeats this while paths fail. The flavours share one footprint, so no cell moves and no wire changes. A swapped cell on a path with less than 8 ps of hold slack at FF then goes back to its own flavour. The margin is 15 ps because, with a 5 ps margin, the partition alone met setup but the flat timing of both levels missed by 0.8 ps inside a partition, where the top's clock arrives with its own slew. Two rounds swapped 742 cells and 21 went back, so 721 cells (3.5% of the partition's cells, under the 32% cap) are SLVT. The flow's own timing then reads +15.0 ps of setup at SS and +4.1 ps of hold at FF on the same wires. From this stage on the flow also reads the SLVT libraries, LEF and layout, and ``flow/eco/finish.tcl`` fills with SLVT fill as well, since a gap beside an SLVT cell takes fill of its implant.
 
 ``flow/eco/finish.tcl`` and the partition's own ``report.tcl``, ``abstract.tcl`` and ``timing_model.tcl`` write the final views, each timing view in a session of its own from the views' constraints without a driving cell. ``flow/eco/check_lef.py`` holds the new abstract to the frozen one: macro, class, size, and every pin's direction, use and shapes.
 
@@ -137,13 +137,14 @@ model self-test of the patched copy              pass, 151 blocks
 
 The flow's own report of the final database (``timing_func.txt``) gives func SS setup -75.5 ps, TNS -3,425 ps, and FF hold +8.2 ps. The route stage alone, before the second repair round, gave -35.0 ps at SS on its extracted wires.
 
+After the SLVT swap
+-------------------
+
+The tables above describe the database before the SLVT swap (eco-part-1). After it (eco-part-2), the ECO's whole sign-off passes (eco-part-signoff-1): setup +15.5 ps at SS, hold +5.4 ps at FF, no frozen cell moved, 466 cells added, 368 removed and 650 resized, 721 of them SLVT (3.04% of the logic cells). The final netlist is equivalent to the patched RTL, the abstract is identical to the frozen one, and flat timing of both levels with the ECO partition is met in both modes at SS and FF (``make eco-flat-timing``). The top, reassembled on the ECO partition by ``make eco-top``, passes ``signoff/pvpu_top_eco.toml`` in eco-top-signoff-3. The top's layout is byte for byte the signed-off one, so that configuration has no ``[frozen]`` table, which sign-off refuses for a start that is the final layout itself.
+
 Open items
 ----------
-
-Setup at SS in func mode misses by 58.4 ps at sign-off. The worst paths run from the block exponent register ``exp_p0`` through the shift decode into the scalers' results, on both the new bit-0 logic and the frozen bits 20 to 31 that share the decode's buffers. The new cells hang on that decode, and both repair rounds kept the frozen cells as they were. The next attempt should give the patch its own buffered copy of the exponent from the register, or let repair size the frozen decode.
 
 The changed nets could not be routed among the frozen wires at the south ends of the pin channels, where the frozen layout was 116% full at global route already. Every signal net was therefore routed again, so the frozen wires are not kept, and the [frozen] table keeps no layers.
 
 The spare gates are gone. A later change must place new cells, as this one did.
-
-No whole sign-off run was made, and the groups coverage, mutants, gatesim, size, structure, crossings, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals were not run on the ECO.

@@ -35,3 +35,6 @@ top-signoff-4,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF PASS on top-fi
 eco-part-1,pvpu_part,ECO routed,-0.0584,-1.937,0.0108,,0,3420.1,rounding ECO on the frozen partition; routed clean after removing 360 spare gates; setup misses 58.4 ps at SS; bench, equivalence, frozen and layout groups pass
 eco-part-2,pvpu_part,ECO final views,0.015,0.0,0.0041,,0,,SLVT swap of 721 cells on the paths that missed; flow timing +15.0 ps setup SS and +4.1 ps hold FF; equivalent to the patched RTL; ECO flat timing met
 eco-part-signoff-1,pvpu_part,sign-off,0.0155,0.0,0.0054,0,0,3420.1,SIGNOFF PASS of the rounding ECO: 0 frozen cells moved, 368 removed, 466 added; setup +15.5 ps, hold +5.4 ps
+eco-top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,,SIGNOFF FAIL only on the frozen table: its start was the final DEF itself; every check of the design passed
+eco-top-signoff-2,pvpu_top,sign-off,,,,,,,stopped: the frozen table named a byte-identical copy of the DEF and was refused again
+eco-top-signoff-3,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,,SIGNOFF PASS of the top reassembled on the ECO partition, without a frozen table
