@@ -21,5 +21,9 @@ modes = ["shift"]
 period_ns = 10.0                  # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.025]
 
+[[goal]]
+figure = "die_area_um2"   # outline at RTL freeze: 63.504 x 127.44 um at the 54% starting utilization
+max = 8093.0
+
 [power]
 macro_mw.fakeregfile_128x64 = 2.0

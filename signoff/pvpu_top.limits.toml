@@ -74,5 +74,9 @@ load_ff = 5.0
 figure = "bench_cycles_per_output"   # steady state of the 160-tap FIR workload
 max = 10.0
 
+[[goal]]
+figure = "die_area_um2"   # bounding box of the L at RTL freeze: 295.38 x 282.96 um
+max = 83581.0
+
 [power]
 macro_mw.fakeram7_256x32 = 1.2
