@@ -2,6 +2,9 @@
 # and only the partitions' layout, views and netlist are the ECO's
 ECO_TOP := $(BUILD)/eco_top
 ECO_PART := $(BUILD)/eco/final
+# the sign-off runs of the released ECO, named in the hand-off
+ECO_PART_RUN := eco-part-signoff-1
+ECO_TOP_RUN := eco-top-signoff-3
 
 ECO_TOP_COPIES := $(addprefix $(ECO_TOP)/pvpu_top.,odb def v spef)
 

@@ -1,12 +1,25 @@
 # the hand-off to chip integration. The final folders of the top and of the partition are read, never
 # rebuilt: their files are named in the recipes and hashed into the stamp, and are no prerequisites
-# here. A partition from an ECO, with the top reassembled on it, is handed off by setting both folders
-# and the names of their runs.
+# here. The design handed off is the one with the rounding ECO (HANDOFF_DESIGN = eco): the partition
+# of the released ECO and the top reassembled on it. HANDOFF_DESIGN = frozen hands off the design as
+# it was signed off before the ECO.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_DESIGN ?= eco
+ifeq ($(HANDOFF_DESIGN),eco)
+HANDOFF_TOP ?= $(ECO_TOP)
+HANDOFF_PART ?= $(ECO_PART)
+HANDOFF_TOP_RUN ?= $(ECO_TOP_RUN)
+HANDOFF_PART_RUN ?= $(ECO_PART_RUN)
+HANDOFF_ABOUT := the rounding ECO of the partition, in the top reassembled on it
+else ifeq ($(HANDOFF_DESIGN),frozen)
 HANDOFF_TOP ?= $(BUILD)/pvpu_top/final
 HANDOFF_PART ?= $(PART)/final
 HANDOFF_TOP_RUN ?= top-final-6
 HANDOFF_PART_RUN ?= part-signoff-6
+HANDOFF_ABOUT := the design as signed off before the rounding ECO
+else
+$(error HANDOFF_DESIGN is eco or frozen, not $(HANDOFF_DESIGN))
+endif
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
@@ -32,7 +45,7 @@ $(HANDOFF)/inputs.sha256: FORCE
 	@for file in $(HANDOFF_TOP_INPUTS) $(HANDOFF_PART_INPUTS) $(HANDOFF_MACRO_LIB) $(HANDOFF_SCRIPTS); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	@{ sha256sum $(HANDOFF_TOP_INPUTS) $(HANDOFF_PART_INPUTS) $(HANDOFF_MACRO_LIB) $(HANDOFF_SCRIPTS); \
-	  echo '$(LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(HANDOFF_TOP_RUN) $(HANDOFF_PART_RUN)'; } > $@.new
+	  echo '$(LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(HANDOFF_DESIGN) $(HANDOFF_TOP_RUN) $(HANDOFF_PART_RUN)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # copies of the assembled layout, the final netlist and parasitics, and the partition's views
@@ -76,7 +89,8 @@ $(HANDOFF)/check.txt: $(addprefix $(HANDOFF)/,pvpu_top.v pvpu_top.lef $(foreach 
 
 # each file with its checksum, the run that it comes from and its source
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-	@{ printf '%-64s  %-36s  %-16s  %s\n' sha256 file run source; \
+	@{ echo "# design: $(HANDOFF_DESIGN), $(HANDOFF_ABOUT)"; \
+	  printf '%-64s  %-36s  %-16s  %s\n' sha256 file run source; \
 	  for file in $(HANDOFF_TOP_COPIES); do \
 	    printf '%-64s  %-36s  %-16s  %s\n' $$(sha256sum < $(@D)/$$file | cut -d' ' -f1) $$file \
 	      $(HANDOFF_TOP_RUN) $(HANDOFF_TOP)/$$file; done; \
