@@ -2,23 +2,26 @@
 # level and the project's own checks. Each step runs even when one before it fails, and the target
 # fails at the end if any did
 SIGNOFF_LOG := $(BUILD)/signoff-all.log
+# the name of this run, given to the files of the hand-off
+RELEASE_RUN ?= make-signoff
+# cores of each sign-off run
+SIGNOFF_JOBS ?= 8
 
 signoff:
 	@status=0; \
 	step() { echo "== $$*" | tee -a $(SIGNOFF_LOG); "$$@" || { echo "== failed: $$*" | tee -a $(SIGNOFF_LOG); status=1; }; }; \
 	: > $(SIGNOFF_LOG); \
 	step $(MAKE) part-views top-final top-gds; \
-	step $(SIGNOFF) run signoff/pvpu_part.toml; \
-	step $(SIGNOFF) run signoff/pvpu_top.toml; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_part.toml; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_top.toml; \
 	step $(MAKE) eco eco-top; \
-	step $(SIGNOFF) run signoff/pvpu_part_eco.toml; \
-	step $(SIGNOFF) run signoff/pvpu_top_eco.toml; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_part_eco.toml; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_top_eco.toml; \
 	step $(MAKE) checks checks-top ir-split flat-timing flat-timing-check eco-flat-timing; \
 	step $(MAKE) ir-split PART_REPORT=$(BUILD)/signoff/pvpu_part_eco/report.json \
 	  TOP_REPORT=$(BUILD)/signoff/pvpu_top_eco/report.json; \
 	step $(MAKE) checks-negative top-floorplan-negative ir-split-negative handoff-negative; \
-	step $(MAKE) handoff HANDOFF_TOP=$(ECO_TOP) HANDOFF_PART=$(ECO_PART) \
-	  HANDOFF_TOP_RUN=eco-top-signoff HANDOFF_PART_RUN=eco-part-signoff; \
+	step $(MAKE) handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
 	grep "^== failed" $(SIGNOFF_LOG) || echo "== every step passed" | tee -a $(SIGNOFF_LOG); \
 	exit $$status
 .PHONY: signoff
