@@ -6,6 +6,8 @@ TOP_SDC := $(filter-out %_views.sdc,$(wildcard flow/sdc/pvpu_top*.sdc))
 PART_ABSTRACT ?= $(PART)/final
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PART_ABSTRACT)/pvpu_part.lef
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_ss.lib
+# the partition's abstract as the top's drop analysis reads it, with its supply pins at the landings
+TOP_PART_LEF := $(TOP)/pdn/pvpu_part.lef
 TOP_ENV = DESIGN_NAME=pvpu_top RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) SDC_FILE=flow/sdc/pvpu_top.sdc
 TOP_PNR_ENV = $(TOP_ENV) ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" ADDITIONAL_LIBS="$(TOP_MACRO_LIBS)"
 
@@ -127,8 +129,6 @@ $(TOP_FINAL)/pvpu_top.gds: $(TOP_FINAL)/pvpu_top.spef $(PART_FINAL)/pvpu_part.gd
 	  $(PYTHON_EXE) flow/top/merge_gds.py $(call logged,$(@D)/merge_gds.log)
 	@grep "^merge:" $(@D)/merge_gds.log
 
-# the partition's abstract as the top's drop analysis reads it, with its supply pins at the landings
-TOP_PART_LEF := $(TOP)/pdn/pvpu_part.lef
 $(TOP_PART_LEF): signoff/pvpu_part_sources.toml $(PART_ABSTRACT)/pvpu_part.lef flow/top/supply_pins.py
 	$(PYTHON_EXE) flow/top/supply_pins.py $(PART_ABSTRACT)/pvpu_part.lef signoff/pvpu_part_sources.toml $@
 
