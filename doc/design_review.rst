@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked before design work by working concrete cases through it, first in cases R and m and then, on a second reading, in cases S. The last column names the test or run that covers each case, and says planned where that test or run does not exist yet. Every bench run named here passes on the current RTL.
+The plan was checked before design work by working concrete cases through it, first in cases R and m and then, on a second reading, in cases S. The last column names the test or run that covers each case. Every bench run named here passes on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -31,12 +31,12 @@ The plan was checked before design work by working concrete cases through it, fi
      - A reset synchronizer with asynchronous assertion drove synchronous-reset flip-flops. ``presetn`` falling in the setup window of the edge that launched a transfer flipped the toggle while the address and data took a mix of old bits and zeros, a torn write.
      - serious
      - Both resets pass through two-flop synchronizers for assertion and release, with no asynchronous clear. Each clock runs for at least four cycles during its reset, and ``test_mode`` bypasses the synchronizers (specification, Resets).
-     - bench run test=reset_apb with ``presetn`` asserted at random phases; crossing check of the top's sign-off (top-signoff-1), which passes since the bypass is built from kept cells
+     - bench run test=reset_apb with ``presetn`` asserted at random phases; crossing check of the top's sign-off, which passes since the bypass is built from kept cells (first in top-signoff-1, and in top-signoff-4 and eco-top-signoff-3)
    * - R5
      - The window-link split left 120 ps from ``win_in`` to W1, where the receiving side needs about 162 ps and 40 ps of setup, and it had no allowance for clock OCV between the two partitions.
      - serious
      - The split counts from the mean clock arrival: 430 ps to ``win_out``, 10 ps in the channel, 210 ps from ``win_in`` to W with setup, 60 ps for uncertainty and clock OCV, about 100 ps of margin (floorplan chapter, Window link).
-     - partition port budgets in the constraints; flat timing of both levels (flat-timing-3): every hop +237 ps or more at SS, ``u_part3`` into ``win_wrap`` +273 ps, ``win_wrap`` into ``u_part0`` +35 ps
+     - partition port budgets in the constraints; flat timing of both levels (flat-timing-4): every hop +236.2 ps or more at SS, ``u_part3`` into ``win_wrap`` +229.0 ps, ``win_wrap`` into ``u_part0`` +109.4 ps; with the ECO partition (eco-part-2) every hop +232.3 ps or more and ``win_wrap`` into ``u_part0`` +109.2 ps
    * - m1
      - The exponent loop takes about 6 cycles from dump to writeback, so a 4-tap filter or an element-wise multiply dumps again before the previous writeback.
      - minor
@@ -61,17 +61,17 @@ The plan was checked before design work by working concrete cases through it, fi
      - With ``clk`` on the west edge the hub's flip-flops sat about 150 um down a long tree. Port budgets count from the mean arrival, so no budget was lost, but the longer tree adds clock OCV.
      - minor
      - ``clk`` and ``rst_n`` enter at the inner corner beside the hub (floorplan chapter, Clocks).
-     - clock report of the top (top-final-4): the four partitions' registers within 10.5 ps of the top's mean at SS
+     - clock report of the top (top-final-6): the four partitions' mean arrivals 2.2 to 16.1 ps before the top's mean at SS; port-register skew 20.3 ps at SS in the top's sign-off (top-signoff-4)
    * - m6
      - At the height of the pin channels the window pins could not run straight to the edge, because the outer macro blocks M1 to M4 there. Each hop lost about 57 ps.
      - minor
      - The window pins sit just south of the macro row, with lane 0's W registers and lane 3's output select at the south ends of the pin channels (floorplan chapter, Partition).
-     - placed partition picture; the partition's window link at 367 ps of its 430 ps (part-place-1); flat timing of every hop (flat-timing-3)
+     - placed partition picture; the partition's window link at 367 ps of its 430 ps (part-place-1); flat timing of every hop (flat-timing-4)
    * - m7
      - A 150 um band over 134 um partitions left a 16 um strip under the notch, wider than the 12 um channel limit.
      - minor
      - The strip is 12 um, and the band's spare height lies along its south edge (floorplan chapter, Top).
-     - the top's placed strip height; a floorplan check of the top (planned, the check covers the partition only)
+     - floorplan check of the top (make top-floorplan) on the placement of top-final-6: strip 11.88 um, channels 10.368 um
    * - m8
      - The operation latency was given as 5 cycles and the coefficient latency as 4, counted in two different ways.
      - minor
@@ -81,12 +81,12 @@ The plan was checked before design work by working concrete cases through it, fi
      - The partition's IR analysis fed the M5 straps along their whole length, although the top's via stacks land only at crossings. A 2.0 mW macro under four 0.12 um straps fed 33.6 um apart drops about 12 mV on the straps alone.
      - minor
      - The partition's supply sources are the landing points of the top's via stacks. The same case gives 11.6 mV, over the partition's 7.0 mV share, so the top's M8 straps cross the partitions at most 16.8 um apart, which gives 2.9 mV (floorplan chapter, Power and IR drop).
-     - partition drop fed at the top's 360 VDD and 330 VSS landing points: 0.54% against 1.0% (part-signoff-4)
+     - partition drop fed at the top's 720 VDD and 690 VSS landing points, 5.4 um apart: 0.354% on VDD and 0.397% on VSS against 1.0% (part-signoff-6)
    * - m10
      - The multiplier's carry-save stage takes about 930 ps at RVT, so a netlist of RVT cells alone misses the period.
      - minor
      - Synthesis maps to LVT and RVT, and SLVT comes in only by swaps on failing paths, within 32% of the cells (floorplan chapter, Threshold voltages).
-     - SLVT share script (make stats)
+     - SLVT share script (make stats); the partition had no SLVT cell before the rounding ECO, which swapped 721 cells on its failing paths (eco-part-2), 3.04% of the partition's logic cells (eco-part-signoff-1)
    * - S1
      - Lanes disabled by the lane mask still set the block exponent, so a stale accumulator in an unused lane could scale down every enabled output.
      - serious
@@ -96,7 +96,7 @@ The plan was checked before design work by working concrete cases through it, fi
      - The handshake's common reset can be missed by one or both domains, even at power-up, leaving the two halves of the handshake out of step.
      - serious
      - Fixed by the power-up rule that both resets overlap for at least four ``pclk`` cycles, and by the four-phase exchange of the common reset (specification, Resets).
-     - bench runs test=reset_both, test=reset_core and test=reset_apb; crossing check of the top's sign-off (top-signoff-1)
+     - bench runs test=reset_both, test=reset_core and test=reset_apb; crossing check of the top's sign-off (top-signoff-4 and eco-top-signoff-3)
    * - S3
      - An operation that reads the previous operation's result would get old data.
      - minor

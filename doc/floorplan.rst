@@ -72,7 +72,7 @@ The multipliers and accumulators of lanes 0 to 3 are placed as columns from west
 
 The adder tree and the registers of the north ports have no region. The adder tree's inputs from the lane columns cross the macro row on M5, which the macros leave free.
 
-Spare cells are 2% of the synthesized cells, spread over the four lanes and seven kinds, rounded to 15 of each kind in each lane (420 in part-place-1). The kinds are ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``SDFHx1``. Each lane's spares have their inputs tied low by one tie cell and stand in a block centred on that lane's scaler. The spare flip-flops are on the scan chains (3,079 scan flip-flops in part-place-1, 60 of them spares). The spares count in ``A_cells``.
+Spare cells are 2% of the synthesized cells, spread over the four lanes and seven kinds, rounded to 15 of each kind in each lane (420 in part-place-1). The kinds are ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``SDFHx1``. Each lane's spares have their inputs tied low by one tie cell and stand in a block centred on that lane's scaler. The spare flip-flops are on the scan chains (3,079 scan flip-flops in part-place-1, 60 of them spares). The spares count in ``A_cells``. The rounding ECO removed the 360 spare gates to give its new cells room and tracks, so the ECO partition keeps only the 60 spare flip-flops (eco-part-1).
 
 Pins
 ^^^^
@@ -116,14 +116,14 @@ The top's floorplan script sizes the bounding box from the partition's abstract.
 
 The bounding box is split into quadrants at its centre, which is the inner corner of the L. The program-control partition occupies the upper east quadrant, which is the notch. The die outline is the L itself. Its rows stop two rows (0.54 um) short of the notch's edges, because the grid generator drops a follow-pin rail that lies on a notch edge.
 
-=============================== ===================== ===================== ==============================
+=============================== ===================== ===================== =====================================
 Partition abstract              Die (um)              Inner corner (um)     Source
-=============================== ===================== ===================== ==============================
+=============================== ===================== ===================== =====================================
 62.208 x 125.280 um (trial)     290.196 x 279.180     (145.098, 139.590)    top-place-1
-63.504 x 127.440 um             295.380 x 282.960     (147.690, 141.480)    part-place-1 outline, derived
-=============================== ===================== ===================== ==============================
+63.504 x 127.440 um             295.380 x 282.960     (147.690, 141.480)    derived, placed since top-final-2
+=============================== ===================== ===================== =====================================
 
-Run top-place-1 was floorplanned on an earlier trial abstract of the partition. With the partition of part-place-1 the same rules give the regions below. The first estimate of 308 x 296 um came from 67 x 134 um partitions by the same formulas.
+Run top-place-1 was floorplanned on an earlier trial abstract of the partition. With the partition of part-place-1 the same rules give the regions below, and every top run from top-final-2 on was floorplanned with them. The first estimate of 308 x 296 um came from 67 x 134 um partitions by the same formulas.
 
 ======================== ================== ================== ================================================
 Region                   x (um)             y (um)             Contents
@@ -145,7 +145,7 @@ notch                    147.690 to 295.380 141.480 to 282.960 program-control p
 
 The partition origins sit on the same 0.432 um and 2.16 um grid as the partition's own outline, so that the partitions' pins land on the top's tracks. The 2.16 um west margin is kept so that the wrap wires can drop from M6 to ``u_part0``'s window pins outside the partition.
 
-The strip is 11.88 um from the partitions' north edges to the notch floor, within the 12 um limit for channels. The floorplan script rounds the band height down to a row and stops with an error if the strip would exceed 12 um. The figure is from the script's rule; no recorded run has placed this outline yet.
+The strip is 11.88 um from the partitions' north edges to the notch floor, within the 12 um limit for channels. The floorplan script rounds the band height down to a row and stops with an error if the strip would exceed 12 um. Every top run from top-final-2 on has this strip, and the floorplan check of the top holds it (see Floorplan rules).
 
 Lower band
 ^^^^^^^^^^
@@ -154,7 +154,7 @@ The partitions stand in a row, unmirrored, so each ``win_out`` faces the next pa
 
 The strip holds a broadcast stage and a read-out stage for each partition, fenced directly above it from 1 um above the partition to 0.54 um below the notch floor (a fence of ``W`` x 10.61 um). Every partition therefore receives operations and coefficients after the same number of cycles over wires of similar length. A strip's stages are one flip-flop for each of the partition's 427 functional north ports, which as ``SDFHx1`` cells take 156 um2, 23% of the 674 um2 fence.
 
-The north ports of ``u_part2`` and ``u_part3`` (2 x 427 signals) pass the inner corner eastward. The strip carries 253 M4 and 189 M6 tracks, so these buses also run on M6 over the partitions and drop into the strip at their registers. In top-place-1 the trial global route overflowed (up to 51) at the channel mouths by the inner corner, where every bus to the east strips bends. The top's placement therefore holds each channel mouth, from 10 um below the partitions' north edges to the top of the strip, to 20% density while cells are placed, so that the repeaters spread along the strips. No run with this change is recorded yet.
+The north ports of ``u_part2`` and ``u_part3`` (2 x 427 signals) pass the inner corner eastward. The strip carries 253 M4 and 189 M6 tracks, so these buses also run on M6 over the partitions and drop into the strip at their registers. In top-place-1 the trial global route overflowed (up to 51) at the channel mouths by the inner corner, where every bus to the east strips bends. The top's placement therefore holds each channel mouth, from 10 um below the partitions' north edges to the top of the strip, to 20% density while cells are placed, so that the repeaters spread along the strips. In top-cts-1 this left 197 and 56 repeaters in the two mouths, against 1,102 and 1,168 without it. The global route of top-final-2 had no overflow, with its tightest area (123%) at the mouth by ``u_part3``. That of top-final-6 ended with 7 tracks of overflow on 3 gcell edges, and the detailed router closed in its first call.
 
 ``win_wrap`` (32 flip-flops) is fenced in the 8.1 um margin east of ``u_part3``, from 1 um east of the partition to the die edge, beside ``u_part3.win_out[63:32]``. Its output returns to ``u_part0.win_in[31:0]`` on M6 over the four partitions, about 285 um. Without repeaters such a wire has 3.4 kohm and 50 fF (the ASAP7 platform's M6 values), an RC/2 of 85 ps, well inside the 578.8 ps input budget of ``win_in``. The partitions leave the top no rows, so repeaters that the slew limit asks for can stand only in the channels and the strip. The route crosses a channel every 73.9 um.
 
@@ -177,7 +177,7 @@ The sample and result FIFOs and the APB registers have no region. In top-place-1
 Top pins
 ^^^^^^^^
 
-The top's pins stand on every fourth track (0.192 um), M4 on vertical edges and M5 on horizontal ones. Positions are for the part-place-1 outline with the band rounded up; top-final-4 rounds it down, which lowers the notch and the pins on it by 0.27 um.
+The top's pins stand on every fourth track (0.192 um), M4 on vertical edges and M5 on horizontal ones. Positions are for the part-place-1 outline with the band rounded up. The final layout (top-final-6) has the band rounded down, as in Outline, so the pins on the west and notch edges stand lower, and the integration notes give their final spans.
 
 ========================================= ========================================================================== ===== ====== ========================
 Edge                                      Ports                                                                      Pins  Layer  Span
@@ -232,7 +232,7 @@ Ports                                                       Dir   Outside (ps)  
 ``up_rdata``, ``up_sum``, ``up_exp``                        out   500              288.8
 =========================================================== ===== ================ ====================
 
-The scan ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are not registered and take 40% of the period outside, 325.5 ps in ``func`` and 4 ns in ``shift``. The 500 ps outside cover the strip register's clock-to-output or setup and the wire between the strip and the partition's pin. In top-place-1 the paths from the strips into ``u_part2`` and ``u_part3`` had +480 and +481 ps of slack on the partitions' trial views.
+The scan ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are not registered and take 40% of the period outside, 325.5 ps in ``func`` and 4 ns in ``shift``. The 500 ps outside cover the strip register's clock-to-output or setup and the wire between the strip and the partition's pin. In the flat timing of top-final-2 on extracted parasitics (flat-timing-1) the paths from the strips into ``u_part2`` and ``u_part3`` had +144.7 and +271.4 ps of slack at SS, where top-place-1 had estimated +480 and +481 ps on the partitions' trial views. The flat timing of the final layout (flat-timing-4) meets every path but does not list these.
 
 Window link
 ^^^^^^^^^^^
@@ -265,22 +265,26 @@ Port           Delay (ps)       Derivation
 
 Hold across the link depends on the skew between the two partitions, so it is judged in the flat timing of the link, which also gives the true setup margin of every hop and of both ``win_wrap`` paths. At the top, ``win_wrap`` captures ``u_part3.win_out[63:32]`` across the 8.1 um margin, after the 430 ps of ``u_part3``. Its output reaches ``u_part0.win_in[31:0]`` over about 285 um within the 578.8 ps input delay, less the clock-to-output of ``win_wrap``.
 
-The placed figures so far rest on ideal clocks and the typical-only macro view, so they are estimates:
+The partition's figures below are from placement with ideal clocks. The others are from the flat timing of both levels at SS, on extracted parasitics with the clock trees built. All rest on the typical-only macro view, so they are estimates:
 
 =========================================== ========================= ==============
 Path                                        Figure                    Run
 =========================================== ========================= ==============
 ``clk`` to ``win_out`` in the partition     367 ps of 430 ps          part-place-1
 ``win_in`` to the W registers               +80 ps slack              part-place-1
-window hops between partitions              +309 ps slack             top-place-1
-``u_part3`` to ``win_wrap``                 +298 ps slack             top-place-1
-``win_wrap`` to ``u_part0``                 +203 ps slack             top-place-1
+window hops between partitions              +236.2 ps slack or more   flat-timing-4
+``u_part3`` to ``win_wrap``                 +229.0 ps slack           flat-timing-4
+``win_wrap`` to ``u_part0``                 +109.4 ps slack           flat-timing-4
 =========================================== ========================= ==============
+
+Placement had estimated +309, +298 and +203 ps for the last three (top-place-1). With the ECO partition the hops have +232.3 ps or more and ``win_wrap`` to ``u_part0`` +109.2 ps (eco-part-2).
 
 Clocks
 ------
 
-``clk`` and ``rst_n`` enter on the notch's west edge at the inner corner, beside the hub. The top's tree is built by clock tree synthesis with a skew target of 20 ps. It takes each partition's ``clk`` pin, at the centre of the partition's north edge (x = 31.74 um in the partition, y = ``H``), as a sink whose insertion delay is the partition's own, read from its timing views. The top's registers (the hub, the strips, the FIFOs and ``win_wrap``) are then clocked at the same mean arrival as the registers inside the partitions, and the port budgets of both levels hold at once. For the part-place-1 outline the clock pins of ``u_part1`` and ``u_part2`` are 54 and 48 um from the entry (Manhattan distance), and those of ``u_part0`` and ``u_part3`` are 128 and 122 um.
+``clk`` and ``rst_n`` enter on the notch's west edge at the inner corner, beside the hub. The top's tree takes each partition's ``clk`` pin, at the centre of the partition's north edge (x = 31.74 um in the partition, y = ``H``), as a sink whose insertion delay is the partition's own, read from its timing views. The top's registers (the hub, the strips, the FIFOs and ``win_wrap``) are then clocked at the same mean arrival as the registers inside the partitions, and the port budgets of both levels hold at once. For the part-place-1 outline the clock pins of ``u_part1`` and ``u_part2`` are 54 and 48 um from the entry (Manhattan distance), and those of ``u_part0`` and ``u_part3`` are 128 and 122 um.
+
+The tree is built to a skew of 40 ps and a leaf slew of 60 ps at SS and then evened out to 20 ps. The tree builder keeps about 40 ps back for routing, and held to 20 ps it once left the east strips 56 ps late (top-cts-2, top-final-4). On the first global routes the skew had grown to 108.5 ps, so the route stage evens the tree out again before its repairs, which brought it to 64.3 ps (top-final-6). In top-final-6 the top's registers spread over 58.2 ps at SS and the partitions' mean arrivals lie 2.2 to 16.1 ps before the top's mean. The top's sign-off measured 20.3 ps of skew at its port registers (top-signoff-4).
 
 The coefficient macros would get a tree of their own from the tree builder, clocked far from the hub's registers. They are therefore disconnected from the clock while the tree is built and then connected to the nearest ungated leaf of the register tree, through a copy of that leaf's buffer, so their clock passes as many cells as the registers' clock does.
 
@@ -327,11 +331,11 @@ M8                           1.6     5.4              2.7                mesh, l
 M9                           1.6     5.4              2.7                mesh, fed at the bumps
 ============================ ======= ================ ================== =========================================
 
-Widths and pitches are in micrometres. M8 and M9 straps stand 1.1 um apart, above the deck's 1.0 um spacing for long M8 and M9 edges. Each via stack from M8 down to M5 has pads on M6 and M7 and keeps eight rows of cuts at a 0.078 um pitch (the V6 spacing rule). Its M6 pad is then 0.60 um tall, within the deck's 0.64 um limit on the height of an M6 shape (M6.W.2), and each M7 pad encloses the V7 cuts at both ends (V7.M7.EN.1). A full array under a 1.6 um strap broke both rules in top-signoff-2. Each stack blocks the M6 tracks under 0.6 um of its M8 strap, 22% of M6 over the partitions at this pitch.
+Widths and pitches are in micrometres. M8 and M9 straps stand 1.1 um apart, above the deck's 1.0 um spacing for long M8 and M9 edges. Each via stack from M8 down to M5 has pads on M6 and M7 and keeps eight rows of cuts at a 0.078 um pitch (the V6 spacing rule). Its M6 pad is then 0.60 um tall, within the deck's 0.64 um limit on the height of an M6 shape (M6.W.2), and each M7 pad encloses the V7 cuts at both ends (V7.M7.EN.1). A full array under a 1.6 um strap broke both rules in top-signoff-2, and the eight-row stacks of top-final-6 pass the DRC check (top-signoff-4). Each stack blocks the M6 tracks under 0.6 um of its M8 strap, 22% of M6 over the partitions at this pitch.
 
 Relative to a partition's origin, the top's M8 strap centres lie at y = 1.89 + 5.4k um for VDD and y = 4.59 + 5.4k um for VSS. The via stacks land on the partition's M5 straps at those heights, 24 VDD and 23 VSS landings on each strap of a 127.44 um partition. The partition's own analysis takes those landing points as its supply sources, never the whole length of a strap, because between two landings a strap carries the current of everything below it. The flow writes them from the top's built grid into the partition's sign-off configuration (``make signoff/pvpu_part_sources.toml``).
 
-The top's analysis reads the partition as a block that draws its own sign-off's power, and sinks that current at the middle of each of the block's supply pin shapes. With the partition's whole M5 straps as pins, all of a partition's current was drawn in one row at mid-height, and the top was charged with 2.7 um of 0.12 um strap between that row and the nearest landings, which belongs to the partition's share. The top therefore reads a copy of the partition's abstract whose supply pins are 0.12 x 1.6 um pads at the landings (``flow/top/supply_pins.py``). The straps stay under the abstract's M5 obstruction, and the top is judged up to the landings, which is where the partition's own analysis starts. On the routed layout of top-final-4 with this grid, the top dropped 5.29% on VDD with the whole straps as pins and 0.67% with the pads.
+The top's analysis reads the partition as a block that draws its own sign-off's power, and sinks that current at the middle of each of the block's supply pin shapes. With the partition's whole M5 straps as pins, all of a partition's current was drawn in one row at mid-height, and the top was charged with 2.7 um of 0.12 um strap between that row and the nearest landings, which belongs to the partition's share. The top therefore reads a copy of the partition's abstract whose supply pins are 0.12 x 1.6 um pads at the landings (``flow/top/supply_pins.py``). The straps stay under the abstract's M5 obstruction, and the top is judged up to the landings, which is where the partition's own analysis starts. On the routed layout of top-final-4 with this grid, the top dropped 5.29% on VDD with the whole straps as pins and 0.67% with the pads. On top-final-6 the top's sign-off gives 0.62% on VDD and 1.02% on VSS with the pads (top-signoff-4), and 1.41% at most with the partition's own drop added (``make ir-split``).
 
 Strap drop under a macro
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -373,7 +377,7 @@ top         25,199 placed      top-place-1, before the FIFO change   8,063
 cluster     114,123            four partitions and the top           36,519
 =========== ================== ===================================== ==============
 
-The share counts instances of standard cells (SLVT cells end in ``_SL``), without fill, decap and tap cells and without macros. Each level within 32% keeps the cluster within 32%, but the cluster is still counted. Part-place-1 placed 42% LVT, 58% RVT and no SLVT cells.
+The share counts instances of standard cells (SLVT cells end in ``_SL``), without fill, decap and tap cells and without macros. Each level within 32% keeps the cluster within 32%, but the cluster is still counted. Part-place-1 placed 42% LVT, 58% RVT and no SLVT cells, and the partition had no SLVT cell before the rounding ECO. The ECO gave 721 cells on its failing paths their SLVT flavour (eco-part-2), 3.04% of the partition's logic cells (eco-part-signoff-1).
 
 Floorplan rules
 ---------------
@@ -397,7 +401,7 @@ partition pins               north 446 on M5, west 64 on M4, east 64 on M4, none
 scan                         8 chains, every scan flip-flop on exactly one
 ============================ ===================================================================
 
-No script checks the top's floorplan yet. Its floorplan script builds it as below, and stops with an error if a channel exceeds 12 um:
+The top's floorplan script builds the top as below, and stops with an error if a channel exceeds 12 um:
 
 ============================ ===================================================================
 Rule                         Value
@@ -412,3 +416,5 @@ routing layers               partition signals up to M5, top signals up to M7,
 supply landings              top M8 straps of each rail 5.4 um apart over the partitions,
                              at most 16.8 um
 ============================ ===================================================================
+
+The floorplan check of the top (``make top-floorplan``) holds the placed top to the first four rules, with channels of 10 to 12 um, a strip of 11 to 12 um and a ``win_wrap`` margin of at least 8 um that holds every ``win_wrap`` cell. It also requires the notch to be empty, the partitions to stand west to east at one height and the west and south margins to be at least 2 um. The top pins, routing layers and supply landings are not part of it. On the placement of top-final-6 it reads 10.368 um for every channel, 11.880 um for the strip and 8.100 um for the ``win_wrap`` margin, and it fails when ``u_part2`` is moved 3 um east (``make top-floorplan-negative``).
