@@ -99,7 +99,8 @@ TOP_MODES := func shift
 TOP_TIMING_CORNERS := ss ff tt
 TOP_TIMING := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_TIMING_CORNERS),$(TOP_FINAL)/summary_$(mode)_$(corner).txt))
 $(TOP_FINAL)/summary_%.txt: $(TOP_FINAL)/pvpu_top.spef $(TOP_SDC) $(PART_ABSTRACT)/pvpu_part_ss.lib \
-  $(PART_ABSTRACT)/pvpu_part_ff.lib $(PART_ABSTRACT)/pvpu_part_tt.lib flow/top/timing.tcl flow/top/clock_report.tcl
+  $(PART_ABSTRACT)/pvpu_part_ff.lib $(PART_ABSTRACT)/pvpu_part_tt.lib flow/top/timing.tcl flow/top/clock_report.tcl \
+  flow/common/edge_slack.tcl
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	  DESIGN_NAME=pvpu_top REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner LIB_FILES="$(LIBS_$(word 2,$(subst _, ,$*)))" \
 	  ADDITIONAL_LIBS="$(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_$$corner.lib" \
@@ -155,7 +156,7 @@ FLAT_INPUTS = PART_NETLIST=$(PART_FINAL)/pvpu_part.v TOP_NETLIST=$(TOP_FINAL)/pv
 FLAT_LIBS = $(LIBS_$(1)) $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
 $(FLAT)/flat_%.pass: $(FLAT)/pvpu_part.spef $(TOP_FINAL)/pvpu_top.spef $(PART_FINAL)/pvpu_part.v $(TOP_SDC) \
-  flow/top/flat_timing.tcl flow/top/clock_report.tcl
+  flow/top/flat_timing.tcl flow/top/clock_report.tcl flow/common/edge_slack.tcl
 	$(call started,flat timing $*)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	  REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner SDC_FILE=flow/sdc/pvpu_top_$$mode.sdc \

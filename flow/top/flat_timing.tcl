@@ -83,6 +83,10 @@ if {[llength $missing]} {
   error "drivers without parasitics: [lrange $missing 0 9]"
 }
 puts $report "overall setup [figure report_worst_slack -max] tns [figure report_tns -max] hold [figure report_worst_slack -min] hold_tns [figure report_tns -min]"
+source flow/common/edge_slack.tcl
+lassign [edge_slack] edge_slack edge_pin latch_slack latch_borrow
+puts $report [format "edge-triggered setup %.1f at %s; lockup latches setup %s, largest borrow %.1f" $edge_slack \
+  $edge_pin [expr {$latch_slack eq "" ? "none" : [format %.1f $latch_slack]}] $latch_borrow]
 set negative 0
 foreach value [list [figure report_worst_slack -max] [figure report_worst_slack -min]] {
   if {$value < 0} {
