@@ -4,6 +4,12 @@
 # in $(PART), which it never rebuilds.
 ECO2 := $(BUILD)/eco2
 ECO2_FINAL := $(ECO2)/final
+
+# this is the released ECO, handed off and signed off by make signoff, in these runs
+RELEASED_ECO_PART = $(ECO2_FINAL)
+RELEASED_ECO_TOP = $(ECO2_TOP)
+RELEASED_ECO_PART_RUN := eco2-part-signoff-1
+RELEASED_ECO_TOP_RUN := eco2-top-signoff-1
 ECO2_ENV = DESIGN_NAME=pvpu_part RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) THREADS=4 NUM_CORES=4
 ECO2_PNR_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
 ECO2_LEF_ENV = TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)"
@@ -134,6 +140,11 @@ $(ECO2_FINAL)/pvpu_part.png: $(ECO2_FINAL)/pvpu_part.def flow/part/picture.tcl
 	@DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/part/picture.tcl $(call logged,$(@D)/picture.log)
 
+# the scalers' end of the partition, new cells in red and the spare inverters in use in blue
+runs/pvpu_part_eco2.png: $(ECO2_FINAL)/pvpu_part.gds flow/eco2/picture.py
+	$(PYTHON_EXE) flow/eco2/picture.py --gds $< --def $(ECO2_FINAL)/pvpu_part.def \
+	  --frozen-def $(ECO_FROZEN)/pvpu_part.def --out $@
+
 # the final netlist against the patched RTL, scan held off and its outputs left out
 $(ECO2)/equiv/inputs.sha256: $(ECO2_FINAL)/pvpu_part.v $(ECO_SRC)/patched tools/equiv.sh scripts/remove_ports.py
 $(ECO2)/equiv/pass: $(ECO2)/equiv/inputs.sha256
@@ -181,7 +192,7 @@ $(ECO2_FLAT)/pvpu_part.spef: $(ECO2_FINAL)/pvpu_part.def flow/top/extract.tcl
 	  $(PNR_RUN) flow/top/extract.tcl $(call logged,$(@D)/extract_part.log)
 
 $(ECO2_FLAT)/flat_%.pass: $(ECO2_FLAT)/pvpu_part.spef $(ECO2_FINAL)/pvpu_part.v flow/top/flat_timing.tcl \
-  flow/top/clock_report.tcl
+  flow/top/clock_report.tcl flow/common/edge_slack.tcl
 	$(call started,second ECO flat timing $*)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	  REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner SDC_FILE=flow/sdc/pvpu_top_$$mode.sdc \

@@ -2,9 +2,6 @@
 # and only the partitions' layout, views and netlist are the ECO's
 ECO_TOP := $(BUILD)/eco_top
 ECO_PART := $(BUILD)/eco/final
-# the sign-off runs of the released ECO, named in the hand-off
-ECO_PART_RUN := eco-part-signoff-1
-ECO_TOP_RUN := eco-top-signoff-3
 
 ECO_TOP_COPIES := $(addprefix $(ECO_TOP)/pvpu_top.,odb def v spef)
 
@@ -45,7 +42,7 @@ $(ECO_FLAT)/pvpu_part.spef: $(ECO_PART)/pvpu_part.def flow/top/extract.tcl
 	  $(PNR_RUN) flow/top/extract.tcl $(call logged,$(@D)/extract_part.log)
 
 $(ECO_FLAT)/flat_%.pass: $(ECO_FLAT)/pvpu_part.spef $(ECO_PART)/pvpu_part.v flow/top/flat_timing.tcl \
-  flow/top/clock_report.tcl
+  flow/top/clock_report.tcl flow/common/edge_slack.tcl
 	$(call started,ECO flat timing $*)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	  REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner SDC_FILE=flow/sdc/pvpu_top_$$mode.sdc \

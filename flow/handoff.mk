@@ -6,11 +6,11 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_DESIGN ?= eco
 ifeq ($(HANDOFF_DESIGN),eco)
-HANDOFF_TOP ?= $(ECO_TOP)
-HANDOFF_PART ?= $(ECO_PART)
-HANDOFF_TOP_RUN ?= $(ECO_TOP_RUN)
-HANDOFF_PART_RUN ?= $(ECO_PART_RUN)
-HANDOFF_ABOUT := the rounding ECO of the partition, in the top reassembled on it
+HANDOFF_TOP ?= $(RELEASED_ECO_TOP)
+HANDOFF_PART ?= $(RELEASED_ECO_PART)
+HANDOFF_TOP_RUN ?= $(RELEASED_ECO_TOP_RUN)
+HANDOFF_PART_RUN ?= $(RELEASED_ECO_PART_RUN)
+HANDOFF_ABOUT := the released rounding ECO of the partition, in the top reassembled on it
 else ifeq ($(HANDOFF_DESIGN),frozen)
 HANDOFF_TOP ?= $(BUILD)/pvpu_top/final
 HANDOFF_PART ?= $(PART)/final

@@ -1,6 +1,6 @@
-# every level from the checkout to GDS, the rounding ECO included, then the sign-off command on each
-# level and the project's own checks. Each step runs even when one before it fails, and the target
-# fails at the end if any did
+# every level from the checkout to GDS, the released rounding ECO included, then the sign-off command
+# on each level and the project's own checks. Each step runs even when one before it fails, and the
+# target fails at the end if any did. The first ECO stays buildable by make eco eco-top
 SIGNOFF_LOG := $(BUILD)/signoff-all.log
 # the name of this run, given to the files of the hand-off
 RELEASE_RUN ?= make-signoff
@@ -14,12 +14,12 @@ signoff:
 	step $(MAKE) part-views top-final top-gds; \
 	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_part.toml; \
 	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_top.toml; \
-	step $(MAKE) eco eco-top; \
-	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_part_eco.toml; \
-	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_top_eco.toml; \
-	step $(MAKE) checks checks-top ir-split flat-timing flat-timing-check eco-flat-timing; \
-	step $(MAKE) ir-split PART_REPORT=$(BUILD)/signoff/pvpu_part_eco/report.json \
-	  TOP_REPORT=$(BUILD)/signoff/pvpu_top_eco/report.json; \
+	step $(MAKE) eco2 eco2-top; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_part_eco2.toml; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_top_eco2.toml; \
+	step $(MAKE) checks checks-top ir-split flat-timing flat-timing-check eco2-checks eco2-flat-timing; \
+	step $(MAKE) ir-split PART_REPORT=$(BUILD)/signoff/pvpu_part_eco2/report.json \
+	  TOP_REPORT=$(BUILD)/signoff/pvpu_top_eco2/report.json; \
 	step $(MAKE) checks-negative top-floorplan-negative ir-split-negative handoff-negative; \
 	step $(MAKE) handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
 	grep "^== failed" $(SIGNOFF_LOG) || echo "== every step passed" | tee -a $(SIGNOFF_LOG); \

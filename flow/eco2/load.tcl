@@ -6,6 +6,10 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
 read_def $::env(ROUTED_DEF)
+
+# a DEF carries no rules for the supply pins, which the finish's fill needs
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 write_db $results/$design.odb
