@@ -3,6 +3,8 @@ Rounding ECO of the partition
 
 The scaler of every lane rounds its result half to even. The change was made after sign-off, as an engineering change order on the frozen partition, whose RTL, scripts and database stay as they were signed off. The outline, the pins and the floorplan of the top do not change.
 
+The change was made twice from the same patch. The released ECO is the second one (``make eco2``), which adds one gate on the path into each changed register and routes only the nets that it creates or touches. The first one (``make eco``) copied the synthesized logic cones into the partition and routed every signal net again. It stays buildable, with its own configurations, and is described at the end of this document.
+
 Rounding rule
 -------------
 
@@ -67,10 +69,98 @@ Target                 Result in ``build/eco``
 ``eco-bench-negative`` the mixed-scale run with the frozen scaler, which must fail, and with the patched one
 ====================== =================================================================================
 
+The second ECO has targets of its own (``flow/eco2.mk``), which read the patched copy and its synthesis from ``build/eco``:
+
+====================== =================================================================================
+Target                 Result in ``build/eco2`` and ``build/eco2_top``
+====================== =================================================================================
+``eco2-keep``          the side term of one lane, mapped on its own
+``eco2-route``         the patch placed and repaired on the frozen database, then routed among held wires
+``eco2-final``         fill, database, DEF, netlist, SPEF, GDS, LEF, Liberty of each corner, timing, the
+                       LEF check and the count of cells and wires against the frozen layout
+``eco2-equiv``         the final netlist proved equal to the patched RTL
+``eco2``               the test cases and all of the above
+``eco2-top``           the top's signed-off layout merged with this partition, and its abstract for the top
+``eco2-flat-timing``   both levels timed flat with this partition
+``eco2-checks``        scan shift through the partition's eight chains, and its cells by Vt flavour
+====================== =================================================================================
+
 Every stage runs on 4 threads. The frozen partition in ``build/pvpu_part`` is read and hashed into the stamps, and is never a make prerequisite, so no ECO target can rebuild it.
 
-Physical ECO
-------------
+Released ECO: one gate on bit 0
+-------------------------------
+
+Half up and half to even differ only where half up sets bit 0 over an even ``upper``. The new next state of bit 0 is therefore the frozen one ANDed with a side term,
+
+.. math::
+
+   keep = upper[0] \lor sticky \lor \lnot half
+
+and each of the 8 changed registers gets one ``AND2x2`` between its frozen XOR and its D pin, beside the register. The frozen bit-0 logic, and every other frozen path, gains no gate. ``keep`` is computed for both halves of a lane in parallel with the frozen shifter, from the unshifted dump registers and the lane's own copy of the block exponent:
+
+=============================== ==============================================================================
+Part                            Cells
+=============================== ==============================================================================
+side term of a lane             ``flow/eco2/round_keep.sv``, mapped on its own against a 300 ps period
+                                (``flow/sdc/round_keep.sdc``): 125 cells, of which 10 ``INVx1`` take spare
+                                ``INVx2`` gates of the lane
+dump register bits              an ``INVx1`` beside each of the 50 dump registers of a lane that the side term
+                                reads, so that the register's own net gains one small pin and no long branch
+block exponent                  a ``BUFx4`` tap beside each bit of ``exp_p0``, then an ``INVx3`` for each bit
+                                in each lane
+bit 0                           an ``AND2x2`` beside each ``result[0]`` and ``result[16]``
+tie cells                       a ``TIELOx1`` for every 64 input pins of the spares that stay, see below
+=============================== ==============================================================================
+
+``flow/eco2/patch.py`` writes these cells and connections, takes the spare inverters of each lane nearest its dump registers, and names the frozen nets by the pins that carry them. ``flow/eco2/place.tcl`` then works on the frozen final database:
+
+#. the fill is taken out, the new cells and nets are made and the spare inverters are taken off their tie net
+#. the spares that stay are tied again, by the lane's own tie cell and a new one for every further 64 input pins in the order of their rows. The tie net loses the stubs to the spares that the change takes, and with one tie cell the router's new stubs gave 76 spare inputs of lane 0 up to 412 ps of slew, over the 320 ps limit
+#. each new cell starts beside the frozen cell named for it (dump inverters, taps, bit-0 gates) or at the mean place of what it connects, and the side term goes south of y = 73 um. There the frozen wires fill 15 to 35% of the tracks, against 50 to 60% at the ends of the pin channels, where the dump registers and the spares stand
+#. the new cells are legalized with every frozen cell LOCKED, the side term padded by 4 sites on each side
+#. repair sizes and buffers the new cells on global routes, the frozen cells and nets under dont_touch, with an 80 ps setup margin and no cell made smaller, since the final route among held wires is longer than global routing sees
+#. the fill goes back wherever no new cell stands, and the nets whose pins changed are listed. They keep their wires, and the router adds the branch to each new pin
+
+``flow/eco2/route.tcl`` routes in a session of its own, read from the patched DEF. Every net except the listed ones is made special, with its wires and vias as special shapes, so that the router keeps it where it is. A frozen net whose M1 or V1 shapes cover a new cell, or whose M2 shapes cross a new cell's signal pin, would shut the pin in, so it stays free to move with its wires, unless it is a clock net or its path had under 60 ps of setup slack in the frozen partition. A held net that the router's markers still name after six calls is set free for another call of the stage, three at most. ``flow/eco2/splice.py`` then puts the wiring of the routed nets into the patched DEF, whose other nets keep their own text, ``flow/eco2/load.tcl`` reads it back with the supply rules, and the partition's own ``finish.tcl`` fills the rows and writes the final views. ``flow/eco2/count.py`` compares the final DEF with the frozen one.
+
+Only the spare inverters are used. Every spare stands in one cluster a lane at y 77 to 84 um, the densest rows of the partition, and with the spare NAND2 and NOR2 gates as well the router left 95 markers after six calls. The exponent copies drive the whole decode of a lane, which a spare ``INVx2`` was too weak for.
+
+Results of the released ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From eco2-part-1 and its sign-off, eco2-part-signoff-1:
+
+=============================================== ==============================================
+Figure                                          Value
+=============================================== ==============================================
+cells added                                     706
+cells removed, resized, moved                   0, 0, 0 of 25,143 frozen cells, fill aside
+spare gates                                     40 used (``INVx2``), 320 kept, none removed
+frozen nets rerouted                            422 of 25,645: 218 whose pins changed, 204 moved
+                                                to make way for new cells' pins, all at y 64 to
+                                                88 um
+new nets                                        746
+SLVT cells                                      0
+setup at SS, hold at FF (sign-off)              +15.1 ps, +10.3 ps
+static drop, VDD and VSS                        0.354%, 0.397%
+=============================================== ==============================================
+
+The final netlist is equivalent to the patched RTL, the abstract is identical to the frozen one, scan shift passes through the eight chains, and flat timing of both levels is met in both modes at SS and FF (``make eco2-flat-timing``). The top, reassembled on this partition by ``make eco2-top``, is signed off with ``signoff/pvpu_top_eco2.toml`` (eco2-top-signoff-1).
+
+Open items of the released ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* ``[frozen]`` holds no layers. The new branches and the moved nets use every routing layer, M2 to M5.
+* 204 frozen nets moved, all in the rows of the scalers, where new cells' pins lay under their wires.
+* Frozen paths through the scalers lost slack, by up to 36 ps on paths that had over 40 ps, through the dump registers' new pins and the coupling of new wires. The partition's worst paths are elsewhere and kept their slack.
+* 320 spare gates stay, but all of them stand in the crowded rows where this change could use only the inverters. A later change that needs gates there should expect the same.
+* The DRC deck covers only the windows that sign-off draws.
+
+First ECO: the synthesized cones
+--------------------------------
+
+This ECO was signed off (eco-part-signoff-1, eco-top-signoff-3) and then replaced by the second one, for the reasons under its open items below.
+
 
 ``flow/eco/cones.py`` compares the flat netlists of the frozen partition and of the patched synthesis. Both are simulated over random patterns, from the registers' outputs and the inputs, which keep their names in both. A register whose next state differs is changed. The patch takes each changed register's fan-in cone from the patched netlist back to nets that the frozen netlist already carries with the same values, and copies only the gates in between. Of equal frozen nets the one driven nearest the changed register is taken, and a frozen gate output that already has more than six loads is not, so that no frozen path is slowed down.
 
@@ -93,8 +183,8 @@ That database still missed setup at SS by 75.1 ps on its extracted wires, on pat
 
 The antenna step of the partition flow is not repeated, because the kit has no antenna rules.
 
-Results
--------
+Results of the first ECO
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 The patch and its cells, from the make run of ``eco-route`` and ``eco-final`` (stages route, repair and droute in ``build/eco``):
 
@@ -138,12 +228,12 @@ model self-test of the patched copy              pass, 151 blocks
 The flow's own report of the final database (``timing_func.txt``) gives func SS setup -75.5 ps, TNS -3,425 ps, and FF hold +8.2 ps. The route stage alone, before the second repair round, gave -35.0 ps at SS on its extracted wires.
 
 After the SLVT swap
--------------------
+^^^^^^^^^^^^^^^^^^^
 
 The tables above describe the database before the SLVT swap (eco-part-1). After it (eco-part-2), the ECO's whole sign-off passes (eco-part-signoff-1): setup +15.5 ps at SS, hold +5.4 ps at FF, no frozen cell moved, 466 cells added, 368 removed and 650 resized, 721 of them SLVT (3.04% of the logic cells). The final netlist is equivalent to the patched RTL, the abstract is identical to the frozen one, and flat timing of both levels with the ECO partition is met in both modes at SS and FF (``make eco-flat-timing``). The top, reassembled on the ECO partition by ``make eco-top``, passes ``signoff/pvpu_top_eco.toml`` in eco-top-signoff-3. The top's layout is byte for byte the signed-off one, so that configuration has no ``[frozen]`` table, which sign-off refuses for a start that is the final layout itself.
 
-Open items
-----------
+Open items of the first ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The changed nets could not be routed among the frozen wires at the south ends of the pin channels, where the frozen layout was 116% full at global route already. Every signal net was therefore routed again, so the frozen wires are not kept, and the [frozen] table keeps no layers.
 

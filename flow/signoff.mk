@@ -4,19 +4,20 @@
 SIGNOFF_LOG := $(BUILD)/signoff-all.log
 # the name of this run, given to the files of the hand-off
 RELEASE_RUN ?= make-signoff
-# cores of each sign-off run
+# cores of each sign-off run, and further options, such as --release for the release bars
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	step() { echo "== $$*" | tee -a $(SIGNOFF_LOG); "$$@" || { echo "== failed: $$*" | tee -a $(SIGNOFF_LOG); status=1; }; }; \
 	: > $(SIGNOFF_LOG); \
 	step $(MAKE) part-views top-final top-gds; \
-	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_part.toml; \
-	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_top.toml; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pvpu_part.toml; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pvpu_top.toml; \
 	step $(MAKE) eco2 eco2-top; \
-	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_part_eco2.toml; \
-	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/pvpu_top_eco2.toml; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pvpu_part_eco2.toml; \
+	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pvpu_top_eco2.toml; \
 	step $(MAKE) checks checks-top ir-split flat-timing flat-timing-check eco2-checks eco2-flat-timing; \
 	step $(MAKE) ir-split PART_REPORT=$(BUILD)/signoff/pvpu_part_eco2/report.json \
 	  TOP_REPORT=$(BUILD)/signoff/pvpu_top_eco2/report.json; \

@@ -38,3 +38,7 @@ eco-part-signoff-1,pvpu_part,sign-off,0.0155,0.0,0.0054,0,0,3420.1,SIGNOFF PASS 
 eco-top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,,SIGNOFF FAIL only on the frozen table: its start was the final DEF itself; every check of the design passed
 eco-top-signoff-2,pvpu_top,sign-off,,,,,,,stopped: the frozen table named a byte-identical copy of the DEF and was refused again
 eco-top-signoff-3,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,,SIGNOFF PASS of the top reassembled on the ECO partition, without a frozen table
+eco2-part-1,pvpu_part,ECO final views,0.0063,0.0,0.0072,,0,3474.6,second rounding ECO: one gate on each bit 0 and a side term beside the scalers; 706 cells added and none removed or moved; 40 spare inverters used; 422 frozen nets rerouted; other wires held; flow timing
+eco2-part-signoff-1,pvpu_part,sign-off,0.0151,0.0,0.0103,0,0,3474.6,SIGNOFF PASS of the second ECO: frozen table with no exception; nets_rerouted 1168 (746 new); no SLVT; drop 0.354% and 0.397%
+eco2-top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF PASS of the top reassembled on the second ECO partition; setup 0.0 is the lockup latches' borrow
+release-1,pvpu_top+pvpu_part,make signoff (clean),,,,,,,stopped in the first ECO's top sign-off; partition byte-identical and SIGNOFF PASS; top ERROR on a missing abstract (make bug); first ECO rebuilt and its partition SIGNOFF PASS

@@ -31,6 +31,22 @@ pvpu_part_eco,setup_slack_ns,0.015489
 pvpu_part_eco,synth_cells,20547
 pvpu_part_eco,timed_endpoints,13952
 pvpu_part_eco,wire_length_um,138094
+pvpu_part_eco2,bench_cycles,16606
+pvpu_part_eco2,bench_cycles_per_output,10
+pvpu_part_eco2,bench_workload_end_ns,13058
+pvpu_part_eco2,bench_workload_start_ns,9904
+pvpu_part_eco2,cell_area_um2,3474.63
+pvpu_part_eco2,core_area_um2,8058.66
+pvpu_part_eco2,die_area_um2,8092.95
+pvpu_part_eco2,excepted_endpoints,0
+pvpu_part_eco2,exceptions,4
+pvpu_part_eco2,hold_slack_ns,0.010347
+pvpu_part_eco2,period_ns,0.8138
+pvpu_part_eco2,power_mw,40.0065
+pvpu_part_eco2,setup_slack_ns,0.015146
+pvpu_part_eco2,synth_cells,20547
+pvpu_part_eco2,timed_endpoints,13952
+pvpu_part_eco2,wire_length_um,133197
 pvpu_top,bench_cycles,16606
 pvpu_top,bench_cycles_per_output,10
 pvpu_top,bench_workload_end_ns,13058
@@ -65,3 +81,20 @@ pvpu_top_eco,setup_slack_ns,0
 pvpu_top_eco,synth_cells,12226
 pvpu_top_eco,timed_endpoints,26157
 pvpu_top_eco,wire_length_um,350154
+pvpu_top_eco2,bench_cycles,16606
+pvpu_top_eco2,bench_cycles_per_output,10
+pvpu_top_eco2,bench_workload_end_ns,13058
+pvpu_top_eco2,bench_workload_start_ns,9904
+pvpu_top_eco2,cell_area_um2,3529.21
+pvpu_top_eco2,core_area_um2,83580.7
+pvpu_top_eco2,die_area_um2,83580.7
+pvpu_top_eco2,excepted_endpoints,652
+pvpu_top_eco2,exceptions,12
+pvpu_top_eco2,hold_slack_ns,0.002447
+pvpu_top_eco2,max_delays_ns,0.8138
+pvpu_top_eco2,period_ns,0.8138
+pvpu_top_eco2,power_mw,175.748
+pvpu_top_eco2,setup_slack_ns,0
+pvpu_top_eco2,synth_cells,12226
+pvpu_top_eco2,timed_endpoints,26157
+pvpu_top_eco2,wire_length_um,350154
