@@ -1,7 +1,7 @@
 # the second rounding ECO: one gate on each bit 0 of the results, its side term computed beside the
 # scaler from the dump registers and a copy of the block exponent, routed among the frozen wires. It
-# reads the patched sources and their synthesis from the first ECO's folder, and the frozen partition
-# in $(PART), which it never rebuilds.
+# reads the patched sources and their synthesis from the first ECO's folder, which make eco2 builds,
+# and the frozen partition in $(PART), which it never rebuilds.
 ECO2 := $(BUILD)/eco2
 ECO2_FINAL := $(ECO2)/final
 
@@ -24,7 +24,7 @@ eco2-final: $(ECO2_FINAL)/pvpu_part.gds $(ECO2_FINAL)/pvpu_part.lef \
   $(foreach corner,$(PART_CORNERS),$(ECO2_FINAL)/pvpu_part_$(corner).lib) $(ECO2_FINAL)/lef_check.txt \
   $(addprefix $(ECO2_FINAL)/timing_,$(addsuffix .txt,$(PART_MODES))) $(ECO2_FINAL)/count.txt
 eco2-equiv: $(ECO2)/equiv/pass
-eco2: eco-cases eco2-final eco2-equiv
+eco2: eco-cases eco-synth eco2-final eco2-equiv
 .PHONY: eco2 eco2-keep eco2-route eco2-final eco2-equiv eco2-top eco2-flat-timing
 
 $(ECO2)/%.sha256: FORCE
@@ -146,7 +146,8 @@ runs/pvpu_part_eco2.png: $(ECO2_FINAL)/pvpu_part.gds flow/eco2/picture.py
 	  --frozen-def $(ECO_FROZEN)/pvpu_part.def --out $@
 
 # the final netlist against the patched RTL, scan held off and its outputs left out
-$(ECO2)/equiv/inputs.sha256: $(ECO2_FINAL)/pvpu_part.v $(ECO_SRC)/patched tools/equiv.sh scripts/remove_ports.py
+$(ECO2)/equiv/inputs.sha256: $(ECO2_FINAL)/pvpu_part.v $(ECO_SRC)/patched $(ECO)/synth/pvpu_part.v tools/equiv.sh \
+  scripts/remove_ports.py
 $(ECO2)/equiv/pass: $(ECO2)/equiv/inputs.sha256
 	$(call started,pvpu_part ECO equivalence)
 	@rm -f $@
