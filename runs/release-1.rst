@@ -1,5 +1,5 @@
 release-1: make signoff from a clean clone, first try
-====================================================
+=====================================================
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a fresh clone of commit f6dcdea with an empty build folder (``/var/cache/pvpu-release``), from 01:11. Its steps:
 
