@@ -145,7 +145,7 @@ setup at SS, hold at FF (sign-off)              +15.1 ps, +10.3 ps
 static drop, VDD and VSS                        0.354%, 0.397%
 =============================================== ==============================================
 
-The final netlist is equivalent to the patched RTL, the abstract is identical to the frozen one, scan shift passes through the eight chains, and flat timing of both levels is met in both modes at SS and FF (``make eco2-flat-timing``). The top, reassembled on this partition by ``make eco2-top``, is signed off with ``signoff/pvpu_top_eco2.toml`` (eco2-top-signoff-1).
+The final netlist is equivalent to the patched RTL, the abstract is identical to the frozen one, scan shift passes through the eight chains, and flat timing of both levels is met in both modes at SS and FF (``make eco2-flat-timing``). The top, reassembled on this partition by ``make eco2-top``, is signed off with ``signoff/pvpu_top_eco2.toml`` (eco2-top-signoff-1). The clean ``make signoff`` of release 1.0 (release-3) rebuilt the ECO from the checkout to the same DEF, byte for byte, and both configurations passed again under the release bars.
 
 Open items of the released ECO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -3,14 +3,14 @@ Pathein-VPU integration notes
 
 The cluster is integrated as one hardened block, ``pvpu_top``, which contains the four partitions ``u_part0`` to ``u_part3`` and the top's own logic. The SoC places one cluster beside each DSP core, with the core's program-control partition in the cluster's notch. The ports, registers and their behaviour are given in the Pathein-VPU interface document, and the floorplan and budgets in the chapter "Floorplan, clocks and budgets".
 
-The cluster is handed off with the released ECO of the partition, which makes the scaler round half to even ("Rounding ECO of the partition"). The ECO keeps the partition's outline, pins and clock tree and leaves the top's layout as it was, so the top of top-final-6 is reassembled on the ECO partition. Both levels passed sign-off before the ECO (part-signoff-6 and top-signoff-4) and again with it (eco-part-signoff-1 and eco-top-signoff-3). The figures here come from top-final-6 and part-signoff-6 unless an ECO run is named. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
+The cluster is handed off with the released ECO of the partition, which makes the scaler round half to even ("Rounding ECO of the partition"). The released ECO is the second of two, one gate on each changed register's bit 0. It keeps the partition's outline, pins, clock tree and cell places and leaves the top's layout as it was, so the top of top-final-6 is reassembled on the ECO partition. Both levels passed sign-off before the ECO (part-signoff-6 and top-signoff-4) and again with it (eco2-part-signoff-1 and eco2-top-signoff-1). The figures here come from top-final-6 and part-signoff-6 unless an ECO run is named. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
 
 The top's worst setup slack at SS reads 0.0 ps in its sign-off, before the ECO and with it. That figure is time borrowing at the scan lockup latches, not a path with no margin. The path from ``u_part2/scan_out[4]`` into ``scan_lockup_3_4/D`` borrows 67.0 ps of the 381.0 ps available. The worst edge-triggered endpoint, ``u_part1/scan_in[2]`` from ``scan_lockup_1_2``, has +43.9 ps, and the worst path into a latch that borrows nothing has +21.1 ps (top-signoff-4, ``func`` at SS).
 
 Hand-off
 --------
 
-``make handoff`` writes the hand-off into ``build/handoff/``. By default it hands off the ECO design (``HANDOFF_DESIGN=eco``), which is the released ECO partition from ``build/eco/final`` in the top reassembled on it in ``build/eco_top``. ``make handoff HANDOFF_DESIGN=frozen`` hands off the design as signed off before the ECO, from ``build/pvpu_part/final`` and ``build/pvpu_top/final``. The top's abstract, timing models and constraints are written from the chosen top's final database, and the other files are copied. The first line of ``MANIFEST`` names the design that the folder holds. Each further line gives a file with its SHA-256 checksum, the run that it comes from and its source. The runs are the released ECO's sign-off runs by default (``ECO_PART_RUN`` and ``ECO_TOP_RUN`` in ``flow/eco_top.mk``), top-final-6 and part-signoff-6 for the frozen design, and the run name given by ``make signoff`` when that target writes the hand-off. A missing input stops the target.
+``make handoff`` writes the hand-off into ``build/handoff/``. By default it hands off the ECO design (``HANDOFF_DESIGN=eco``), which is the released ECO partition from ``build/eco2/final`` in the top reassembled on it in ``build/eco2_top``. ``make handoff HANDOFF_DESIGN=frozen`` hands off the design as signed off before the ECO, from ``build/pvpu_part/final`` and ``build/pvpu_top/final``. The top's abstract, timing models and constraints are written from the chosen top's final database, and the other files are copied. The first line of ``MANIFEST`` names the design that the folder holds. Each further line gives a file with its SHA-256 checksum, the run that it comes from and its source. The runs are the released ECO's sign-off runs by default (``RELEASED_ECO_PART_RUN`` and ``RELEASED_ECO_TOP_RUN`` in ``flow/eco2.mk``), top-final-6 and part-signoff-6 for the frozen design, and the run name given by ``make signoff`` when that target writes the hand-off. A missing input stops the target.
 
 The files are the following (``HANDOFF_FILES`` in ``flow/handoff.mk``, with ``MANIFEST`` and the check):
 
@@ -35,7 +35,7 @@ File                                   Contents
 
 The timing models are written from the extracted top with the partitions' models of the same corner, each corner in a session of its own. They take the functional constraints without the driving cell, because the model would otherwise count that cell's delay into every arc. Each model has setup and hold arcs for the inputs, clock-to-output arcs for the outputs and the clock tree delays of ``clk`` and ``pclk`` (``min_clock_tree_path`` and ``max_clock_tree_path``). Their ``area`` (22,264.56 um2) is not the outline's area.
 
-The models leave out every path inside the cluster, the shift mode (``scan_en`` and ``test_mode`` have no arcs), power, and the bounds on the crossings between ``clk`` and ``pclk``, which are internal paths. Flat timing of both levels with their extracted parasitics covers the inside. It is met in ``func`` and ``shift`` at SS and FF with the ECO partition (eco-part-2, ``make eco-flat-timing``) and before the ECO (flat-timing-4).
+The models leave out every path inside the cluster, the shift mode (``scan_en`` and ``test_mode`` have no arcs), power, and the bounds on the crossings between ``clk`` and ``pclk``, which are internal paths. Flat timing of both levels with their extracted parasitics covers the inside. It is met in ``func`` and ``shift`` at SS and FF with the released ECO partition (eco2-part-signoff-1, ``make eco2-flat-timing``) and before the ECO (flat-timing-4).
 
 The two SDC files are the sign-off constraints as the timing tool reads them on the final layout, written out whole so that they need none of the project's other files. Times are in ps and capacitances in fF, the units of the ASAP7 libraries, and the files set no units of their own.
 
@@ -44,21 +44,23 @@ The views' check (``flow/top/check_views.py``) compares the abstract's size and 
 ECO scripts
 ^^^^^^^^^^^
 
-The ECO is handed off as scripts in the repository, which rebuild it from the frozen partition's final database. The frozen RTL and scripts stay as they were signed off. ``make eco`` (``flow/eco.mk``) applies ``eco/round_half_even.patch`` to a copy of the frozen sources and runs the scripts below on that database. ``make eco-top`` (``flow/eco_top.mk``) merges the top's signed-off layout with the ECO partition's, copies the top's database, netlist and parasitics unchanged, and writes the partition's abstract with its supply pins at the landings. ``make eco-flat-timing`` times both levels flat with the ECO partition. The ECO signs off with ``signoff/pvpu_part_eco.toml``, whose ``[frozen]`` table compares it with the frozen partition, and ``signoff/pvpu_top_eco.toml``.
+The ECO is handed off as scripts in the repository, which rebuild it from the frozen partition's final database. The frozen RTL and scripts stay as they were signed off. ``eco/round_half_even.patch`` is applied by make to a copy of the frozen sources, which is synthesized for the equivalence checks (``flow/eco.mk``, targets ``eco-src``, ``eco-cases`` and ``eco-synth``). ``make eco2`` (``flow/eco2.mk``) runs the released ECO's scripts below on the frozen database, ``make eco2-top`` merges the top's signed-off layout with the ECO partition's, copies the top's database, netlist and parasitics unchanged and writes the partition's abstract with its supply pins at the landings, and ``make eco2-flat-timing`` times both levels flat with the ECO partition. The ECO signs off with ``signoff/pvpu_part_eco2.toml``, whose ``[frozen]`` table compares it with the frozen partition, and ``signoff/pvpu_top_eco2.toml``.
 
 =============================== ======================================================================
 Script                          Step
 =============================== ======================================================================
-``flow/eco/flatten.tcl``        the patched partition's netlist flat, under the database's names
-``flow/eco/cones.py``           the fan-in cones of the changed registers as new cells on the frozen
-                                nets
-``flow/eco/route.tcl``          the new cells placed around the locked ones, changed nets routed
-``flow/eco/repair.tcl``         a repair round of the new cells on the extracted wires
-``flow/eco/droute.tcl``         further router calls until no marker stays
-``flow/eco/vt_swap.tcl``        SLVT flavour for the cells on paths that still miss setup
-``flow/eco/finish.tcl``         fill, the final database, netlist and parasitics
+``flow/eco2/round_keep.sv``     the side term of a lane, mapped on its own
+``flow/eco2/patch.py``          the new cells, the spare inverters taken and their connections
+``flow/eco2/place.tcl``         the patch on the frozen database, the spares tied again, the new
+                                cells placed and repaired
+``flow/eco2/route.tcl``         the changed nets routed, every other net held as special wires
+``flow/eco2/splice.py``         the routed nets put back into the patched DEF
+``flow/eco2/load.tcl``          the DEF read back into a database with its supply rules
+``flow/eco2/count.py``          cells, spares and wires against the frozen layout
 ``flow/eco/check_lef.py``       the abstract's outline and pins against the frozen ones
 =============================== ======================================================================
+
+The first ECO, which copied the synthesized cones and was replaced by the second, stays buildable with ``make eco`` and ``make eco-top`` (``flow/eco/*``, ``signoff/pvpu_part_eco.toml`` and ``signoff/pvpu_top_eco.toml``).
 
 Placing the cluster
 -------------------
@@ -120,7 +122,7 @@ M9 straps       1.6 um wide, 5.4 um apart for each rail, ``VDD`` to ``VSS`` 2.7 
 M8 straps       the same widths and pitch, joined to M9 and down to the partitions' M5 straps
 =============== ================================================================================
 
-A pad joins the M9 straps of its own net that lie wholly under it. The abstract gives the M8 and M9 straps as the supply pins, together with the ends of the M1 and M2 rails at the outline, which are not meant as connections. Static drop is shared as 1.0% for a partition and 2.0% for the top, of 3% per rail. The drop from the SoC's supply to the bumps is outside that budget. The partition dropped 0.354% on ``VDD`` and 0.397% on ``VSS`` (part-signoff-6) and drew 40.0 mW on the workload. The top dropped 0.62% on ``VDD`` and 1.02% on ``VSS`` (top-signoff-4). The top's sign-off gave 175.7 mW on the workload for the whole cluster (top-signoff-4), of which 169.3 mW are the four partitions' own runs and the two coefficient macros, and the rest the top's cells. With the ECO partition the partition drops 0.355% and 0.397% and draws 40.0 mW (eco-part-signoff-1), the top's drop is unchanged, and the cluster draws 175.9 mW (eco-top-signoff-3).
+A pad joins the M9 straps of its own net that lie wholly under it. The abstract gives the M8 and M9 straps as the supply pins, together with the ends of the M1 and M2 rails at the outline, which are not meant as connections. Static drop is shared as 1.0% for a partition and 2.0% for the top, of 3% per rail. The drop from the SoC's supply to the bumps is outside that budget. The partition dropped 0.354% on ``VDD`` and 0.397% on ``VSS`` (part-signoff-6) and drew 40.0 mW on the workload. The top dropped 0.62% on ``VDD`` and 1.02% on ``VSS`` (top-signoff-4). The top's sign-off gave 175.7 mW on the workload for the whole cluster (top-signoff-4), of which 169.3 mW are the four partitions' own runs and the two coefficient macros, and the rest the top's cells. With the released ECO partition the partition drops 0.354% and 0.397% and draws 40.0 mW (eco2-part-signoff-1), the top's drop is unchanged, and the cluster draws 175.75 mW (eco2-top-signoff-1).
 
 Clocks
 ------
@@ -135,7 +137,7 @@ Clock        Period                         Use
 
 The two clocks are asynchronous to each other. Every crossing inside the cluster ends in a two-flop synchronizer or in a payload held under a synchronized handshake, so the SoC needs no timing between them.
 
-The clock tree delays are the timing models' ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge at an input slew of 20 ps, from the hand-off of the design before the ECO (top-final-6). The hand-off of the ECO design differs only in the largest ``clk`` delay at FF, 205.1 ps in place of 202.0 ps. The mean arrival at the registers comes from the clock report of the top's final timing in top-final-6:
+The clock tree delays are the timing models' ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge at an input slew of 20 ps, from the hand-off of the design before the ECO (top-final-6). The hand-off of the released ECO design differs only in the largest ``clk`` delay at FF, 208.1 ps in place of 202.0 ps (release-3), since the partition's clock arrives about 4 ps later at FF beside the ECO's new wires. The mean arrival at the registers comes from the clock report of the top's final timing in top-final-6:
 
 ====== ======================== =============== ======================== ===============
 Corner ``clk`` min to max (ps)  ``clk`` mean    ``pclk`` min to max      ``pclk`` mean
@@ -173,7 +175,7 @@ In ``shift`` every port takes 4,000 ps at the 10 ns period. The constraints driv
 Partition port budgets
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Each partition signs off alone against the budgets below, the same in the frozen and the ECO sign-off configurations (``[[timing.port]]`` in ``signoff/pvpu_part.toml`` and ``signoff/pvpu_part_eco.toml``). They are derived in the chapter "Floorplan, clocks and budgets", section "Port budgets". Each counts from the mean clock arrival at the partition's registers, every minimum delay is 0 ps, and the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs loaded with 5 fF. The top and the flat timing of both levels hold the other side of each budget.
+Each partition signs off alone against the budgets below, the same in the frozen and the ECO sign-off configurations (``[[timing.port]]`` in ``signoff/pvpu_part.toml`` and ``signoff/pvpu_part_eco2.toml``). They are derived in the chapter "Floorplan, clocks and budgets", section "Port budgets". Each counts from the mean clock arrival at the partition's registers, every minimum delay is 0 ps, and the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs loaded with 5 fF. The top and the flat timing of both levels hold the other side of each budget.
 
 ============================================ ===== ================================
 Partition ports                              Dir   Delay outside, ``func`` (ps)
@@ -211,12 +213,12 @@ Chains  Path                                                                    
         on ``pclk``
 ======= ======================================================================== ==============
 
-The lengths come from the scan shift simulation (``make top-scan``) on the placed top of top-final-6. The ECO partition passes the same simulation through its eight chains with 3,079 flip-flops, as many as the frozen partition has (eco-part-2), so the lengths hold for the ECO design. Chains 2 and 6 invert their data from ``scan_in`` to ``scan_out``, and the others do not. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn`` released (high), with both clocks at 10 ns. ``test_mode`` bypasses the reset synchronizers. In functional mode both ``scan_en`` and ``test_mode`` must be held at 0. No test patterns are handed off.
+The lengths come from the scan shift simulation (``make top-scan``) on the placed top of top-final-6. The released ECO partition passes the same simulation through its eight chains with 3,079 flip-flops, as many as the frozen partition has (``make eco2-checks``), so the lengths hold for the ECO design. Chains 2 and 6 invert their data from ``scan_in`` to ``scan_out``, and the others do not. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn`` released (high), with both clocks at 10 ns. ``test_mode`` bypasses the reset synchronizers. In functional mode both ``scan_en`` and ``test_mode`` must be held at 0. No test patterns are handed off.
 
 Open items
 ----------
 
-No sign-off miss is open. Every level of both designs ends in ``SIGNOFF PASS`` (part-signoff-6, top-signoff-4, eco-part-signoff-1, eco-top-signoff-3), and ``signoff/pending``, where an open miss would stand with its figure and cause, is empty. The DRC deck of the sign-off runs covers only the windows that sign-off draws (174 of the top's 870 and 36 of the partition's 91 in top-signoff-4 and part-signoff-6), so part of the die is not checked by the deck.
+No sign-off miss is open. Every level of both designs ends in ``SIGNOFF PASS`` (part-signoff-6, top-signoff-4, eco2-part-signoff-1, eco2-top-signoff-1), and ``signoff/pending``, where an open miss would stand with its figure and cause, is empty. The DRC deck of the sign-off runs covers only the windows that sign-off draws (174 of the top's 870 and 36 of the partition's 91 in top-signoff-4 and part-signoff-6), so part of the die is not checked by the deck.
 
 The views' check of this hand-off passes and notes two items:
 

@@ -42,3 +42,5 @@ eco2-part-1,pvpu_part,ECO final views,0.0063,0.0,0.0072,,0,3474.6,second roundin
 eco2-part-signoff-1,pvpu_part,sign-off,0.0151,0.0,0.0103,0,0,3474.6,SIGNOFF PASS of the second ECO: frozen table with no exception; nets_rerouted 1168 (746 new); no SLVT; drop 0.354% and 0.397%
 eco2-top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF PASS of the top reassembled on the second ECO partition; setup 0.0 is the lockup latches' borrow
 release-1,pvpu_top+pvpu_part,make signoff (clean),,,,,,,stopped in the first ECO's top sign-off; partition byte-identical and SIGNOFF PASS; top ERROR on a missing abstract (make bug); first ECO rebuilt and its partition SIGNOFF PASS
+release-2,pvpu_top+pvpu_part,make signoff --release (clean),0.0,0.0,0.0024,,,,partition and top SIGNOFF PASS under the release bars; the ECO stopped on the missing synthesis of the patched copy (make bug)
+release-3,pvpu_top+pvpu_part,make signoff --release (clean),0.0,0.0,0.0024,,0,,release 1.0 at fc849b9: SIGNOFF PASS under the release bars for pvpu_part pvpu_top pvpu_part_eco2 pvpu_top_eco2; own checks and hand-off pass; 4321 s
