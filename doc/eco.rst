@@ -79,7 +79,7 @@ Target                 Result in ``build/eco2`` and ``build/eco2_top``
 ``eco2-final``         fill, database, DEF, netlist, SPEF, GDS, LEF, Liberty of each corner, timing, the
                        LEF check and the count of cells and wires against the frozen layout
 ``eco2-equiv``         the final netlist proved equal to the patched RTL
-``eco2``               the test cases and all of the above
+``eco2``               the test cases, the patched copy's synthesis and all of the above
 ``eco2-top``           the top's signed-off layout merged with this partition, and its abstract for the top
 ``eco2-flat-timing``   both levels timed flat with this partition
 ``eco2-checks``        scan shift through the partition's eight chains, and its cells by Vt flavour
