@@ -1,9 +1,126 @@
 Rounding ECO of the partition
 =============================
 
-The scaler of every lane rounds its result half to even. The change was made after sign-off, as an engineering change order on the frozen partition, whose RTL, scripts and database stay as they were signed off. The outline, the pins and the floorplan of the top do not change.
+The scaler of every lane rounds its results half to even (release 1.0) and saturates them symmetrically (release 1.1). Both changes were made after sign-off, as engineering change orders on the partition, whose RTL, scripts and database stay as they were signed off. The saturation is a metal-only ECO of the released partition of release 1.0. Neither change alters the outline, the pins or the floorplan of the top.
 
-The change was made twice from the same patch. The released ECO is the second one (``make eco2``), which adds one gate on the path into each changed register and routes only the nets that it creates or touches. The first one (``make eco``) copied the synthesized logic cones into the partition and routed every signal net again. It stays buildable, with its own configurations, and is described at the end of this document.
+The rounding change was made twice from the same patch. The released ECO is the second one (``make eco2``), which adds one gate on the path into each changed register and routes only the nets that it creates or touches. The first one (``make eco``) copied the synthesized logic cones into the partition and routed every signal net again. It stays buildable, with its own configurations, and is described at the end of this document.
+
+Symmetric saturation of release 1.1
+-----------------------------------
+
+The scaler writes a result of -32768 as -32767, in I and Q of every enabled lane, so that a consumer can negate or conjugate any result without overflow. The change is made on the released partition of release 1.0, rounding ECO included, whose database stays as it was signed off.
+
+Saturation rule
+^^^^^^^^^^^^^^^
+
+Rounding half to even (see "Rounding rule" below) and the saturation of 32768 to 32767 are kept, so
+
+.. math::
+
+   y = \max\left(-32767,\ \mathrm{sat}_{16}\left(\mathrm{rne}\left(\frac{acc \cdot 2^{e}}{2^{24}}\right)\right)\right)
+
+SUM results are unscaled and do not change, and a disabled lane still writes zero.
+
+=========================== ============ ============
+``acc * 2^e / 2^24``        Release 1.0  Release 1.1
+=========================== ============ ============
+32767.5                     32767        32767
+32767                       32767        32767
+-32766.5                    -32766       -32766
+-32767                      -32767       -32767
+-32767.25                   -32767       -32767
+-32767.5                    -32768       -32767
+-32768                      -32768       -32767
+=========================== ============ ============
+
+A result of -32768 comes from a normalised value ``acc * 2^e`` from -2^39 to -2^39 + 2^23. It needs the lane's own count of redundant sign bits to equal the block exponent, so the lane either sets the exponent or ties with the lane that does. One tap of 1024 on a sample of -32768, for example, gives -2^25, a block exponent of 14 and the normalised value -2^39. Only bit 0 of a result can change, and only where bits 15:1 of the result read 100 0000 0000 0000.
+
+Place of the detection
+^^^^^^^^^^^^^^^^^^^^^^
+
+The output register ``result`` of each scaler keeps its name and the rule of release 1.0. A new output of ``pvpu_scaler``, ``writeback``, carries the register to the register-file write data, with bit 0 of each half set where bits 15:1 of that half read 100 0000 0000 0000. No flip-flop is added or takes a new next state, and the result slot is still written at H + 16 (specification, loop timing).
+
+The detection sits behind the register because that is where the slack is. The path from ``result`` to the write-data pins of the register-file macros has over 390 ps of setup slack at SS in the final layout of release 1.0. The path into the D pin of bit 0, which already carries the gate of the rounding ECO, has +15.1 ps in the partition and +6.3 ps in flat timing of both levels (release-3).
+
+Saturation patch
+^^^^^^^^^^^^^^^^
+
+``eco/symmetric_saturation.patch`` is applied after ``eco/round_half_even.patch`` to the same copy of the frozen sources, in ``build/eco3/src``, with ``patch -p1`` and no fuzz. make stops if a hunk of either patch needs an offset or fails. The patch changes:
+
+* ``rtl/pvpu_scaler.sv``: the output port ``result`` becomes ``writeback``, the register ``result`` stays inside the scaler, and the function ``symmetric`` sets bit 0 of each half
+* ``rtl/pvpu_lane.sv``: the lane's ``result`` output takes the scaler's ``writeback``
+* ``model/pvpu_model.py``: ``saturate`` clamps to 32767 and -32767. The self-test expects -32767 for -2^39, for -2^25 at exponent 14, for -1 at exponent 39, for the negative half at the limit and for negative overflow, 32767 for positive overflow, and -32766 for a value of -32766. A block of one tap of 1024 on -32768 in every lane must give the exponent 14, results of -32767 and unchanged sums of -2^29.
+* ``model/gen_cases.py``: the mixed-scale case gets the coefficient 1024 + 1j and four operations, and three existing blocks expect -32767 where they expected -32768 (below)
+
+Test cases and bench
+^^^^^^^^^^^^^^^^^^^^
+
+The blocks below belong to the mixed-scale case (``mixed_scale``), except tag 0x89 of the lane-mask case (``lane_mask``).
+
+===== ======================================== ==========================================================
+Tag   Operation                                Check
+===== ======================================== ==========================================================
+0x33  FIR, one tap of 1024 on 16 lanes         -32768 in I, in Q and in both, in every partition, is
+                                               written as -32767. Lanes at 32767 and -32767 tie for the
+                                               exponent 14 and keep their values
+0x34  SUM of the same samples                  the I and Q sums are 1024 times those of the samples
+0x35  FIR, one tap of 1024 + 1j                the imaginary part of the tap adds a little of the other
+                                               half. Values from -32768 to -32767.5 give -32767 in place
+                                               of -32768, and values just above -32767.5 give -32767 in
+                                               both releases. Lanes at 32767 and at 32767.5 or more tie
+                                               for the exponent 14 and give 32767
+0x36  FIR, one tap of 1024 at scale 15, lane   enabled lanes hold -1 or 0, so the exponent is 39 and -1
+      mask 0x6DB6                              is written as -32767. Disabled lanes hold -32768 and write
+                                               zero
+0x19  FIR, one tap of 1025 on 1023 and -1023   -(2^39 - 2^19) rounds to -32768 and is written as -32767,
+                                               and 2^39 - 2^19 saturates to 32767 as before
+0x31  FIR, one tap of 3 on 21845 and -21845    -32767.5 rounds to -32768 and is written as -32767
+0x89  FIR giving -1 in I, lanes 4 to 11        -1 at exponent 39 is written as -32767
+===== ======================================== ==========================================================
+
+The bench compares every result word with the one that the model expects. ``make eco3-bench-negative`` runs the mixed-scale case of release 1.1 on four designs:
+
+=============================================================== ======
+Design                                                          Must
+=============================================================== ======
+release 1.0 RTL, the rounding patch alone (``build/eco/src``)   fail
+release 1.1 RTL (``build/eco3/src``)                            pass
+final partition netlist of release 1.0 (``build/eco2/final``)   fail
+final partition netlist of release 1.1 (``build/eco3/final``)   pass
+=============================================================== ======
+
+A failing run counts only if every 16-bit result that differs reads 8000 where 8001 is expected and the bench reports no other fault. The netlists are simulated at gate level inside the top's RTL, with the kit's cell models. The kit models only its RVT cells, and every flavour of a cell has the same function, so each netlist is simulated as a copy with its LVT and SLVT cells renamed to RVT. The target reads both netlists and never builds them, so it fails when one is missing. ``ECO3_BENCH_NETLIST`` can name another netlist of release 1.1.
+
+The sign-off command's bench, coverage and mutant checks pass on the patched design in the sign-off configuration ``pvpu_part_eco3``, in a run of those checks alone:
+
+=================== ==========
+Check               Result
+=================== ==========
+bench               pass
+line coverage       99.51%
+branch coverage     98.18%
+mutants caught      30 of 30
+=================== ==========
+
+Make targets of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+========================= =================================================================================
+Target                    Result in ``build/eco3``
+========================= =================================================================================
+``eco3-src``              the frozen ``rtl``, ``model`` and ``tb``, copied and patched by both patches in turn
+``eco3-cases``            the copy's test cases, after the model's self-test
+``eco3-synth``            the patched partition, synthesized by the partition's own script and settings,
+                          which the sign-off configuration reads as its synthesized netlist
+``eco3-bench-negative``   the four bench runs above, with their logs in ``negative``
+========================= =================================================================================
+
+``eco3-bench-negative`` builds the test cases and the release 1.0 copy (``eco-src``) when they are out of date, but reads both final netlists as they stand.
+
+Layout
+^^^^^^
+
+The metal-only layout is described in the section below.
 
 Rounding rule
 -------------

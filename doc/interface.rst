@@ -79,7 +79,7 @@ Bits       Field        Meaning
 others                  zero
 ========== ============ =============================================================
 
-FIR data words, four per block: word ``w`` holds the outputs of cluster lanes ``4w`` to ``4w + 3`` in the layout of a sample word. A disabled lane reads as zero.
+FIR data words, four per block: word ``w`` holds the outputs of cluster lanes ``4w`` to ``4w + 3`` in the layout of a sample word. A disabled lane reads as zero. Each output is a 16-bit two's complement value, from -32768 to 32767 in release 1.0 and from -32767 to 32767 in release 1.1 (specification, block floating point).
 
 SUM data word, one per block: bits 63:0 hold the I sum and bits 127:64 the Q sum, each a 44-bit two's complement value sign-extended to 64 bits.
 
