@@ -44,3 +44,4 @@ eco2-top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF PASS of t
 release-1,pvpu_top+pvpu_part,make signoff (clean),,,,,,,stopped in the first ECO's top sign-off; partition byte-identical and SIGNOFF PASS; top ERROR on a missing abstract (make bug); first ECO rebuilt and its partition SIGNOFF PASS
 release-2,pvpu_top+pvpu_part,make signoff --release (clean),0.0,0.0,0.0024,,,,partition and top SIGNOFF PASS under the release bars; the ECO stopped on the missing synthesis of the patched copy (make bug)
 release-3,pvpu_top+pvpu_part,make signoff --release (clean),0.0,0.0,0.0024,,0,,release 1.0 at fc849b9: SIGNOFF PASS under the release bars for pvpu_part pvpu_top pvpu_part_eco2 pvpu_top_eco2; own checks and hand-off pass; 4321 s
+top-hold-1,pvpu_top,hold path review,,,0.0024,,,,worst FF hold of release-3 is the scan link u_strip2.up_rdata[116] to u_strip2.bc_wdata[80]/SI in func and shift; +7.0 ps on the flow's extraction and +2.5 ps on sign-off's (7% less wire); top hold margin 5 ps against the partition's 10; views one corner a session; layout unchanged
