@@ -120,7 +120,52 @@ Target                    Result in ``build/eco3``
 Layout
 ^^^^^^
 
-The metal-only layout is described in the section below.
+The change is made in metal only on the final partition of release 1.0 (``build/eco2/final``). It takes spare gates that the partition already holds, each untied and connected by wiring alone, and no cell is added, removed, resized or moved, fill included. Each result half takes 14 spares in four levels, fed by the QN outputs of its result registers, which are ``~result``:
+
+================ ======================================================================= =========
+Level            Gates                                                                   Spares
+================ ======================================================================= =========
+1                NAND2 of the QN nets of two of bits 14 to 1, low where both bits are 0  7
+2                NOR2 of two level-1 outputs, or of one and the QN net of bit 15         4
+3                NAND2 of two level-2 outputs                                            2
+4                OAI21 of both level-3 outputs and the QN net of bit 0, which drives the 1
+                 write-data select in place of bit 0's inverter
+================ ======================================================================= =========
+
+A lane holds 15 spare NAND2, so spare OAI21 gates with both OR inputs on one net serve as the rest. The inverter that drove the select from bit 0 keeps its input and drives nothing. The spares that stay keep their tie nets, which lose the pins of the spares taken and are routed again.
+
+Each new wire from the result registers leaves the register file's pin channel through its mouth at y = 84.24 um, where the wiring of release 1.0 already crosses on 296 of 417 M3 tracks and 219 of 313 M5 tracks (lanes 0 and 1). The change adds 68 crossings to each mouth. With every other wire held in place the router found more nets than tracks there, so every signal net keeps its wires but may make way, and only the clock nets are held. The first gate of each pair of registers is taken from spares under the middle of the channel, 1.5 um from those taken already, and the later gates stand beside their inputs, since the path to the write data runs through them in series. ``flow/eco3/patch.py`` picks the spares and writes the connections, ``flow/eco3/patch.tcl`` makes them on the released database, ``flow/eco3/route.tcl`` routes in a session of its own from the DEF, and ``flow/eco3/splice.py`` puts the routed nets back into the patched DEF. The attempts that led there are recorded in eco3-part-1.
+
+================================================ ===========================================================
+Figure (eco3-part-1)                             Value
+================================================ ===========================================================
+cells added, removed, resized, moved             none, fill included
+spare gates taken                                112: 44 ``NAND2x1``, 32 ``NOR2x1``, 36 ``OAI21x1``
+spare gates kept                                 208, and the 60 spare flip-flops
+new nets                                         112
+released nets rerouted                           1,886: 148 whose pins changed, 1,738 moved to make way
+layers with changed wiring                       M2 to M5 and V1 to V4
+layers held (``[frozen] layers``)                M6 to M9, Pad and V5 to V9
+setup at SS, hold at FF (flow)                   +3.3 ps, +6.9 ps
+least setup slack through the new gates (flow)   +32.7 ps
+================================================ ===========================================================
+
+Of the 1,738 nets that make way, 1,631 lie wholly between y = 55 and 110 um, at the scalers and the mouths. M1 carries no changed wire, but the sign-off command counts the V1 vias of the new branches on M1, so M1 is not held.
+
+====================== =================================================================================
+Target                 Result in ``build/eco3`` and ``build/eco3_top``
+====================== =================================================================================
+``eco3-route``         the spares' connections on the released database, routed and spliced
+``eco3-final``         database, DEF, netlist, SPEF, GDS, LEF, Liberty of each corner, timing, the LEF
+                       check and the count of cells, spares, wires and layers against the released layout
+``eco3-equiv``         the final netlist proved equal to the RTL of both patches
+``eco3``               all of the above, with the cases and the synthesis
+``eco3-top``           the top reassembled on this partition, its own layout unchanged
+``eco3-flat-timing``   timing of both levels flat, in both modes at SS and FF
+``eco3-checks``        scan shift through the partition's eight chains, and its cells by Vt flavour
+====================== =================================================================================
+
+``runs/pvpu_part_eco3.png`` shows the scalers' end of the partition, with the new nets in red, the released nets that gained or lost pins in orange, the spares taken in blue and the result registers in green.
 
 Rounding rule
 -------------
