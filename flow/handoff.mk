@@ -1,16 +1,23 @@
 # the hand-off to chip integration. The final folders of the top and of the partition are read, never
 # rebuilt: their files are named in the recipes and hashed into the stamp, and are no prerequisites
-# here. The design handed off is the one with the rounding ECO (HANDOFF_DESIGN = eco): the partition
-# of the released ECO and the top reassembled on it. HANDOFF_DESIGN = frozen hands off the design as
-# it was signed off before the ECO.
+# here. The design handed off is release 1.1 (HANDOFF_DESIGN = 1.1): the partition of the saturation
+# ECO, in metal only on release 1.0, and the top reassembled on it. HANDOFF_DESIGN = 1.0 hands off
+# release 1.0, the partition of the released rounding ECO in the top reassembled on it, and
+# HANDOFF_DESIGN = frozen the design as it was signed off before the rounding ECO.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_DESIGN ?= eco
-ifeq ($(HANDOFF_DESIGN),eco)
+HANDOFF_DESIGN ?= 1.1
+ifeq ($(HANDOFF_DESIGN),1.1)
+HANDOFF_TOP ?= $(RELEASE11_TOP)
+HANDOFF_PART ?= $(RELEASE11_PART)
+HANDOFF_TOP_RUN ?= $(RELEASE11_TOP_RUN)
+HANDOFF_PART_RUN ?= $(RELEASE11_PART_RUN)
+HANDOFF_ABOUT := release 1.1, the symmetric-saturation ECO of the partition in metal only, in the top reassembled on it
+else ifeq ($(HANDOFF_DESIGN),1.0)
 HANDOFF_TOP ?= $(RELEASED_ECO_TOP)
 HANDOFF_PART ?= $(RELEASED_ECO_PART)
 HANDOFF_TOP_RUN ?= $(RELEASED_ECO_TOP_RUN)
 HANDOFF_PART_RUN ?= $(RELEASED_ECO_PART_RUN)
-HANDOFF_ABOUT := the released rounding ECO of the partition, in the top reassembled on it
+HANDOFF_ABOUT := release 1.0, the released rounding ECO of the partition, in the top reassembled on it
 else ifeq ($(HANDOFF_DESIGN),frozen)
 HANDOFF_TOP ?= $(BUILD)/pvpu_top/final
 HANDOFF_PART ?= $(PART)/final
@@ -18,7 +25,7 @@ HANDOFF_TOP_RUN ?= top-final-6
 HANDOFF_PART_RUN ?= part-signoff-6
 HANDOFF_ABOUT := the design as signed off before the rounding ECO
 else
-$(error HANDOFF_DESIGN is eco or frozen, not $(HANDOFF_DESIGN))
+$(error HANDOFF_DESIGN is 1.1, 1.0 or frozen, not $(HANDOFF_DESIGN))
 endif
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
