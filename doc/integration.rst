@@ -3,14 +3,14 @@ Pathein-VPU integration notes
 
 The cluster is integrated as one hardened block, ``pvpu_top``, which contains the four partitions ``u_part0`` to ``u_part3`` and the top's own logic. The SoC places one cluster beside each DSP core, with the core's program-control partition in the cluster's notch. The ports, registers and their behaviour are given in the Pathein-VPU interface document, and the floorplan and budgets in the chapter "Floorplan, clocks and budgets".
 
-The cluster is handed off with the released ECO of the partition, which makes the scaler round half to even ("Rounding ECO of the partition"). The released ECO is the second of two, one gate on each changed register's bit 0. It keeps the partition's outline, pins, clock tree and cell places and leaves the top's layout as it was, so the top of top-final-6 is reassembled on the ECO partition. Both levels passed sign-off before the ECO (part-signoff-6 and top-signoff-4) and again with it (eco2-part-signoff-1 and eco2-top-signoff-1). The figures here come from top-final-6 and part-signoff-6 unless an ECO run is named. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
+The cluster is handed off as release 1.1. Its partition carries two changes made after sign-off ("Rounding ECO of the partition"). Release 1.0 rounds half to even, by one gate on each changed register's bit 0 (the released rounding ECO), and release 1.1 saturates symmetrically, by spare gates connected in metal only on release 1.0's partition. Both keep the partition's outline, pins, clock tree and cell places and leave the top's layout as it was, so the top of top-final-6 is reassembled on each. Both levels passed sign-off before the changes (part-signoff-6 and top-signoff-4), with release 1.0 (eco2-part-signoff-1 and eco2-top-signoff-1) and with release 1.1 (eco3-part-signoff-1 and eco3-top-signoff-1). The figures here come from top-final-6 and part-signoff-6 unless a later run is named. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
 
 The top's worst setup slack at SS reads 0.0 ps in its sign-off, before the ECO and with it. That figure is time borrowing at the scan lockup latches, not a path with no margin. The path from ``u_part2/scan_out[4]`` into ``scan_lockup_3_4/D`` borrows 67.0 ps of the 381.0 ps available. The worst edge-triggered endpoint, ``u_part1/scan_in[2]`` from ``scan_lockup_1_2``, has +43.9 ps, and the worst path into a latch that borrows nothing has +21.1 ps (top-signoff-4, ``func`` at SS).
 
 Hand-off
 --------
 
-``make handoff`` writes the hand-off into ``build/handoff/``. By default it hands off the ECO design (``HANDOFF_DESIGN=eco``), which is the released ECO partition from ``build/eco2/final`` in the top reassembled on it in ``build/eco2_top``. ``make handoff HANDOFF_DESIGN=frozen`` hands off the design as signed off before the ECO, from ``build/pvpu_part/final`` and ``build/pvpu_top/final``. The top's abstract, timing models and constraints are written from the chosen top's final database, and the other files are copied. The first line of ``MANIFEST`` names the design that the folder holds. Each further line gives a file with its SHA-256 checksum, the run that it comes from and its source. The runs are the released ECO's sign-off runs by default (``RELEASED_ECO_PART_RUN`` and ``RELEASED_ECO_TOP_RUN`` in ``flow/eco2.mk``), top-final-6 and part-signoff-6 for the frozen design, and the run name given by ``make signoff`` when that target writes the hand-off. A missing input stops the target.
+``make handoff`` writes the hand-off into ``build/handoff/``. By default it hands off release 1.1 (``HANDOFF_DESIGN=1.1``), the partition from ``build/eco3/final`` in the top reassembled on it in ``build/eco3_top``. ``HANDOFF_DESIGN=1.0`` hands off release 1.0, from ``build/eco2/final`` and ``build/eco2_top``, and ``HANDOFF_DESIGN=frozen`` the design as signed off before both changes, from ``build/pvpu_part/final`` and ``build/pvpu_top/final``. The top's abstract, timing models and constraints are written from the chosen top's final database, and the other files are copied. The first line of ``MANIFEST`` names the design that the folder holds. Each further line gives a file with its SHA-256 checksum, the run that it comes from and its source. The runs are the sign-off runs of the chosen release (``RELEASE11_PART_RUN`` and ``RELEASE11_TOP_RUN`` in ``flow/eco3_layout.mk``, ``RELEASED_ECO_PART_RUN`` and ``RELEASED_ECO_TOP_RUN`` in ``flow/eco2.mk``), top-final-6 and part-signoff-6 for the frozen design, and the run name given by ``make signoff`` when that target writes the hand-off. A missing input stops the target.
 
 The files are the following (``HANDOFF_FILES`` in ``flow/handoff.mk``, with ``MANIFEST`` and the check):
 
@@ -35,7 +35,7 @@ File                                   Contents
 
 The timing models are written from the extracted top with the partitions' models of the same corner, each corner in a session of its own. They take the functional constraints without the driving cell, because the model would otherwise count that cell's delay into every arc. Each model has setup and hold arcs for the inputs, clock-to-output arcs for the outputs and the clock tree delays of ``clk`` and ``pclk`` (``min_clock_tree_path`` and ``max_clock_tree_path``). Their ``area`` (22,264.56 um2) is not the outline's area.
 
-The models leave out every path inside the cluster, the shift mode (``scan_en`` and ``test_mode`` have no arcs), power, and the bounds on the crossings between ``clk`` and ``pclk``, which are internal paths. Flat timing of both levels with their extracted parasitics covers the inside. It is met in ``func`` and ``shift`` at SS and FF with the released ECO partition (eco2-part-signoff-1, ``make eco2-flat-timing``) and before the ECO (flat-timing-4).
+The models leave out every path inside the cluster, the shift mode (``scan_en`` and ``test_mode`` have no arcs), power, and the bounds on the crossings between ``clk`` and ``pclk``, which are internal paths. Flat timing of both levels with their extracted parasitics covers the inside. It is met in ``func`` and ``shift`` at SS and FF with the partition of release 1.1 (eco3-part-1, ``make eco3-flat-timing``), with that of release 1.0 (eco2-part-signoff-1, ``make eco2-flat-timing``) and before both changes (flat-timing-4).
 
 The two SDC files are the sign-off constraints as the timing tool reads them on the final layout, written out whole so that they need none of the project's other files. Times are in ps and capacitances in fF, the units of the ASAP7 libraries, and the files set no units of their own.
 
@@ -61,6 +61,53 @@ Script                          Step
 =============================== ======================================================================
 
 The first ECO, which copied the synthesized cones and was replaced by the second, stays buildable with ``make eco`` and ``make eco-top`` (``flow/eco/*``, ``signoff/pvpu_part_eco.toml`` and ``signoff/pvpu_top_eco.toml``).
+
+Release 1.1 is handed off the same way. ``eco/symmetric_saturation.patch`` is applied after the rounding patch to a second copy of the frozen sources, which is synthesized for the equivalence check (``flow/eco3.mk``, targets ``eco3-src``, ``eco3-cases`` and ``eco3-synth``). ``make eco3`` (``flow/eco3_layout.mk``) runs the scripts below on release 1.0's final partition, ``make eco3-top`` reassembles the top on the result, and ``make eco3-flat-timing`` times both levels flat. The change signs off with ``signoff/pvpu_part_eco3.toml``, whose ``[frozen]`` table compares it with release 1.0's partition and keeps its base layers, and ``signoff/pvpu_top_eco3.toml``.
+
+=============================== ======================================================================
+Script                          Step
+=============================== ======================================================================
+``flow/eco3/patch.py``          the spare gates taken and their connections
+``flow/eco3/patch.tcl``         the connections made on the released database
+``flow/eco3/route.tcl``         the changed nets routed, the other signal nets free to make way and
+                                the clock nets held as special wires
+``flow/eco3/splice.py``         the routed nets put back into the patched DEF
+``flow/eco3/finish.tcl``        the final database, netlist and parasitics, with the released fill
+``flow/eco3/count.py``          cells, spares, wires and layers against the released layout
+``flow/eco3/picture.py``        the picture of the changed area
+=============================== ======================================================================
+
+Spare cells and metal-only changes
+----------------------------------
+
+A metal-only change can use only the spare cells that the base layers hold. The top has none, so at the top level such a change can only rewire cells that are already there. Every spare is in the partition, in one block a lane beside the lane's scaler, and each block's inputs are tied low. The spare flip-flops are on the scan chains, so a change that takes one must also mend its chain. After release 1.1 the blocks hold the following (eco3-part-1):
+
+====== ================= ======= ======= ======= ======= ======= ======= ===========
+Lane   Block (um)        INVx2   NAND2   NOR2    XOR2    AOI21   OAI21   SDFHx1
+====== ================= ======= ======= ======= ======= ======= ======= ===========
+0      x 5 to 19,        5       4       8       15      15      6       15
+       y 79 to 84
+1      x 13 to 26,       5       3       6       15      15      7       15
+       y 77 to 83
+2      x 34 to 47,       5       7       10      15      15      9       15
+       y 75 to 80
+3      x 45 to 59,       5       2       4       15      15      2       15
+       y 78 to 83
+====== ================= ======= ======= ======= ======= ======= ======= ===========
+
+An OAI21 with both OR inputs on one net serves as a NAND2, and an AOI21 with both AND inputs on one net as a NOR2, so the AOI21 and OAI21 gates stand in where the two-input kinds have run out. Every spare is an x1 or x2 gate.
+
+Within reach of the spares are the scalers (dump registers, lane exponents and output registers), the ends of the multiply-accumulate arrays next to the scalers (y 55 to 70 um) and the part of the adder tree below the channels' mouths. Release 1.1 shows the cost at the edge of that reach. Its result registers stand 15 to 25 um from the spares, inside the register file's pin channels, and a four-level detection of x1 gates with wires there and back reached the write-data select 300 to 440 ps after the registers' clock at SS. A change there needs that much slack on the path that it patches. Each wire out of a pin channel crosses its mouth at y = 84.24 um, where the released wiring already took 58 to 71% of the M3 and M5 tracks, and release 1.1's 68 crossings a mouth made the router move 1,738 released nets to make way. Out of reach are the lower parts of the multiply-accumulate arrays (y below 50 um), the north half of the pin channels, the register file's control, the partition's pins on the north edge and the window link, and the whole top: sequencer, coefficient store, FIFOs, final reduction and APB registers.
+
+The next base layout would need a spare plan of its own:
+
+* spares at the top, about 2% of its cells as in the partition (about 250 for its 12,226 synthesized cells), in blocks beside the sequencer, the reduction and the FIFOs
+* in the partition, the spares in blocks of 10 to 20 cells every 20 um or so over the core instead of one block a lane, with blocks inside the pin channels beside the result registers, where the wiring takes a third to two fifths of the vertical tracks against 58 to 71% at the mouths
+* stronger kinds (x2 NAND2 and NOR2, and AO21 and OA21) beside the x1 gates, since the four-level detection of release 1.1 drove up to 9 fF of wire from x1 gates
+* a tie cell for every 16 to 32 spare inputs, in the block it ties, so that no tie net crosses the crowded rows (release 1.0's split of the tie nets needed 12 tie cells)
+* the spare flip-flops on a scan chain of their own, or off the chains, so that taking one leaves the other chains as they are
+* tracks kept free at the pin channels' mouths, for example by a routing blockage on part of M3 and M5 there, which the base layout's router leaves for the change
+
 
 Placing the cluster
 -------------------

@@ -85,6 +85,8 @@ layers with changed signal wiring                      M2 to M5, V1 to V4       
 layers held by ``[frozen] layers``                     none                           M6 to M9, Pad, V5 to V9
 setup at SS, flow                                      +6.3 ps                        +3.3 ps
 hold at FF, flow                                       +7.0 ps                        +6.9 ps
+setup at SS, hold at FF, sign-off                      +15.1 ps, +10.3 ps             +14.5 ps, +10.0 ps
+static drop, VDD and VSS, sign-off                     0.354%, 0.397%                 0.354%, 0.397%
 least setup slack through the new gates, flow          (none)                         +32.7 ps (lane 3, Q half)
 flat timing, worst edge-triggered setup at SS          +6.3 ps                        +3.3 ps
 flat timing, hold at FF                                +5.2 ps                        +5.2 ps
@@ -92,4 +94,4 @@ flat timing, hold at FF                                +5.2 ps                  
 
 Of the 1,738 frozen nets that make way, 1,631 lie wholly between y = 55 and 110 um, at the scalers and the mouths, 1,050 of them on the side of lanes 0 and 1. They were moved because held in place they left the router with no tracks at the mouths (attempts 1 to 6). M1 carries no changed wire, but sign-off counts the V1 vias of the new branches on it, so M1 is not held. The worst flat endpoint is now ``u_part1/u_adder_tree.pair_q[0][14]``, whose nets share the rows at the scalers with the moved ones.
 
-Other checks of the final layout: the LEF check (outline and 576 pins identical), equivalence of the final netlist with the RTL of both patches, scan shift through the 8 chains (3,079 flip-flops), ``make eco3-bench-negative`` on the final netlist, SLVT share 0% and utilization 57.6%, as before.
+The sign-off figures are from eco2-part-signoff-1 and eco3-part-signoff-1. Other checks of the final layout: the LEF check (outline and 576 pins identical), equivalence of the final netlist with the RTL of both patches, scan shift through the 8 chains (3,079 flip-flops), ``make eco3-bench-negative`` on the final netlist, SLVT share 0% and utilization 57.6%, as before.

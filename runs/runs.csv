@@ -45,3 +45,6 @@ release-1,pvpu_top+pvpu_part,make signoff (clean),,,,,,,stopped in the first ECO
 release-2,pvpu_top+pvpu_part,make signoff --release (clean),0.0,0.0,0.0024,,,,partition and top SIGNOFF PASS under the release bars; the ECO stopped on the missing synthesis of the patched copy (make bug)
 release-3,pvpu_top+pvpu_part,make signoff --release (clean),0.0,0.0,0.0024,,0,,release 1.0 at fc849b9: SIGNOFF PASS under the release bars for pvpu_part pvpu_top pvpu_part_eco2 pvpu_top_eco2; own checks and hand-off pass; 4321 s
 top-hold-1,pvpu_top,hold path review,,,0.0024,,,,worst FF hold of release-3 is the scan link u_strip2.up_rdata[116] to u_strip2.bc_wdata[80]/SI in func and shift; +7.0 ps on the flow's extraction and +2.5 ps on sign-off's (7% less wire); top hold margin 5 ps against the partition's 10; views one corner a session; layout unchanged
+eco3-part-1,pvpu_part,ECO final views,0.0033,0.0,0.0069,,0,3474.6,release 1.1 saturation in metal only: 112 spare gates wired into a detection behind the result registers; no cell added removed resized or moved; 1738 released nets moved to make way and clocks held; M6 to M9 and V5 to V9 held; flow timing
+eco3-part-signoff-1,pvpu_part,sign-off,0.0145,0.0,0.0100,0,0,3474.6,SIGNOFF PASS of release 1.1's partition: frozen base layers and layers M6 to M9 and V5 to V9 with 0 changes; nets_rerouted 1998 (112 new); drop 0.354% and 0.397%
+eco3-top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF PASS of the top reassembled on release 1.1's partition; setup 0.0 is the lockup latches' borrow; hold at the u_strip2 scan link of top-hold-1

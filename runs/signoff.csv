@@ -47,6 +47,22 @@ pvpu_part_eco2,setup_slack_ns,0.015146
 pvpu_part_eco2,synth_cells,20547
 pvpu_part_eco2,timed_endpoints,13952
 pvpu_part_eco2,wire_length_um,133197
+pvpu_part_eco3,bench_cycles,16606
+pvpu_part_eco3,bench_cycles_per_output,10
+pvpu_part_eco3,bench_workload_end_ns,13058
+pvpu_part_eco3,bench_workload_start_ns,9904
+pvpu_part_eco3,cell_area_um2,3474.63
+pvpu_part_eco3,core_area_um2,8058.66
+pvpu_part_eco3,die_area_um2,8092.95
+pvpu_part_eco3,excepted_endpoints,0
+pvpu_part_eco3,exceptions,4
+pvpu_part_eco3,hold_slack_ns,0.010005
+pvpu_part_eco3,period_ns,0.8138
+pvpu_part_eco3,power_mw,40.0133
+pvpu_part_eco3,setup_slack_ns,0.014466
+pvpu_part_eco3,synth_cells,20675
+pvpu_part_eco3,timed_endpoints,13952
+pvpu_part_eco3,wire_length_um,136900
 pvpu_top,bench_cycles,16606
 pvpu_top,bench_cycles_per_output,10
 pvpu_top,bench_workload_end_ns,13058
@@ -98,3 +114,20 @@ pvpu_top_eco2,setup_slack_ns,0
 pvpu_top_eco2,synth_cells,12226
 pvpu_top_eco2,timed_endpoints,26157
 pvpu_top_eco2,wire_length_um,350154
+pvpu_top_eco3,bench_cycles,16606
+pvpu_top_eco3,bench_cycles_per_output,10
+pvpu_top_eco3,bench_workload_end_ns,13058
+pvpu_top_eco3,bench_workload_start_ns,9904
+pvpu_top_eco3,cell_area_um2,3529.21
+pvpu_top_eco3,core_area_um2,83580.7
+pvpu_top_eco3,die_area_um2,83580.7
+pvpu_top_eco3,excepted_endpoints,652
+pvpu_top_eco3,exceptions,12
+pvpu_top_eco3,hold_slack_ns,0.002447
+pvpu_top_eco3,max_delays_ns,0.8138
+pvpu_top_eco3,period_ns,0.8138
+pvpu_top_eco3,power_mw,175.776
+pvpu_top_eco3,setup_slack_ns,0
+pvpu_top_eco3,synth_cells,12226
+pvpu_top_eco3,timed_endpoints,26157
+pvpu_top_eco3,wire_length_um,350154
