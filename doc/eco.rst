@@ -1,171 +1,9 @@
-Rounding ECO of the partition
-=============================
+ECOs of the partition
+=====================
 
-The scaler of every lane rounds its results half to even (release 1.0) and saturates them symmetrically (release 1.1). Both changes were made after sign-off, as engineering change orders on the partition, whose RTL, scripts and database stay as they were signed off. The saturation is a metal-only ECO of the released partition of release 1.0. Neither change alters the outline, the pins or the floorplan of the top.
+The scaler of every lane rounds its results half to even (release 1.0) and saturates them symmetrically (release 1.1). Both changes were made after sign-off, as engineering change orders on the partition, whose RTL, scripts and database stay as they were signed off. Neither change alters the outline, the pins or the floorplan of the top.
 
-The rounding change was made twice from the same patch. The released ECO is the second one (``make eco2``), which adds one gate on the path into each changed register and routes only the nets that it creates or touches. The first one (``make eco``) copied the synthesized logic cones into the partition and routed every signal net again. It stays buildable, with its own configurations, and is described at the end of this document.
-
-Symmetric saturation of release 1.1
------------------------------------
-
-The scaler writes a result of -32768 as -32767, in I and Q of every enabled lane, so that a consumer can negate or conjugate any result without overflow. The change is made on the released partition of release 1.0, rounding ECO included, whose database stays as it was signed off.
-
-Saturation rule
-^^^^^^^^^^^^^^^
-
-Rounding half to even (see "Rounding rule" below) and the saturation of 32768 to 32767 are kept, so
-
-.. math::
-
-   y = \max\left(-32767,\ \mathrm{sat}_{16}\left(\mathrm{rne}\left(\frac{acc \cdot 2^{e}}{2^{24}}\right)\right)\right)
-
-SUM results are unscaled and do not change, and a disabled lane still writes zero.
-
-=========================== ============ ============
-``acc * 2^e / 2^24``        Release 1.0  Release 1.1
-=========================== ============ ============
-32767.5                     32767        32767
-32767                       32767        32767
--32766.5                    -32766       -32766
--32767                      -32767       -32767
--32767.25                   -32767       -32767
--32767.5                    -32768       -32767
--32768                      -32768       -32767
-=========================== ============ ============
-
-A result of -32768 comes from a normalised value ``acc * 2^e`` from -2^39 to -2^39 + 2^23. It needs the lane's own count of redundant sign bits to equal the block exponent, so the lane either sets the exponent or ties with the lane that does. One tap of 1024 on a sample of -32768, for example, gives -2^25, a block exponent of 14 and the normalised value -2^39. Only bit 0 of a result can change, and only where bits 15:1 of the result read 100 0000 0000 0000.
-
-Place of the detection
-^^^^^^^^^^^^^^^^^^^^^^
-
-The output register ``result`` of each scaler keeps its name and the rule of release 1.0. A new output of ``pvpu_scaler``, ``writeback``, carries the register to the register-file write data, with bit 0 of each half set where bits 15:1 of that half read 100 0000 0000 0000. No flip-flop is added or takes a new next state, and the result slot is still written at H + 16 (specification, loop timing).
-
-The detection sits behind the register because that is where the slack is. The path from ``result`` to the write-data pins of the register-file macros has over 390 ps of setup slack at SS in the final layout of release 1.0. The path into the D pin of bit 0, which already carries the gate of the rounding ECO, has +15.1 ps in the partition and +6.3 ps in flat timing of both levels (release-3).
-
-Saturation patch
-^^^^^^^^^^^^^^^^
-
-``eco/symmetric_saturation.patch`` is applied after ``eco/round_half_even.patch`` to the same copy of the frozen sources, in ``build/eco3/src``, with ``patch -p1`` and no fuzz. make stops if a hunk of either patch needs an offset or fails. The patch changes:
-
-* ``rtl/pvpu_scaler.sv``: the output port ``result`` becomes ``writeback``, the register ``result`` stays inside the scaler, and the function ``symmetric`` sets bit 0 of each half
-* ``rtl/pvpu_lane.sv``: the lane's ``result`` output takes the scaler's ``writeback``
-* ``model/pvpu_model.py``: ``saturate`` clamps to 32767 and -32767. The self-test expects -32767 for -2^39, for -2^25 at exponent 14, for -1 at exponent 39, for the negative half at the limit and for negative overflow, 32767 for positive overflow, and -32766 for a value of -32766. A block of one tap of 1024 on -32768 in every lane must give the exponent 14, results of -32767 and unchanged sums of -2^29.
-* ``model/gen_cases.py``: the mixed-scale case gets the coefficient 1024 + 1j and four operations, and three existing blocks expect -32767 where they expected -32768 (below)
-
-Test cases and bench
-^^^^^^^^^^^^^^^^^^^^
-
-The blocks below belong to the mixed-scale case (``mixed_scale``), except tag 0x89 of the lane-mask case (``lane_mask``).
-
-===== ======================================== ==========================================================
-Tag   Operation                                Check
-===== ======================================== ==========================================================
-0x33  FIR, one tap of 1024 on 16 lanes         -32768 in I, in Q and in both, in every partition, is
-                                               written as -32767. Lanes at 32767 and -32767 tie for the
-                                               exponent 14 and keep their values
-0x34  SUM of the same samples                  the I and Q sums are 1024 times those of the samples
-0x35  FIR, one tap of 1024 + 1j                the imaginary part of the tap adds a little of the other
-                                               half. Values from -32768 to -32767.5 give -32767 in place
-                                               of -32768, and values just above -32767.5 give -32767 in
-                                               both releases. Lanes at 32767 and at 32767.5 or more tie
-                                               for the exponent 14 and give 32767
-0x36  FIR, one tap of 1024 at scale 15, lane   enabled lanes hold -1 or 0, so the exponent is 39 and -1
-      mask 0x6DB6                              is written as -32767. Disabled lanes hold -32768 and write
-                                               zero
-0x19  FIR, one tap of 1025 on 1023 and -1023   -(2^39 - 2^19) rounds to -32768 and is written as -32767,
-                                               and 2^39 - 2^19 saturates to 32767 as before
-0x31  FIR, one tap of 3 on 21845 and -21845    -32767.5 rounds to -32768 and is written as -32767
-0x89  FIR giving -1 in I, lanes 4 to 11        -1 at exponent 39 is written as -32767
-===== ======================================== ==========================================================
-
-The bench compares every result word with the one that the model expects. ``make eco3-bench-negative`` runs the mixed-scale case of release 1.1 on four designs:
-
-=============================================================== ======
-Design                                                          Must
-=============================================================== ======
-release 1.0 RTL, the rounding patch alone (``build/eco/src``)   fail
-release 1.1 RTL (``build/eco3/src``)                            pass
-final partition netlist of release 1.0 (``build/eco2/final``)   fail
-final partition netlist of release 1.1 (``build/eco3/final``)   pass
-=============================================================== ======
-
-A failing run counts only if every 16-bit result that differs reads 8000 where 8001 is expected and the bench reports no other fault. The netlists are simulated at gate level inside the top's RTL, with the kit's cell models. The kit models only its RVT cells, and every flavour of a cell has the same function, so each netlist is simulated as a copy with its LVT and SLVT cells renamed to RVT. The target reads both netlists and never builds them, so it fails when one is missing. ``ECO3_BENCH_NETLIST`` can name another netlist of release 1.1.
-
-The sign-off command's bench, coverage and mutant checks pass on the patched design in the sign-off configuration ``pvpu_part_eco3``, in a run of those checks alone:
-
-=================== ==========
-Check               Result
-=================== ==========
-bench               pass
-line coverage       99.51%
-branch coverage     98.18%
-mutants caught      30 of 30
-=================== ==========
-
-Make targets of release 1.1
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-========================= =================================================================================
-Target                    Result in ``build/eco3``
-========================= =================================================================================
-``eco3-src``              the frozen ``rtl``, ``model`` and ``tb``, copied and patched by both patches in turn
-``eco3-cases``            the copy's test cases, after the model's self-test
-``eco3-synth``            the patched partition, synthesized by the partition's own script and settings,
-                          which the sign-off configuration reads as its synthesized netlist
-``eco3-bench-negative``   the four bench runs above, with their logs in ``negative``
-========================= =================================================================================
-
-``eco3-bench-negative`` builds the test cases and the release 1.0 copy (``eco-src``) when they are out of date, but reads both final netlists as they stand.
-
-Layout
-^^^^^^
-
-The change is made in metal only on the final partition of release 1.0 (``build/eco2/final``). It takes spare gates that the partition already holds, each untied and connected by wiring alone, and no cell is added, removed, resized or moved, fill included. Each result half takes 14 spares in four levels, fed by the QN outputs of its result registers, which are ``~result``:
-
-================ ======================================================================= =========
-Level            Gates                                                                   Spares
-================ ======================================================================= =========
-1                NAND2 of the QN nets of two of bits 14 to 1, low where both bits are 0  7
-2                NOR2 of two level-1 outputs, or of one and the QN net of bit 15         4
-3                NAND2 of two level-2 outputs                                            2
-4                OAI21 of both level-3 outputs and the QN net of bit 0, which drives the 1
-                 write-data select in place of bit 0's inverter
-================ ======================================================================= =========
-
-A lane holds 15 spare NAND2, so spare OAI21 gates with both OR inputs on one net serve as the rest. The inverter that drove the select from bit 0 keeps its input and drives nothing. The spares that stay keep their tie nets, which lose the pins of the spares taken and are routed again.
-
-Each new wire from the result registers leaves the register file's pin channel through its mouth at y = 84.24 um, where the wiring of release 1.0 already crosses on 296 of 417 M3 tracks and 219 of 313 M5 tracks (lanes 0 and 1). The change adds 68 crossings to each mouth. With every other wire held in place the router found more nets than tracks there, so every signal net keeps its wires but may make way, and only the clock nets are held. The first gate of each pair of registers is taken from spares under the middle of the channel, 1.5 um from those taken already, and the later gates stand beside their inputs, since the path to the write data runs through them in series. ``flow/eco3/patch.py`` picks the spares and writes the connections, ``flow/eco3/patch.tcl`` makes them on the released database, ``flow/eco3/route.tcl`` routes in a session of its own from the DEF, and ``flow/eco3/splice.py`` puts the routed nets back into the patched DEF. The attempts that led there are recorded in eco3-part-1.
-
-================================================ ===========================================================
-Figure (eco3-part-1)                             Value
-================================================ ===========================================================
-cells added, removed, resized, moved             none, fill included
-spare gates taken                                112: 44 ``NAND2x1``, 32 ``NOR2x1``, 36 ``OAI21x1``
-spare gates kept                                 208, and the 60 spare flip-flops
-new nets                                         112
-released nets rerouted                           1,886: 148 whose pins changed, 1,738 moved to make way
-layers with changed wiring                       M2 to M5 and V1 to V4
-layers held (``[frozen] layers``)                M6 to M9, Pad and V5 to V9
-setup at SS, hold at FF (flow)                   +3.3 ps, +6.9 ps
-least setup slack through the new gates (flow)   +32.7 ps
-================================================ ===========================================================
-
-Of the 1,738 nets that make way, 1,631 lie wholly between y = 55 and 110 um, at the scalers and the mouths. M1 carries no changed wire, but the sign-off command counts the V1 vias of the new branches on M1, so M1 is not held.
-
-====================== =================================================================================
-Target                 Result in ``build/eco3`` and ``build/eco3_top``
-====================== =================================================================================
-``eco3-route``         the spares' connections on the released database, routed and spliced
-``eco3-final``         database, DEF, netlist, SPEF, GDS, LEF, Liberty of each corner, timing, the LEF
-                       check and the count of cells, spares, wires and layers against the released layout
-``eco3-equiv``         the final netlist proved equal to the RTL of both patches
-``eco3``               all of the above, with the cases and the synthesis
-``eco3-top``           the top reassembled on this partition, its own layout unchanged
-``eco3-flat-timing``   timing of both levels flat, in both modes at SS and FF
-``eco3-checks``        scan shift through the partition's eight chains, and its cells by Vt flavour
-====================== =================================================================================
-
-``runs/pvpu_part_eco3.png`` shows the scalers' end of the partition, with the new nets in red, the released nets that gained or lost pins in orange, the spares taken in blue and the result registers in green.
+The rounding change was made twice from the same patch. The released one, in release 1.0, is the second (``make eco2``), which adds one gate on the path into each changed register and routes only the nets that it creates or touches. The first one (``make eco``) copied the synthesized logic cones into the partition and routed every signal net again, and stays buildable with its own configurations. The saturation is a metal-only change of release 1.0's partition (``make eco3``).
 
 Rounding rule
 -------------
@@ -400,3 +238,162 @@ Open items of the first ECO
 The changed nets could not be routed among the frozen wires at the south ends of the pin channels, where the frozen layout was 116% full at global route already. Every signal net was therefore routed again, so the frozen wires are not kept, and the [frozen] table keeps no layers.
 
 The spare gates are gone. A later change must place new cells, as this one did.
+
+Symmetric saturation of release 1.1
+-----------------------------------
+
+The scaler writes a result of -32768 as -32767, in I and Q of every enabled lane, so that a consumer can negate or conjugate any result without overflow. The change is made on the partition of release 1.0, rounding ECO included, whose database stays as it was signed off.
+
+Saturation rule
+^^^^^^^^^^^^^^^
+
+Rounding half to even (see "Rounding rule" above) and the saturation of 32768 to 32767 are kept, so
+
+.. math::
+
+   y = \max\left(-32767,\ \mathrm{sat}_{16}\left(\mathrm{rne}\left(\frac{acc \cdot 2^{e}}{2^{24}}\right)\right)\right)
+
+SUM results are unscaled and do not change, and a disabled lane still writes zero.
+
+=========================== ============ ============
+``acc * 2^e / 2^24``        Release 1.0  Release 1.1
+=========================== ============ ============
+32767.5                     32767        32767
+32767                       32767        32767
+-32766.5                    -32766       -32766
+-32767                      -32767       -32767
+-32767.25                   -32767       -32767
+-32767.5                    -32768       -32767
+-32768                      -32768       -32767
+=========================== ============ ============
+
+A result of -32768 comes from a normalised value ``acc * 2^e`` from -2^39 to -2^39 + 2^23. It needs the lane's own count of redundant sign bits to equal the block exponent, so the lane either sets the exponent or ties with the lane that does. One tap of 1024 on a sample of -32768, for example, gives -2^25, a block exponent of 14 and the normalised value -2^39. Only bit 0 of a result can change, and only where bits 15:1 of the result read 100 0000 0000 0000.
+
+Place of the detection
+^^^^^^^^^^^^^^^^^^^^^^
+
+The output register ``result`` of each scaler keeps its name and the rule of release 1.0. A new output of ``pvpu_scaler``, ``writeback``, carries the register to the register-file write data, with bit 0 of each half set where bits 15:1 of that half read 100 0000 0000 0000. No flip-flop is added or takes a new next state, and the result slot is still written at H + 16 (specification, loop timing).
+
+The detection sits behind the register because that is where the slack is. The paths from ``result`` to the write-data pins of the register-file macros have 392.6 to 429.0 ps of setup slack at SS in the final layout of release 1.0 (``make eco3-paths``, eco3-part-1). The path into the D pin of bit 0, which already carries the gate of the rounding ECO, has +6.3 ps in the flow's timing of the partition and in flat timing of both levels, at lane 1's ``result[16]`` (eco2-part-1, release-3).
+
+Saturation patch
+^^^^^^^^^^^^^^^^
+
+``eco/symmetric_saturation.patch`` is applied after ``eco/round_half_even.patch`` to the same copy of the frozen sources, in ``build/eco3/src``, with ``patch -p1`` and no fuzz. make stops if a hunk of either patch needs an offset or fails. The patch changes:
+
+* ``rtl/pvpu_scaler.sv``: the output port ``result`` becomes ``writeback``, the register ``result`` stays inside the scaler, and the function ``symmetric`` sets bit 0 of each half
+* ``rtl/pvpu_lane.sv``: the lane's ``result`` output takes the scaler's ``writeback``
+* ``model/pvpu_model.py``: ``saturate`` clamps to 32767 and -32767. The self-test expects -32767 for -2^39, for -2^25 at exponent 14, for -1 at exponent 39, for the negative half at the limit and for negative overflow, 32767 for positive overflow, and -32766 for a value of -32766. A block of one tap of 1024 on -32768 in every lane must give the exponent 14, results of -32767 and unchanged sums of -2^29.
+* ``model/gen_cases.py``: the mixed-scale case gets the coefficient 1024 + 1j and four operations, and three existing blocks expect -32767 where they expected -32768 (below)
+
+Test cases and bench
+^^^^^^^^^^^^^^^^^^^^
+
+The blocks below belong to the mixed-scale case (``mixed_scale``), except tag 0x89 of the lane-mask case (``lane_mask``).
+
+===== ======================================== ==========================================================
+Tag   Operation                                Check
+===== ======================================== ==========================================================
+0x33  FIR, one tap of 1024 on 16 lanes         -32768 in I, in Q and in both, in every partition, is
+                                               written as -32767. Lanes at 32767 and -32767 tie for the
+                                               exponent 14 and keep their values
+0x34  SUM of the same samples                  the I and Q sums are 1024 times those of the samples
+0x35  FIR, one tap of 1024 + 1j                the imaginary part of the tap adds a little of the other
+                                               half. Values from -32768 to -32767.5 give -32767 in place
+                                               of -32768, and values just above -32767.5 give -32767 in
+                                               both releases. Lanes at 32767 and at 32767.5 or more tie
+                                               for the exponent 14 and give 32767
+0x36  FIR, one tap of 1024 at scale 15, lane   enabled lanes hold -1 or 0, so the exponent is 39 and -1
+      mask 0x6DB6                              is written as -32767. Disabled lanes hold -32768 and write
+                                               zero
+0x19  FIR, one tap of 1025 on 1023 and -1023   -(2^39 - 2^19) rounds to -32768 and is written as -32767,
+                                               and 2^39 - 2^19 saturates to 32767 as before
+0x31  FIR, one tap of 3 on 21845 and -21845    -32767.5 rounds to -32768 and is written as -32767
+0x89  FIR giving -1 in I, lanes 4 to 11        -1 at exponent 39 is written as -32767
+===== ======================================== ==========================================================
+
+The bench compares every result word with the one that the model expects. ``make eco3-bench-negative`` runs the mixed-scale case of release 1.1 on four designs:
+
+=============================================================== ======
+Design                                                          Must
+=============================================================== ======
+release 1.0 RTL, the rounding patch alone (``build/eco/src``)   fail
+release 1.1 RTL (``build/eco3/src``)                            pass
+final partition netlist of release 1.0 (``build/eco2/final``)   fail
+final partition netlist of release 1.1 (``build/eco3/final``)   pass
+=============================================================== ======
+
+A failing run counts only if every 16-bit result that differs reads 8000 where 8001 is expected and the bench reports no other fault. The netlists are simulated at gate level inside the top's RTL, with the PDK's cell models. The PDK models only its RVT cells, and every flavour of a cell has the same function, so each netlist is simulated as a copy with its LVT and SLVT cells renamed to RVT. The target reads both netlists and never builds them, so it fails when one is missing. ``ECO3_BENCH_NETLIST`` can name another netlist of release 1.1.
+
+The sign-off command's bench, coverage and mutant checks pass on the patched design (eco3-part-signoff-1):
+
+=================== ==========
+Check               Result
+=================== ==========
+bench               pass
+line coverage       99.51%
+branch coverage     98.18%
+mutants caught      30 of 30
+=================== ==========
+
+Make targets of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+========================= =================================================================================
+Target                    Result in ``build/eco3``
+========================= =================================================================================
+``eco3-src``              the frozen ``rtl``, ``model`` and ``tb``, copied and patched by both patches in turn
+``eco3-cases``            the copy's test cases, after the model's self-test
+``eco3-synth``            the patched partition, synthesized by the partition's own script and settings,
+                          which the sign-off configuration reads as its synthesized netlist
+``eco3-bench-negative``   the four bench runs above, with their logs in ``negative``
+``eco3-route``            the spares' connections on release 1.0's database, routed and spliced
+``eco3-final``            database, DEF, netlist, SPEF, GDS, LEF, Liberty of each corner, timing, the LEF
+                          check and the count of cells, spares, wires and layers against release 1.0
+``eco3-equiv``            the final netlist proved equal to the RTL of both patches
+``eco3``                  all of the above but ``eco3-bench-negative``
+``eco3-paths``            setup slack from the result registers and through the new bit 0, on both releases
+``eco3-top``              the top reassembled on this partition, its own layout unchanged
+                          (``build/eco3_top``)
+``eco3-flat-timing``      timing of both levels flat, in both modes at SS and FF
+``eco3-checks``           scan shift through the partition's eight chains, and its cells by Vt flavour
+========================= =================================================================================
+
+``eco3-bench-negative`` builds the test cases and the release 1.0 copy (``eco-src``) when they are out of date, but reads both final netlists as they stand.
+
+Layout
+^^^^^^
+
+The change is made in metal only on the final partition of release 1.0 (``build/eco2/final``). It takes spare gates that the partition already holds, each untied and connected by wiring alone, and no cell is added, removed, resized or moved, fill included. Each result half takes 14 spares in four levels, fed by the QN outputs of its result registers, which are ``~result``:
+
+================ ======================================================================= =========
+Level            Gates                                                                   Spares
+================ ======================================================================= =========
+1                NAND2 of the QN nets of two of bits 14 to 1, low where both bits are 0  7
+2                NOR2 of two level-1 outputs, or of one and the QN net of bit 15         4
+3                NAND2 of two level-2 outputs                                            2
+4                OAI21 of both level-3 outputs and the QN net of bit 0, which drives the 1
+                 write-data select in place of bit 0's inverter
+================ ======================================================================= =========
+
+A spare OAI21 with both OR inputs on one net serves as a NAND2. The inverter that drove the select from bit 0 keeps its input and drives nothing. The spares that stay keep their tie nets, which lose the pins of the spares taken and are routed again.
+
+Each new wire from the result registers leaves the register file's pin channel through its mouth at y = 84.24 um, where the wiring of release 1.0 already crosses on 296 of 417 M3 tracks and 219 of 313 M5 tracks (lanes 0 and 1). The change adds 68 crossings to each mouth. With every other wire held in place the router found more nets than tracks there, so every signal net keeps its wires but may make way. Only the clock nets, and the nets that have no wire and gain no pin, are held. The two lanes of a channel share the spares of both their blocks. Each gate takes the spare of the lowest cost, which is the distance from the gate's inputs, 10 times the distance outside the channel's middle (1.5 um in from either macro), 6 um for an OAI21 in place of a NAND2, and, for the first gate of each pair of registers alone, 4 um for each spare taken already within 1.5 um. The later gates thus stand beside their inputs, since the path to the write data runs through them in series. ``flow/eco3/patch.py`` picks the spares and writes the connections, ``flow/eco3/patch.tcl`` makes them on the released database, ``flow/eco3/route.tcl`` routes in a session of its own from the DEF, and ``flow/eco3/splice.py`` puts the routed nets back into the patched DEF. The attempts that led there are recorded in eco3-part-1.
+
+================================================ ===========================================================
+Figure (eco3-part-1)                             Value
+================================================ ===========================================================
+cells added, removed, resized, moved             none, fill included
+spare gates taken                                112: 44 ``NAND2x1``, 32 ``NOR2x1``, 36 ``OAI21x1``
+spare gates kept                                 208, and the 60 spare flip-flops
+new nets                                         112
+released nets rerouted                           1,886: 148 whose pins changed, 1,738 moved to make way
+layers with changed wiring                       M2 to M5 and V1 to V4
+layers held (``[frozen] layers``)                M6 to M9, Pad and V5 to V9
+setup at SS, hold at FF (flow)                   +3.3 ps, +6.9 ps
+setup slack through the new gates (flow)         +32.7 to +226.1 ps (``make eco3-paths``)
+================================================ ===========================================================
+
+Of the 1,738 nets that make way, 1,631 lie wholly between y = 55 and 110 um, at the scalers and the mouths. M1 carries no changed wire, but the sign-off command counts the V1 vias of the new branches on M1, so M1 is not held.
+
+``runs/pvpu_part_eco3.png`` shows the scalers' end of the partition, with the new nets in red, the released nets that gained or lost pins in orange, the spares taken in blue and the result registers in green.

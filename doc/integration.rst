@@ -3,9 +3,9 @@ Pathein-VPU integration notes
 
 The cluster is integrated as one hardened block, ``pvpu_top``, which contains the four partitions ``u_part0`` to ``u_part3`` and the top's own logic. The SoC places one cluster beside each DSP core, with the core's program-control partition in the cluster's notch. The ports, registers and their behaviour are given in the Pathein-VPU interface document, and the floorplan and budgets in the chapter "Floorplan, clocks and budgets".
 
-The cluster is handed off as release 1.1. Its partition carries two changes made after sign-off ("Rounding ECO of the partition"). Release 1.0 rounds half to even, by one gate on each changed register's bit 0 (the released rounding ECO), and release 1.1 saturates symmetrically, by spare gates connected in metal only on release 1.0's partition. Both keep the partition's outline, pins, clock tree and cell places and leave the top's layout as it was, so the top of top-final-6 is reassembled on each. Both levels passed sign-off before the changes (part-signoff-6 and top-signoff-4), with release 1.0 (eco2-part-signoff-1 and eco2-top-signoff-1) and with release 1.1 (eco3-part-signoff-1 and eco3-top-signoff-1). The figures here come from top-final-6 and part-signoff-6 unless a later run is named. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
+The cluster is handed off as release 1.1. Its partition carries two changes made after sign-off ("ECOs of the partition"). Release 1.0 rounds half to even, by one gate on each changed register's bit 0 (the released rounding ECO), and release 1.1 saturates symmetrically, by spare gates connected in metal only on release 1.0's partition. Both keep the partition's outline, pins, clock tree and cell places and leave the top's layout as it was, so the top of top-final-6 is reassembled on each. Both levels passed sign-off before the changes (part-signoff-6 and top-signoff-4), with release 1.0 (eco2-part-signoff-1 and eco2-top-signoff-1) and with release 1.1 (eco3-part-signoff-1 and eco3-top-signoff-1). The figures here come from top-final-6 and part-signoff-6 unless a later run is named. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
 
-The top's worst setup slack at SS reads 0.0 ps in its sign-off, before the ECO and with it. That figure is time borrowing at the scan lockup latches, not a path with no margin. The path from ``u_part2/scan_out[4]`` into ``scan_lockup_3_4/D`` borrows 67.0 ps of the 381.0 ps available. The worst edge-triggered endpoint, ``u_part1/scan_in[2]`` from ``scan_lockup_1_2``, has +43.9 ps, and the worst path into a latch that borrows nothing has +21.1 ps (top-signoff-4, ``func`` at SS).
+The top's worst setup slack at SS reads 0.0 ps in its sign-off, before the changes and in both releases. That figure is time borrowing at the scan lockup latches, not a path with no margin. The path from ``u_part2/scan_out[4]`` into ``scan_lockup_3_4/D`` borrows 67.0 ps of the 381.0 ps available before the changes and 76.7 ps in release 1.1 (eco3-top-signoff-1). Before the changes the worst edge-triggered endpoint, ``u_part1/scan_in[2]`` from ``scan_lockup_1_2``, has +43.9 ps, and the worst path into a latch that borrows nothing has +21.1 ps (top-signoff-4, ``func`` at SS). With release 1.1's partition the worst edge-triggered endpoint of both levels in flat timing has +3.3 ps (eco3-part-1).
 
 Hand-off
 --------
@@ -26,7 +26,7 @@ File                                   Contents
                                        all corners (the kit has one extraction rule set)
 ``pvpu_top_func.sdc``                  sign-off constraints of the functional mode
 ``pvpu_top_shift.sdc``                 sign-off constraints of scan shift
-``pvpu_part.lef``                      abstract of the partition, the same outline and pins in both designs
+``pvpu_part.lef``                      abstract of the partition, the same outline and pins in all three designs
 ``pvpu_part_ss.lib``, ``_tt``, ``_ff`` timing models of the partition
 ``pvpu_part.gds``                      layout of the partition
 ``MANIFEST``                           the design handed off, then checksums, runs and sources
@@ -72,8 +72,11 @@ Script                          Step
 ``flow/eco3/route.tcl``         the changed nets routed, the other signal nets free to make way and
                                 the clock nets held as special wires
 ``flow/eco3/splice.py``         the routed nets put back into the patched DEF
+``flow/eco2/load.tcl``          the DEF read back into a database with its supply rules
 ``flow/eco3/finish.tcl``        the final database, netlist and parasitics, with the released fill
 ``flow/eco3/count.py``          cells, spares, wires and layers against the released layout
+``flow/eco3/paths.tcl``         setup slack from the result registers and through the new bit 0
+``flow/eco/check_lef.py``       the abstract's outline and pins against the frozen ones
 ``flow/eco3/picture.py``        the picture of the changed area
 =============================== ======================================================================
 
@@ -95,15 +98,15 @@ Lane   Block (um)        INVx2   NAND2   NOR2    XOR2    AOI21   OAI21   SDFHx1
        y 78 to 83
 ====== ================= ======= ======= ======= ======= ======= ======= ===========
 
-An OAI21 with both OR inputs on one net serves as a NAND2, and an AOI21 with both AND inputs on one net as a NOR2, so the AOI21 and OAI21 gates stand in where the two-input kinds have run out. Every spare is an x1 or x2 gate.
+An OAI21 with both OR inputs on one net serves as a NAND2, and an AOI21 with both AND inputs on one net as a NOR2, so the three-input kinds can stand in for the two-input ones. Release 1.1 used 28 OAI21 gates so, where one stood nearer than a free NAND2. Every spare is an x1 or x2 gate.
 
-Within reach of the spares are the scalers (dump registers, lane exponents and output registers), the ends of the multiply-accumulate arrays next to the scalers (y 55 to 70 um) and the part of the adder tree below the channels' mouths. Release 1.1 shows the cost at the edge of that reach. Its result registers stand 15 to 25 um from the spares, inside the register file's pin channels, and a four-level detection of x1 gates with wires there and back reached the write-data select 300 to 440 ps after the registers' clock at SS. A change there needs that much slack on the path that it patches. Each wire out of a pin channel crosses its mouth at y = 84.24 um, where the released wiring already took 58 to 71% of the M3 and M5 tracks, and release 1.1's 68 crossings a mouth made the router move 1,738 released nets to make way. Out of reach are the lower parts of the multiply-accumulate arrays (y below 50 um), the north half of the pin channels, the register file's control, the partition's pins on the north edge and the window link, and the whole top: sequencer, coefficient store, FIFOs, final reduction and APB registers.
+Within reach of the spares are the scalers (dump registers, lane exponents and output registers), the ends of the multiply-accumulate arrays next to the scalers (y 55 to 70 um) and the part of the adder tree below the channels' mouths. Release 1.1 shows the cost at the edge of that reach. Its result registers stand 13 to 36 um (22 um at the median) from the first gates that they feed, inside the register file's pin channels, and a four-level detection of x1 gates with wires there and back reached the write-data select 327 to 464 ps after the registers' mean clock arrival at SS (``make eco3-paths``). A change there needs that much slack on the path that it patches. Each wire out of a pin channel crosses its mouth at y = 84.24 um, where the released wiring already took 58 to 71% of the M3 and M5 tracks, and release 1.1's 68 crossings a mouth made the router move 1,738 released nets to make way. Out of reach are the lower parts of the multiply-accumulate arrays (y below 50 um), the north half of the pin channels, the register file's control, the partition's pins on the north edge and the window link, and the whole top: sequencer, coefficient store, FIFOs, final reduction and APB registers.
 
 The next base layout would need a spare plan of its own:
 
 * spares at the top, about 2% of its cells as in the partition (about 250 for its 12,226 synthesized cells), in blocks beside the sequencer, the reduction and the FIFOs
 * in the partition, the spares in blocks of 10 to 20 cells every 20 um or so over the core instead of one block a lane, with blocks inside the pin channels beside the result registers, where the wiring takes a third to two fifths of the vertical tracks against 58 to 71% at the mouths
-* stronger kinds (x2 NAND2 and NOR2, and AO21 and OA21) beside the x1 gates, since the four-level detection of release 1.1 drove up to 9 fF of wire from x1 gates
+* stronger kinds (x2 NAND2 and NOR2, and AO21 and OA21) beside the x1 gates, since the four-level detection of release 1.1 drove up to 8.2 fF of wire from x1 gates
 * a tie cell for every 16 to 32 spare inputs, in the block it ties, so that no tie net crosses the crowded rows (release 1.0's split of the tie nets needed 12 tie cells)
 * the spare flip-flops on a scan chain of their own, or off the chains, so that taking one leaves the other chains as they are
 * tracks kept free at the pin channels' mouths, for example by a routing blockage on part of M3 and M5 there, which the base layout's router leaves for the change

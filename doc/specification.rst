@@ -148,9 +148,9 @@ The scaler of each enabled lane writes back
 
 for I and Q, which keeps the top 16 of the 40 bits after normalisation and rounds half up. The shift is done in 40 bits and the rounding sum in 41 bits, so the result is exact because ``e`` never exceeds an enabled lane's own count. A result of 32768 saturates to 32767. The consumer restores the scale of a block as ``y * 2^(24 - e)`` from the exponent in the block's header word.
 
-The late change of the rounding rule, an ECO of the frozen partition, makes the scaler round half to even instead. Only bit 0 of a result can differ from the rule above. Its definition, patch and state are given in "Rounding ECO of the partition", and the RTL in ``rtl/`` keeps the frozen rule. Release 1.0 is the frozen rule with this rounding ECO, and its saturation is the one above, which lets a result of -32768 through.
+The late change of the rounding rule, an ECO of the frozen partition, makes the scaler round half to even instead. Only bit 0 of a result can differ from the rule above. Its definition, patch and state are given in "ECOs of the partition", and the RTL in ``rtl/`` keeps the frozen rule. Release 1.0 is the frozen rule with this rounding ECO, and its saturation is the one above, which lets a result of -32768 through.
 
-Release 1.1 saturates symmetrically, so that a consumer can negate or conjugate any result without overflow. A result of -32768 is written as -32767, in I and Q of every enabled lane. Rounding half to even and the saturation of 32768 to 32767 are kept, SUM results are unscaled and do not change, and a disabled lane still writes zero. For example, one tap of 1024 on a sample of -32768 gives an accumulator of -2^25 and a block exponent of 14, so the result is -32768 in release 1.0 and -32767 in release 1.1. The change is a metal-only ECO of the released partition, given in "Rounding ECO of the partition", section "Symmetric saturation of release 1.1". The RTL in ``rtl/`` keeps the saturation of release 1.0.
+Release 1.1 saturates symmetrically, so that a consumer can negate or conjugate any result without overflow. A result of -32768 is written as -32767, in I and Q of every enabled lane, and nothing else changes. The change is a metal-only ECO of release 1.0's partition, whose definition, patch and state are given in "ECOs of the partition", section "Symmetric saturation of release 1.1". The RTL in ``rtl/`` keeps the saturation of release 1.0.
 
 In SUM operations the adder tree in each partition adds its enabled lanes' dumped accumulators into a 42-bit I and Q sum on ``up_sum``, and the top adds the four partitions into a 44-bit sum, which is sent unscaled. A SUM total is below 2^39 in magnitude, so the 44-bit sum has four bits of headroom. Disabled lanes add zero.
 

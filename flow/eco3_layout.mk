@@ -169,3 +169,19 @@ RELEASE11_TOP_RUN := eco3-top-signoff-1
 runs/pvpu_part_eco3.png: $(ECO3_FINAL)/pvpu_part.gds flow/eco3/picture.py
 	$(PYTHON_EXE) flow/eco3/picture.py --gds $< --def $(ECO3_FINAL)/pvpu_part.def \
 	  --released-def $(ECO2_FINAL)/pvpu_part.def --area 0 66 63.504 110 --out $@
+
+# setup slack from the result registers and through the new bit 0, on release 1.0's partition and on
+# this one, flow's extraction
+eco3-paths: $(ECO3_FINAL)/paths.txt $(ECO3)/released_paths.txt
+.PHONY: eco3-paths
+$(ECO3_FINAL)/paths.txt $(ECO3)/released_paths.txt: $(ECO3_FINAL)/pvpu_part.spef flow/eco3/paths.tcl \
+  flow/common/read_sdc.tcl
+	@$(ECO3_ENV) FINAL_DB=$(ECO3_FINAL)/pvpu_part.odb SPEF_FILE=$(ECO3_FINAL)/pvpu_part.spef \
+	  SDC_FILE=flow/sdc/pvpu_part_func.sdc PATHS_FILE=$(ECO3_FINAL)/paths.txt \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(ECO3_PNR_RUN) flow/eco3/paths.tcl $(call logged,$(ECO3_FINAL)/paths.log)
+	@$(ECO3_ENV) FINAL_DB=$(ECO2_FINAL)/pvpu_part.odb SPEF_FILE=$(ECO2_FINAL)/pvpu_part.spef \
+	  SDC_FILE=flow/sdc/pvpu_part_func.sdc PATHS_FILE=$(ECO3)/released_paths.txt \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(ECO3_PNR_RUN) flow/eco3/paths.tcl $(call logged,$(ECO3)/released_paths.log)
+	@cat $(ECO3)/released_paths.txt $(ECO3_FINAL)/paths.txt

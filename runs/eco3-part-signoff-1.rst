@@ -5,13 +5,13 @@ eco3-part-signoff-1: release 1.1's partition signed off
 
    PASS  frozen       16 of 16 items passed, 68 s
    PASS  slack        36 of 36 items passed, 65 s
-   PASS  electrical   13 of 13 items passed, 65 s
+   PASS  electrical   13 of 13 items passed, 62 s
    PASS  drc          3 of 3 items passed, 371 s
    SIGNOFF PASS pvpu_part_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The configuration has the limits, bench and macros of release 1.0's partition, the sources and synthesis of both patches, and a ``[frozen]`` table that compares the layout with release 1.0's final partition. It keeps base layers (the same cells in the same places, fill included), ports, pins, pin order, outline and clock tree with no exception, and the wires, vias and fill of M6 to M9, Pad and V5 to V9. Every item reads 0 changes.
 
-A whole run before this one, on the same database, failed one item, ``layer/M1``, with 1,076 changes: the V1 vias of the rerouted nets count on M1 although no M1 wire changed. M1 was taken out of the held layers, and the run also lacked its row in ``runs/signoff.csv``.
+A whole run before this one, on the same database, failed one item, ``layer/M1``, with 1,076 changes, which are the V1 vias of the rerouted nets. They count on M1 although no M1 wire changed. M1 was taken out of the held layers, and the run also lacked its row in ``runs/signoff.csv``.
 
 Against release 1.0
 -------------------
@@ -26,7 +26,7 @@ hold at FF                                  +10.3 ps                      +10.0 
 static drop, VDD and VSS                    0.354%, 0.397%                0.354%, 0.397%
 power on the workload                       40.0 mW                       40.0 mW
 wire length                                 133,197 um                    136,900 um
-line and branch coverage                    99.51%, 98.18%                99.51%, 98.18%
+line and branch coverage                    99.50%, 98.18%                99.51%, 98.18%
 mutants caught                              30 of 30, control 20 of 20    30 of 30, control 20 of 20
 =========================================== ============================= =============================
 

@@ -32,7 +32,7 @@ The top repairs hold at both corners with 5 ps of margin, in three places: ``rep
 Cause
 -----
 
-The repair never worked on the sign-off endpoint. On the flow's own extraction the hop reads +7.0 ps, above the 5 ps margin, so no buffer was added. Sign-off extracts the layout again with its own extractor, with via resistance set and couplings under 0.1 fF grounded. That extraction finds 63.10 pF of wire over the top, while the flow's SPEF holds 67.99 pF, about 7% more. On this hop the QN net falls from 5.51 to 4.71 fF and the launch leaf net from 6.01 to 5.42 fF, so the launch clock and the clock-to-QN both come earlier. The capture branch barely moves, because its long resistive net grows slower while its buffers grow faster. Together this takes 4.5 ps from the hop.
+The repair never worked on the sign-off endpoint. On the flow's own extraction the hop reads +7.0 ps, above the 5 ps margin, so no buffer was added. Sign-off extracts the layout again with its own extractor, with via resistance set and couplings under 0.1 fF grounded. That extraction finds 63.10 pF of wire over the top, 7% less than the 67.99 pF of the flow's SPEF. On this hop the QN net falls from 5.51 to 4.71 fF and the launch leaf net from 6.01 to 5.42 fF, so the launch clock and the clock-to-QN both come earlier. The capture branch barely moves, because its long resistive net grows slower while its buffers grow faster. Together this takes 4.5 ps from the hop.
 
 A short timing session read the final database of release-3 at FF in ``func``, one corner loaded, with the partition's FF view, once with the flow's SPEF and once with sign-off's:
 
