@@ -49,3 +49,5 @@ eco3-part-1,pvpu_part,ECO final views,0.0033,0.0,0.0069,,0,3474.6,release 1.1 sa
 eco3-part-signoff-1,pvpu_part,sign-off,0.0145,0.0,0.0100,0,0,3474.6,SIGNOFF PASS of release 1.1's partition: frozen base layers and layers M6 to M9 and V5 to V9 with 0 changes; nets_rerouted 1998 (112 new); drop 0.354% and 0.397%
 eco3-top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF PASS of the top reassembled on release 1.1's partition; setup 0.0 is the lockup latches' borrow; hold at the u_strip2 scan link of top-hold-1
 release-4,pvpu_top+pvpu_part,make signoff --release (clean),0.0,0.0,0.0024,,0,,release 1.1 at 0390b68: SIGNOFF PASS under the release bars for pvpu_part pvpu_top pvpu_part_eco2 pvpu_top_eco2 pvpu_part_eco3 pvpu_top_eco3; own checks and hand-off of release 1.1 pass; 5884 s
+base11-power-1,pvpu_part,power over the FIR window,,,,,,,release 1.1's partition: 48.28 mW from 9904 to 13058 ns (40.01 over the whole run); 26.44 mW on the register-file macros' clock pins; drop 0.357% and 0.397%
+base11-power-1,pvpu_top,power over the FIR window,,,,,,,release 1.1's top: 209.87 mW with 4 x 48.28 for the partitions (175.78 over the whole run); own 16.75; drop 0.788% and 1.083%

@@ -11,6 +11,12 @@ synth = "build/eco3/synth/pvpu_part.v"
 def = "build/eco3/final/pvpu_part.def"
 gds = "build/eco3/final/pvpu_part.gds"
 
+# power and drop are judged over the FIR itself, between the figures that the bench's workload run
+# prints, so that idle time and configuration writes do not dilute them
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # release 1.1: symmetric saturation in metal only, on the released partition of release 1.0. The
 # change takes spare gates by their wiring alone, so every cell, fill included, keeps its place
 [frozen]

@@ -16,6 +16,12 @@ synth = "build/pvpu_top/synth/pvpu_top.v"
 def = "build/eco3_top/pvpu_top.def"
 gds = "build/eco3_top/pvpu_top.gds"
 
+# power and drop are judged over the FIR itself, between the figures that the bench's workload run
+# prints, so that idle time and configuration writes do not dilute them
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # the top's own layout is the signed-off one, and make eco3-top copies its DEF unchanged. Sign-off
 # refuses a [frozen] start that is the final layout itself, so the top has no [frozen] table, and
 # the partition's ECO configuration holds the frozen comparison
