@@ -1,9 +1,11 @@
 ECOs of the partition
 =====================
 
-The scaler of every lane rounds its results half to even (release 1.0) and saturates them symmetrically (release 1.1). Both changes were made after sign-off, as engineering change orders on the partition, whose RTL, scripts and database stay as they were signed off. Neither change alters the outline, the pins or the floorplan of the top.
+Release 1.0 made the scaler of every lane round its results half to even, and release 1.1 made it saturate them symmetrically. Both changes were made after sign-off, as engineering change orders on the partition, whose RTL, scripts and database stayed as they were signed off. Neither change alters the outline, the pins or the floorplan of the top. Release 2.0 has the same function in its RTL (specification, Block floating point), so this document keeps the ECOs as the history of releases 1.0 and 1.1.
 
-The rounding change was made twice from the same patch. The released one, in release 1.0, is the second (``make eco2``), which adds one gate on the path into each changed register and routes only the nets that it creates or touches. The first one (``make eco``) copied the synthesized logic cones into the partition and routed every signal net again, and stays buildable with its own configurations. The saturation is a metal-only change of release 1.0's partition (``make eco3``).
+The ECO flows, patches and sign-off configurations live at commit fc849b9 for release 1.0 and at commit 0390b68 for release 1.1. ``make signoff`` on a clean checkout of either commit rebuilds every level of that release from its sources, with the released ECOs that it carries, and signs it off (release-3 and release-4). The make targets, scripts, patches, configurations and build folders named below are those of these commits and are not on the line of release 2.0.
+
+The rounding change was made twice from the same patch. The released one, in release 1.0, is the second (``make eco2``), which adds one gate on the path into each changed register and routes only the nets that it creates or touches. The first one (``make eco``) copied the synthesized logic cones into the partition and routed every signal net again. It has configurations of its own and is rebuilt at both commits by ``make eco eco-top``, outside ``make signoff``. The saturation is a metal-only change of release 1.0's partition (``make eco3``, commit 0390b68).
 
 Rounding rule
 -------------
@@ -48,10 +50,12 @@ Patch
 * ``model/pvpu_model.py``: ``round_scaled`` rounds half to even, and the self-test expects it, with exact halves of both signs, after a shift, and at the saturation limit
 * ``model/gen_cases.py``: the mixed-scale case ends with two blocks of exact halves. A tap of 3 on 21845 sets the exponent to 23, so every odd product is an exact half, and 32767.5 and -32767.5 occur. A tap of 2047 on 32767 sets the exponent to 13, and samples near 1024 modulo 2048 fall exactly on, a least significant bit above and a least significant bit below a half.
 
-The frozen files are never edited. make copies them into ``build/eco/src``, applies the patch there with ``patch -p1`` and no fuzz, and stops if a hunk needs an offset or fails.
+The frozen files are never edited. At both commits, make copies them into ``build/eco/src``, applies the patch there with ``patch -p1`` and no fuzz, and stops if a hunk needs an offset or fails.
 
-Make targets
-------------
+Make targets of release 1.0
+---------------------------
+
+The targets of the rounding ECOs are in ``flow/eco.mk``, ``flow/eco2.mk`` and ``flow/eco_top.mk`` at commits fc849b9 and 0390b68.
 
 ====================== =================================================================================
 Target                 Result in ``build/eco``
@@ -274,7 +278,7 @@ Place of the detection
 
 The output register ``result`` of each scaler keeps its name and the rule of release 1.0. A new output of ``pvpu_scaler``, ``writeback``, carries the register to the register-file write data, with bit 0 of each half set where bits 15:1 of that half read 100 0000 0000 0000. No flip-flop is added or takes a new next state, and the result slot is still written at H + 16 (specification, loop timing).
 
-The detection sits behind the register because that is where the slack is. The paths from ``result`` to the write-data pins of the register-file macros have 392.6 to 429.0 ps of setup slack at SS in the final layout of release 1.0 (``make eco3-paths``, eco3-part-1). The path into the D pin of bit 0, which already carries the gate of the rounding ECO, has +6.3 ps in the flow's timing of the partition and in flat timing of both levels, at lane 1's ``result[16]`` (eco2-part-1, release-3).
+The detection sits behind the register because that is where the slack is. The paths from ``result`` to the write-data pins of the register-file macros have 392.6 to 429.0 ps of setup slack at SS in the final layout of release 1.0 (eco3-part-1, timed again by ``make eco3-paths``, a target added at commit 79bff5b after the release). The path into the D pin of bit 0, which already carries the gate of the rounding ECO, has +6.3 ps in the flow's timing of the partition and in flat timing of both levels, at lane 1's ``result[16]`` (eco2-part-1, release-3).
 
 Saturation patch
 ^^^^^^^^^^^^^^^^
@@ -339,6 +343,8 @@ mutants caught      30 of 30
 Make targets of release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+The targets of the saturation ECO are in ``flow/eco3.mk``, ``flow/eco3_bench.mk`` and ``flow/eco3_layout.mk`` at commit 0390b68. ``eco3-paths`` was added at commit 79bff5b, which builds the same layouts.
+
 ========================= =================================================================================
 Target                    Result in ``build/eco3``
 ========================= =================================================================================
@@ -391,7 +397,7 @@ released nets rerouted                           1,886: 148 whose pins changed, 
 layers with changed wiring                       M2 to M5 and V1 to V4
 layers held (``[frozen] layers``)                M6 to M9, Pad and V5 to V9
 setup at SS, hold at FF (flow)                   +3.3 ps, +6.9 ps
-setup slack through the new gates (flow)         +32.7 to +226.1 ps (``make eco3-paths``)
+setup slack through the new gates (flow)         +32.7 to +226.1 ps (``make eco3-paths``, 79bff5b)
 ================================================ ===========================================================
 
 Of the 1,738 nets that make way, 1,631 lie wholly between y = 55 and 110 um, at the scalers and the mouths. M1 carries no changed wire, but the sign-off command counts the V1 vias of the new branches on M1, so M1 is not held.

@@ -2,8 +2,8 @@
 CI := $(BUILD)/ci
 SIGNOFF := signoff
 
-ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks ci-eco3
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks ci-eco3
+ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks abstract-negative
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks
 
 ci-model:
 	python3 model/pvpu_model.py --self-test > /dev/null
@@ -24,7 +24,3 @@ ci-early: part-place part-abstract top-synth
 	$(SIGNOFF) run signoff/pvpu_top.toml --early $(TOP)/synth/pvpu_top.v -D part_views=$(PART)/abstract -D part_lef=$(PART)/abstract/pvpu_part.lef --out $(CI)/top-early
 
 ci-checks: checks checks-negative
-
-# release 1.1's patches apply to the frozen sources, and its model, cases and bench agree
-ci-eco3: eco3-cases
-	$(SIGNOFF) run signoff/pvpu_part_eco3.toml --only lock,design,bench --out $(CI)/eco3-bench

@@ -120,15 +120,20 @@ def block_exponent(acc_i, acc_q, mask):
     return exponent
 
 
-# the scaler's rounding rule: half up
+# the scaler's rounding rule: half to even
 def round_scaled(value, shift):
-    return (value + (1 << (shift - 1))) >> shift
+    floor = value >> shift
+    remainder = value - (floor << shift)
+    half = 1 << (shift - 1)
+    if remainder > half or (remainder == half and floor & 1):
+        return floor + 1
+    return floor
 
 
+# the scaler's saturation: symmetric, so that every result can be negated
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
-    low = -(1 << (bits - 1))
-    return max(low, min(high, value))
+    return max(-high, min(high, value))
 
 
 def scale_output(acc, exponent):
@@ -481,13 +486,30 @@ def check_arithmetic(failures):
     expect("rsb(2^38)", redundant_sign_bits(1 << 38), 0)
     expect("rsb(-2^39)", redundant_sign_bits(-(1 << 39)), 0)
     expect("rsb(-2^38)", redundant_sign_bits(-(1 << 38)), 1)
-    expect("round half up", scale_output(1 << 23, 0), 1)
-    expect("round half up below", scale_output((1 << 23) - 1, 0), 0)
+    expect("round half to even", scale_output(1 << 23, 0), 0)
+    expect("round half to even up", scale_output(3 << 23, 0), 2)
+    expect("round above half", scale_output((1 << 23) + 1, 0), 1)
+    expect("round below half", scale_output((1 << 23) - 1, 0), 0)
     expect("round negative half", scale_output(-(1 << 23), 0), 0)
+    expect("round negative half to even", scale_output(-(3 << 23), 0), -2)
+    expect("round negative odd half", scale_output(-(5 << 23), 0), -2)
     expect("round negative", scale_output(-(1 << 23) - 1, 0), -1)
+    expect("round half after shift", scale_output(245, 23), 122)
+    expect("round odd half after shift", scale_output(247, 23), 124)
     expect("saturate", scale_output((1 << 39) - 1, 0), 32767)
-    expect("most negative", scale_output(-(1 << 39), 0), -32768)
-    expect("exponent shift", scale_output(1000, 20), 63)
+    expect("saturate half", scale_output(65535, 23), 32767)
+    expect("positive overflow", scale_output(1 << 39, 0), 32767)
+    expect("negative half at the limit", scale_output(-65535, 23), -32767)
+    expect("most negative", scale_output(-(1 << 39), 0), -32767)
+    expect("most negative after shift", scale_output(-(1 << 25), 14), -32767)
+    expect("most negative at exponent 39", scale_output(-1, 39), -32767)
+    expect("rounds down to the limit", scale_output(-(1 << 39) + 1, 0), -32767)
+    expect("negative overflow", scale_output(-(1 << 40), 0), -32767)
+    expect("negative overflow by one", scale_output(-(1 << 39) - (1 << 24), 0), -32767)
+    expect("one above the limit", scale_output(-(32767 << 24), 0), -32767)
+    expect("rounds up from the limit", scale_output(-(1 << 39) + (1 << 23) + 1, 0), -32767)
+    expect("two above the limit", scale_output(-(32766 << 24), 0), -32766)
+    expect("exponent shift", scale_output(1000, 20), 62)
     expect("arithmetic shift", product(-3, 0, 1, 1, 1), (-2, -2))
 
     # two taps of 1024 with scales 0 and 3 on a constant input of 1000
@@ -496,6 +518,16 @@ def check_arithmetic(failures):
     cluster.push_samples([pack_samples([(1000, 0)] * 4)] * 8)
     words = cluster.issue(pack_op(KIND_SUM, 2, 0, 2, 1 << 5, 0))
     expect("mixed scale sum", signed(words[3], 64), 1152000)
+
+    # a tap of 1024 on -32768 gives -2^25 in every lane, which FIR results saturate and sums keep
+    cluster = Cluster("schedule")
+    load_bank(cluster, 0, [pack_coef(1024, 0, 0)])
+    cluster.push_samples([pack_samples([(-32768, -32768)] * 4)] * 8)
+    words = cluster.issue(pack_op(KIND_FIR, 1, 0, 1, 0xFFFF, 0))
+    expect("most negative block exponent", words[0] & 0x3F, 14)
+    expect("most negative results", [pair for word in words[1:] for pair in unpack_samples(word)], [(-32767, -32767)] * 16)
+    words = cluster.issue(pack_op(KIND_SUM, 1, 0, 1, 0xFFFF, 0))
+    expect("most negative sum", (signed(words[1], 64), signed(words[1] >> 64, 64)), (-(1 << 29), -(1 << 29)))
 
 
 def self_test(perturb_tap):

@@ -72,7 +72,7 @@ module pvpu_lane
     .dump_i,
     .dump_q,
     .lane_exp,
-    .result
+    .writeback(result)
   );
 
 endmodule

@@ -12,7 +12,7 @@ module pvpu_scaler
   output logic [ACC_W-1:0] dump_i,
   output logic [ACC_W-1:0] dump_q,
   output logic [EXP_W-1:0] lane_exp,
-  output logic [ELEM_W-1:0] result
+  output logic [ELEM_W-1:0] writeback
 );
 
   // redundant sign bits
@@ -40,19 +40,26 @@ module pvpu_scaler
     return count;
   endfunction
 
-  // normalise, round half up, saturate
+  // normalise, round half to even, saturate
   // The block exponent is the minimum count over the enabled lanes and a disabled lane holds zero, so
-  // the shift never loses a significant bit and only 32767 plus a half can overflow.
-  function automatic logic [DATA_W-1:0] round_half_up(
+  // the shift never loses a significant bit and only 32767 plus a half or more can overflow.
+  // The sticky bit masks the unshifted accumulator, so that it is ready before the shifter's output.
+  function automatic logic [DATA_W-1:0] round_half_even(
     input logic [ACC_W-1:0] value,
     input logic [EXP_W-1:0] shift
   );
     logic [ACC_W-1:0] normal;
+    logic [ACC_W-DATA_W-2:0] below;
     logic [DATA_W-1:0] upper;
+    logic half;
+    logic sticky;
     logic increment;
     normal = value << shift;
     upper = normal[ACC_W-1:ACC_W-DATA_W];
-    increment = normal[ACC_W-DATA_W-1] & (upper != {1'b0, {(DATA_W-1){1'b1}}});
+    half = normal[ACC_W-DATA_W-1];
+    below = {(ACC_W-DATA_W-1){1'b1}} >> shift;
+    sticky = |(value[ACC_W-DATA_W-2:0] & below);
+    increment = half & (sticky | upper[0]) & (upper != {1'b0, {(DATA_W-1){1'b1}}});
     return upper + DATA_W'(increment);
   endfunction
 
@@ -86,8 +93,19 @@ module pvpu_scaler
   end
 
   // output register, P+1 of the writeback
+  logic [ELEM_W-1:0] result;
+
   always_ff @(posedge scaler_clk) begin
-    result <= {round_half_up(dump_q, block_exp), round_half_up(dump_i, block_exp)};
+    result <= {round_half_even(dump_q, block_exp), round_half_even(dump_i, block_exp)};
   end
+
+  // symmetric saturation
+  // -32768 is written back as -32767 by setting bit 0 behind the output register, where the path to
+  // the register file has the slack for the detection.
+  function automatic logic [DATA_W-1:0] symmetric(input logic [DATA_W-1:0] value);
+    return {value[DATA_W-1:1], value[0] | (value[DATA_W-1:1] == {1'b1, {(DATA_W-2){1'b0}}})};
+  endfunction
+
+  assign writeback = {symmetric(result[ELEM_W-1:DATA_W]), symmetric(result[DATA_W-1:0])};
 
 endmodule
