@@ -1,7 +1,9 @@
 Design review
 =============
 
-The plan was checked before design work by working concrete cases through it, first in cases R and m and then, on a second reading, in cases S. The last column names the test or run that covers each case. Every bench run named here passes on the current RTL.
+The plan was checked before design work by working concrete cases through it, first in cases R and m and then, on a second reading, in cases S. The last column names the test or run that covers each case. Every bench run named in cases R, m and S passed on the RTL frozen at commit bb2b44b (release-4).
+
+Release 2.0 changes that RTL, and each change is a case of its own. Cases F1 and F2 bring the rounding and the saturation that releases 1.0 and 1.1 made by ECO into the RTL, the model and the test cases. Cases G1 to G6 add clock gates where the power of release 1.1 over the FIR window (base11-power-1) showed clocks running while nothing changed. Gates on the strips' sample, read-out and sum copies were tried as well and left out, because the top's router then left 1,096 violations over ``u_part2`` (r20-build-1). A gate's enable covers every cycle in which its registers or macro take a new value, and each row says why. The testbench is unchanged. Its test cases are generated again by the model, which rounds and saturates as the RTL does, so every result word of every run is checked against the new rule. The runs that cover cases F and G belong to the sign-off of release 2.0, which is not yet recorded.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,43 @@ The plan was checked before design work by working concrete cases through it, fi
      - minor
      - Fixed. Reads and writes of the active bank end with ``pslverr``, have no effect and read zero (interface, Outcomes where requests meet).
      - bench run test=coef_swap
+   * - F1
+     - System simulation found a bias in despreading. The frozen scaler rounds half up, so every exact half goes toward plus infinity (2.5 to 3, -2.5 to -2), half a least significant bit of bias on exact halves.
+     - serious
+     - The scaler rounds half to even, with a sticky bit taken from the unshifted dump register, and only bit 0 of a result changes (specification, Block floating point). Release 1.0 made the same change by ECO.
+     - bench run test=mixed_scale, with blocks of exact halves at block exponents 23 and 13 (tags 0x31 and 0x32); test=random; the model's self-test; the sign-off equivalence of the partition
+   * - F2
+     - The scaler lets -32768 through, so a consumer that negates or conjugates a result overflows. One tap of 1024 on a sample of -32768 gives a block exponent of 14 and a result of -32768.
+     - serious
+     - A result of -32768 is written as -32767, by setting bit 0 between the scaler's output register and the register-file write data, where the path has the slack for the detection (specification, Block floating point). Release 1.1 made the same change by ECO.
+     - bench runs test=mixed_scale (tags 0x19, 0x31 and 0x33 to 0x36) and test=lane_mask (tag 0x89, -1 at exponent 39); the model's self-test; the sign-off equivalence of the partition
+   * - G1
+     - Over the FIR window, 26.44 mW of the partition's 48.28 mW (55%) is the energy of the register-file macros' clock pins, 1.345 pJ at every edge of ``rclk`` and ``wclk``, while the read enable is high in 6.5% of the cycles and the write enable in 0.6% (base11-power-1).
+     - serious
+     - A clock gate on each macro clock pin in ``pvpu_rf_macro``, ``rclk`` opened by the bank's read enable and ``wclk`` by its write enable (specification, Register file). The macro holds its read data while ``ren_in`` is low and writes nothing while ``wen_in`` is low, so the enable is exactly the set of cycles in which the macro does anything. The fixed 2.0 mW per macro stays.
+     - bench runs test=workload, whose FIR window also gives the sign-off's power, test=back_to_back, test=lane_mask (write masks), test=random and test=reset_core (the clear of both banks); the sign-off equivalence of the partition; the four-state run; scan shift through every chain
+   * - G2
+     - Both coefficient macros are clocked in every cycle, 6.61 mW at the top over the FIR window, while during the FIR only the active bank is read and the shadow bank is reached only by APB accesses (base11-power-1).
+     - minor
+     - A clock gate on each macro's clock in ``pvpu_coef_macro``, opened by its chip enable (specification, Coefficient store). The macro reads and writes only while ``ce_in`` is high and holds its read data otherwise, so the enable covers every cycle in which it takes a new value.
+     - bench runs test=workload, test=coef_swap (APB accesses to both banks across swaps), test=mixed_scale and test=reset_core (contents kept across a core reset); the sign-off equivalence of the top; the four-state run; scan shift through every chain
+   * - G3
+     - The partition's ``sample_word`` and ``sample_stage``, 128 bits each, are clocked in every cycle and take 0.196 mW each while 1.5% of their bits change, and the register file reads them only in a write of samples (base11-power-1).
+     - minor
+     - ``u_sample_gate`` opens with a write of samples in the micro-op on ``bc_uop``, and ``u_stage_gate`` with the same micro-op one stage on. Each enable covers the cycle in which its register takes the word that the register file will write. Between writes the registers hold the last sample word, where the frozen RTL took the broadcast's zero, and nothing reads them (specification, Scan and clock gating).
+     - bench runs test=workload, test=back_to_back, test=backpressure and test=random; the sign-off equivalence of the partition; the four-state run
+   * - G4
+     - The partition's ``up_rdata`` (128 bits) loads through an enable on the free-running clock, 0.177 mW while 0.3% of its bits change (base11-power-1).
+     - minor
+     - ``u_readout_gate`` opens with ``rdo_en_p1``, the load enable of the frozen register, so the register takes a new value in the same cycles as before.
+     - bench runs test=workload (the read-out of every FIR block), test=lane_mask (disabled lanes read as zero), test=back_to_back and test=backpressure; the sign-off equivalence of the partition
+   * - G5
+     - The adder tree's 248 flip-flops run in every cycle, 0.344 mW while 0.3% of their bits change, although the dump registers that feed them change only at a dump (base11-power-1).
+     - minor
+     - The pair stage opens one cycle after ``dump_p4`` and the sum stage two cycles after (``tree_step``). The dump registers change only at the edge that ends a cycle with ``dump_p4`` set, so each stage takes a new value only one edge after the stage before it, and its enable is high in every such cycle. ``tree_step`` has no reset, so a core reset just after a dump cannot leave the tree behind the dump registers. An extra opening loads the value already held.
+     - bench runs test=mixed_scale, test=lane_mask and test=back_to_back (SUM operations), test=random (SUM operations and core resets) and test=reset_core (a SUM after a reset with results backed up); the sign-off equivalence of the partition; the four-state run
+   * - G6
+     - The final reduction's compress stage (``save_i``, ``save_q``) and sum (``total_i``, ``total_q``) run in every cycle, 0.06 mW for each 44-bit register while 0.2 to 0.3% of their bits change, although the strips' sums that feed them change only after a dump (base11-power-1).
+     - minor
+     - Each strip delays the dump bit of its ``bc_uop`` in nine registers of its own (``dump_step``), whose last stage, ``sum_taken``, is high in the cycle after the strip's ``up_sum`` can take a new sum: the partition changes its sum only at the seventh edge after a dump reaches it, and the strip copies it at the eighth. The compress stage opens with ``sum_taken`` of any strip and the sum stage one cycle later, from a register without reset. Both enables are high in every cycle in which their stage takes a new value. The delay registers have no reset, so where a core reset stops a dump inside the partition the stages open anyway and load the value already held.
+     - bench runs test=mixed_scale, test=lane_mask, test=back_to_back and test=random (SUM operations), and test=reset_core; the sign-off equivalence of the top; the four-state run

@@ -9,7 +9,7 @@ The group memory, sliced datapath, sliding-window data transfer and block floati
 
 Ports, registers and formats seen from outside are given in the Pathein-VPU interface document. This document gives the behaviour behind them. The floorplan, clocks and budgets are in the chapter "Floorplan, clocks and budgets".
 
-The RTL that this specification describes is frozen at commit bb2b44b.
+This specification describes release 2.0. Its RTL is the RTL frozen at commit bb2b44b with the changes in cases F1, F2 and G1 to G6 of the design review ("Design review"): the scaler's rounding and saturation, which releases 1.0 and 1.1 made by ECO, and the clock gates on the register-file and coefficient macros and on the registers that hold their values between operations.
 
 Lanes
 -----
@@ -55,7 +55,7 @@ These figures replace the first estimates of 28,000 cells per partition and 14,0
 Register file
 -------------
 
-Each partition keeps its register file in four ``fakeregfile_128x64`` macros behind the wrapper ``pvpu_rf_macro``. Both clocks of each macro are ``clk``.
+Each partition keeps its register file in four ``fakeregfile_128x64`` macros behind the wrapper ``pvpu_rf_macro``. Each macro's read clock ``rclk`` and write clock ``wclk`` come from ``clk`` through a clock gate of their own, which opens in the cycles in which that port is enabled (see Scan and clock gating). A macro holds its read data while its read enable is low.
 
 ======== ============== =================
 Bank     Lanes 0 and 1  Lanes 2 and 3
@@ -144,13 +144,36 @@ The scaler of each enabled lane writes back
 
 .. math::
 
-   y = \mathrm{sat}_{16}\left(\left\lfloor \frac{acc \cdot 2^{e} + 2^{23}}{2^{24}} \right\rfloor\right)
+   y = \max\left(-32767,\ \mathrm{sat}_{16}\left(\mathrm{rne}\left(\frac{acc \cdot 2^{e}}{2^{24}}\right)\right)\right)
 
-for I and Q, which keeps the top 16 of the 40 bits after normalisation and rounds half up. The shift is done in 40 bits and the rounding sum in 41 bits, so the result is exact because ``e`` never exceeds an enabled lane's own count. A result of 32768 saturates to 32767. The consumer restores the scale of a block as ``y * 2^(24 - e)`` from the exponent in the block's header word.
+for I and Q, where rne rounds to the nearest integer and an exact half to the even one. The scaler shifts the 40-bit dump register left by ``e`` in 40 bits, which is exact because ``e`` never exceeds an enabled lane's own count, and keeps the top 16 bits. With ``n = acc * 2^e``, the fields are:
 
-The late change of the rounding rule, an ECO of the frozen partition, makes the scaler round half to even instead. Only bit 0 of a result can differ from the rule above. Its definition, patch and state are given in "ECOs of the partition", and the RTL in ``rtl/`` keeps the frozen rule. Release 1.0 is the frozen rule with this rounding ECO, and its saturation is the one above, which lets a result of -32768 through.
+============ ========== ======================================================
+Field        Bits of n  Use
+============ ========== ======================================================
+``upper``    39:24      the result before rounding
+``half``     23         the first bit below the result
+``sticky``   22:0 (OR)  any bit below ``half``
+============ ========== ======================================================
 
-Release 1.1 saturates symmetrically, so that a consumer can negate or conjugate any result without overflow. A result of -32768 is written as -32767, in I and Q of every enabled lane, and nothing else changes. The change is a metal-only ECO of release 1.0's partition, whose definition, patch and state are given in "ECOs of the partition", section "Symmetric saturation of release 1.1". The RTL in ``rtl/`` keeps the saturation of release 1.0.
+The result is ``upper + 1`` when ``half`` is set and either ``sticky`` or ``upper[0]`` is set, and ``upper`` otherwise. An ``upper`` of 32767 is never incremented, so 32767.5 and more saturate to 32767. The sticky bit is taken from the unshifted dump register, as the OR of its bits ``22 - e`` to 0 (none for ``e`` of 23 or more), so it is ready before the shifter's output. A result of -32768 is written as -32767, so that a consumer can negate or conjugate any result without overflow. Bit 0 of that result is set between the scaler's output register and the register-file write data, and the result slot is still written at H + 16 (see Loop timing).
+
+=========================== ======
+``acc * 2^e / 2^24``        ``y``
+=========================== ======
+1.5                         2
+2.5                         2
+-1.5                        -2
+-2.5                        -2
+32767.5                     32767
+-32767.25                   -32767
+-32767.5                    -32767
+-32768                      -32767
+=========================== ======
+
+A result of -32768 before saturation needs the lane's own count of redundant sign bits to equal the block exponent. One tap of 1024 on a sample of -32768, for example, gives -2^25, a block exponent of 14 and the normalised value -2^39. The consumer restores the scale of a block as ``y * 2^(24 - e)`` from the exponent in the block's header word.
+
+The RTL frozen at commit bb2b44b rounds half up and lets -32768 through. Release 1.0 made the same rounding as above, and release 1.1 added the same saturation, by ECOs of the frozen partition ("ECOs of the partition"). Only bit 0 of a result differs from the frozen rule: half up sets it at an exact half over an even ``upper``, where half to even does not, and the saturation sets it in -32768.
 
 In SUM operations the adder tree in each partition adds its enabled lanes' dumped accumulators into a 42-bit I and Q sum on ``up_sum``, and the top adds the four partitions into a 44-bit sum, which is sent unscaled. A SUM total is below 2^39 in magnitude, so the 44-bit sum has four bits of headroom. Disabled lanes add zero.
 
@@ -226,7 +249,7 @@ An operation reaches every partition's input register 4 cycles after the edge th
 Coefficient store
 -----------------
 
-The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 and bank 1. Their words are undefined after power-up until software writes them, and a core reset keeps them. A word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}``, and ``scale[7:4]`` is reserved as zero. The sequencer reads only the active bank, one word in every step. APB reads and writes reach only the shadow bank; an access to a word of the active bank ends with ``pslverr`` and has no effect. A swap that software requests in ``CTRL`` takes effect at the next operation boundary: in the cycle in which the sequencer takes a new operation word, or in any cycle with no operation in progress. An operation is in progress from the cycle in which its word is taken until its last step is issued. An APB access is judged against the active bank of the core cycle in which it is carried out.
+The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 and bank 1. Each macro's clock passes a clock gate opened by its chip enable, so the active bank is clocked in the sequencer's reads and the shadow bank in APB accesses. Their words are undefined after power-up until software writes them, and a core reset keeps them. A word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}``, and ``scale[7:4]`` is reserved as zero. The sequencer reads only the active bank, one word in every step. APB reads and writes reach only the shadow bank; an access to a word of the active bank ends with ``pslverr`` and has no effect. A swap that software requests in ``CTRL`` takes effect at the next operation boundary: in the cycle in which the sequencer takes a new operation word, or in any cycle with no operation in progress. An operation is in progress from the cycle in which its word is taken until its last step is issued. An APB access is judged against the active bank of the core cycle in which it is carried out.
 
 FIFOs
 -----
@@ -270,4 +293,42 @@ Scan and clock gating
 
 Every flip-flop is a scan flip-flop. Each partition has 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``). The top has 8 ``clk`` chains, each starting and ending in the top's own flip-flops near the north edge and running through chain ``i`` of ``u_part0`` to ``u_part3`` in between, with a lockup latch at each partition entry, and one ``pclk`` chain on bit 8. A chain holds one clock's flip-flops only. ``scan_en`` and ``test_mode`` reach every scan flip-flop and clock gate through buffer trees, never through a register, and are held at 0 by case analysis in ``func``.
 
-Clock gates are ASAP7 ``ICGx*`` cells behind the wrapper ``pvpu_clock_gate``, with ``SE`` on ``scan_en``: one for each lane's multiplier and accumulators, each lane's window registers, each scaler, and each FIFO entry. Synchronizers, reset synchronizers and macros sit behind ``pvpu_sync``, ``pvpu_reset_sync``, ``pvpu_rf_macro`` and ``pvpu_coef_macro``.
+Clock gates are ASAP7 ``ICGx*`` cells behind the wrapper ``pvpu_clock_gate``. A gate passes the clock edge that ends each cycle in which its enable is high. Its ``SE`` pin is on ``scan_en``, so every gate passes every edge while ``scan_en`` is high, and the flip-flops and macros behind it shift and capture in scan. The gates are:
+
+========= ============================== ============================== ============================================
+Level     Gate                           Registers or macro pin         Enable
+========= ============================== ============================== ============================================
+partition ``u_window_gate``, each lane   ``w0``, ``w1``                 a window operation other than hold
+                                                                        (``win_op_p1``)
+partition ``u_mac_gate``, each lane      lane coefficient register,     a start or accumulate in any of the micro-op
+                                         multiplier stages,             stages P+1 to P+4
+                                         accumulators
+partition ``u_scaler_gate``, each lane   dump registers, lane exponent, ``dump_p4`` or ``dump_p5``, or a writeback
+                                         output register ``result``     from the scaler at P
+partition ``u_read_gate``, each          ``rclk``                       the bank's read enable (``rd_en_p0``)
+          register-file macro
+partition ``u_write_gate``, each         ``wclk``                       the bank's write enable (``wr_en_p1`` for
+          register-file macro                                           bank ``wr_bank_p1``)
+partition ``u_sample_gate``              ``sample_word``                a write of samples in the micro-op on the
+                                                                        input ``bc_uop``
+partition ``u_stage_gate``               ``sample_stage``               a write of samples at P (``wr_en_p0``,
+                                                                        ``wr_src_p0``)
+partition ``u_readout_gate``             ``up_rdata``                   a read-out at P+1 (``rdo_en_p1``)
+partition ``u_pair_gate`` of the adder   pair sums                      ``dump_p4`` of one cycle before
+          tree                                                          (``tree_step[0]``)
+partition ``u_total_gate`` of the adder  ``up_sum``                     ``dump_p4`` of two cycles before
+          tree                                                          (``tree_step[1]``)
+top       ``u_ram_gate``, each           ``clk`` of the macro           the macro's chip enable ``ce``
+          coefficient macro
+top       ``u_save_gate`` of the final   ``save_i``, ``save_q``         ``sum_taken`` of any strip, a dump in its
+          reduction                                                     ``bc_uop`` nine cycles before (``dump_step``)
+top       ``u_total_gate`` of the final  ``total_i``, ``total_q``       ``sum_taken`` of any strip one cycle before
+          reduction
+top       ``u_slot_gate``, each FIFO     the entry                      a push into the entry
+          entry
+top       ``u_head_gate``, each FIFO     the head register              the FIFO advances
+========= ============================== ============================== ============================================
+
+A macro does nothing at an edge while its enable is low, so a gate opened by that enable keeps its function. The partition's sample registers hold the last sample word between writes of samples, and the register file reads them only in those writes. The partition's read-out register loads in read-out cycles only, as before. The adder tree and the final reduction's two stages each take a new value only one edge after the stage that feeds them changes. Their enables are delayed copies of the micro-op's dump bit, kept in registers without reset, so they are high in every such cycle and can be high in a few more, for example when a core reset stops a dump inside the partition. An extra load takes the value already held.
+
+The other flip-flops of the ``clk`` domain run on the free-running clock. Among them are the partition's input, micro-op and coefficient registers and ``up_exp``, the registers that delay the gates' enables, the strips' registers, ``win_wrap``, the sequencer, the hub's coefficient register, the final reduction's exponent, block and word-order registers, the FIFO pointers, the core registers and the synchronizers. Synchronizers, reset synchronizers and macros sit behind ``pvpu_sync``, ``pvpu_reset_sync``, ``pvpu_rf_macro`` and ``pvpu_coef_macro``.

@@ -1,5 +1,6 @@
 module pvpu_coef_store (
   input  logic clk,
+  input  logic scan_en,
   input  logic active,
   input  logic seq_read,
   input  logic [7:0] seq_addr,
@@ -31,6 +32,7 @@ module pvpu_coef_store (
   // banks
   pvpu_coef_macro u_bank0 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ce[0]),
     .we(we[0]),
     .addr(addr[0]),
@@ -40,6 +42,7 @@ module pvpu_coef_store (
 
   pvpu_coef_macro u_bank1 (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(ce[1]),
     .we(we[1]),
     .addr(addr[1]),

@@ -86,6 +86,28 @@ module pvpu_part
     wr_lanes_p0 <= uop_in.wr_lanes;
     exp_p0 <= uop_in.exp;
     rdo_bank_p0 <= uop_in.rdo_bank;
+  end
+
+  // sample words
+  // Only a write of samples reads the sample registers, so their clocks run only for one.
+  logic sample_clk;
+  logic stage_clk;
+
+  pvpu_clock_gate u_sample_gate (
+    .clk,
+    .enable(uop_in.wr_en && (uop_in.wr_src == WR_SRC_SAMPLE)),
+    .scan_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  pvpu_clock_gate u_stage_gate (
+    .clk,
+    .enable(wr_en_p0 && (wr_src_p0 == WR_SRC_SAMPLE)),
+    .scan_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     sample_word <= bc_wdata;
   end
 
@@ -128,6 +150,9 @@ module pvpu_part
     wr_src_p1 <= wr_src_p0;
     wr_lanes_p1 <= wr_lanes_p0;
     rdo_bank_p1 <= rdo_bank_p0;
+  end
+
+  always_ff @(posedge stage_clk) begin
     sample_stage <= sample_word;
   end
 
@@ -200,6 +225,7 @@ module pvpu_part
 
   pvpu_part_rf u_rf (
     .clk,
+    .scan_en,
     .read_enable(rd_en_p0),
     .read_address0(rd_addr0_p0),
     .read_address1(rd_addr1_p0),
@@ -273,10 +299,17 @@ module pvpu_part
   assign win_out[31:0] = w0[LANES-1];
 
   // read-out, P+2
-  always_ff @(posedge clk) begin
-    if (rdo_en_p1) begin
-      up_rdata <= rdo_bank_p1 ? bank1_data : bank0_data;
-    end
+  logic readout_clk;
+
+  pvpu_clock_gate u_readout_gate (
+    .clk,
+    .enable(rdo_en_p1),
+    .scan_enable(scan_en),
+    .gated_clk(readout_clk)
+  );
+
+  always_ff @(posedge readout_clk) begin
+    up_rdata <= rdo_bank_p1 ? bank1_data : bank0_data;
   end
 
   // exponent minimum, P+7
@@ -296,8 +329,20 @@ module pvpu_part
   end
 
   // adder tree, P+6 and P+7
+  // The dump registers change only at an edge that ends a cycle with dump_p4 set, so each stage
+  // of the tree takes a new value only one edge after the stage before it. These copies have no
+  // reset, so that a reset just after a dump cannot leave the tree behind the dump registers.
+  logic [1:0] tree_step;
+
+  always_ff @(posedge clk) begin
+    tree_step <= {tree_step[0], dump_p4};
+  end
+
   pvpu_adder_tree u_adder_tree (
     .clk,
+    .scan_en,
+    .pair_enable(tree_step[0]),
+    .total_enable(tree_step[1]),
     .dump_i,
     .dump_q,
     .sum_i(up_sum[41:0]),

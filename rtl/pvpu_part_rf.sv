@@ -2,6 +2,7 @@ module pvpu_part_rf
   import pvpu_pkg::*;
 (
   input  logic clk,
+  input  logic scan_en,
   input  logic [1:0] read_enable,
   input  logic [RF_AW-1:0] read_address0,
   input  logic [RF_AW-1:0] read_address1,
@@ -40,6 +41,7 @@ module pvpu_part_rf
   // bank 0
   pvpu_rf_macro u_rf_b0_h0 (
     .clk,
+    .scan_en,
     .read_enable(read_enable[0]),
     .read_address(read_address0),
     .read_data(word_read0[RF_WORD-1:0]),
@@ -51,6 +53,7 @@ module pvpu_part_rf
 
   pvpu_rf_macro u_rf_b0_h1 (
     .clk,
+    .scan_en,
     .read_enable(read_enable[0]),
     .read_address(read_address0),
     .read_data(word_read0[2*RF_WORD-1:RF_WORD]),
@@ -63,6 +66,7 @@ module pvpu_part_rf
   // bank 1
   pvpu_rf_macro u_rf_b1_h0 (
     .clk,
+    .scan_en,
     .read_enable(read_enable[1]),
     .read_address(read_address1),
     .read_data(word_read1[RF_WORD-1:0]),
@@ -74,6 +78,7 @@ module pvpu_part_rf
 
   pvpu_rf_macro u_rf_b1_h1 (
     .clk,
+    .scan_en,
     .read_enable(read_enable[1]),
     .read_address(read_address1),
     .read_data(word_read1[2*RF_WORD-1:RF_WORD]),

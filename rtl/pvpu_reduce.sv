@@ -3,11 +3,13 @@ module pvpu_reduce
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // strip registers
   input  logic [PARTS-1:0][EXP_W-1:0] part_exp,
   input  logic [PARTS-1:0][2*SUM_W-1:0] part_sum,
   input  logic [PARTS-1:0][ELEM_W*LANES-1:0] part_rdata,
+  input  logic [PARTS-1:0] sum_taken,
 
   // sequencer
   input  logic exp_load,
@@ -108,7 +110,30 @@ module pvpu_reduce
     return {carry2, sum2};
   endfunction
 
+  // Each stage of the final sum takes a new value only one edge after the strips take new sums.
+  logic total_enable;
+  logic save_clk;
+  logic total_clk;
+
   always_ff @(posedge clk) begin
+    total_enable <= |sum_taken;
+  end
+
+  pvpu_clock_gate u_save_gate (
+    .clk,
+    .enable(|sum_taken),
+    .scan_enable(scan_en),
+    .gated_clk(save_clk)
+  );
+
+  pvpu_clock_gate u_total_gate (
+    .clk,
+    .enable(total_enable),
+    .scan_enable(scan_en),
+    .gated_clk(total_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
     {save_i[1], save_i[0]} <= compress(part_i[0], part_i[1], part_i[2], part_i[3]);
     {save_q[1], save_q[0]} <= compress(part_q[0], part_q[1], part_q[2], part_q[3]);
   end
@@ -132,7 +157,7 @@ module pvpu_reduce
     return propagate ^ (group_generate << 1);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge total_clk) begin
     total_i <= prefix_add(save_i[0], save_i[1]);
     total_q <= prefix_add(save_q[0], save_q[1]);
   end

@@ -23,7 +23,8 @@ module pvpu_strip
   // to the hub
   output logic [ELEM_W*LANES-1:0] up_rdata,
   output logic [2*SUM_W-1:0] up_sum,
-  output logic [EXP_W-1:0] up_exp
+  output logic [EXP_W-1:0] up_exp,
+  output logic sum_taken
 );
 
   // broadcast, edge 4 for the micro-op and its sample word, edge 5 for the coefficient
@@ -42,5 +43,16 @@ module pvpu_strip
     up_exp <= part_exp;
     up_rdata <= part_rdata;
   end
+
+  // The partition's sum registers change only at the seventh edge after a dump reaches it, and the
+  // copy here at the eighth. This copy of the dump bit tells the final reduction when its operands
+  // change. It has no reset, since an extra load there only takes the value that is already held.
+  logic [8:0] dump_step;
+
+  always_ff @(posedge clk) begin
+    dump_step <= {dump_step[7:0], bc_uop.dump};
+  end
+
+  assign sum_taken = dump_step[8];
 
 endmodule

@@ -277,6 +277,7 @@ module pvpu_top
 
   pvpu_coef_store u_coef_store (
     .clk(clk),
+    .scan_en(scan_en),
     .active(active),
     .seq_read(coef_read),
     .seq_addr(coef_addr),
@@ -300,6 +301,7 @@ module pvpu_top
   logic [PARTS-1:0][ELEM_W*LANES-1:0] up_rdata;
   logic [PARTS-1:0][2*SUM_W-1:0] up_sum;
   logic [PARTS-1:0][EXP_W-1:0] up_exp;
+  logic [PARTS-1:0] sum_taken;
   logic [PARTS-1:0][63:0] win_in;
   logic [PARTS-1:0][63:0] win_out;
   logic [ELEM_W-1:0] win_wrap;
@@ -325,7 +327,8 @@ module pvpu_top
     .part_exp(part_exp[0]),
     .up_rdata(up_rdata[0]),
     .up_sum(up_sum[0]),
-    .up_exp(up_exp[0])
+    .up_exp(up_exp[0]),
+    .sum_taken(sum_taken[0])
   );
 
   pvpu_strip u_strip1 (
@@ -343,7 +346,8 @@ module pvpu_top
     .part_exp(part_exp[1]),
     .up_rdata(up_rdata[1]),
     .up_sum(up_sum[1]),
-    .up_exp(up_exp[1])
+    .up_exp(up_exp[1]),
+    .sum_taken(sum_taken[1])
   );
 
   pvpu_strip u_strip2 (
@@ -361,7 +365,8 @@ module pvpu_top
     .part_exp(part_exp[2]),
     .up_rdata(up_rdata[2]),
     .up_sum(up_sum[2]),
-    .up_exp(up_exp[2])
+    .up_exp(up_exp[2]),
+    .sum_taken(sum_taken[2])
   );
 
   pvpu_strip u_strip3 (
@@ -379,7 +384,8 @@ module pvpu_top
     .part_exp(part_exp[3]),
     .up_rdata(up_rdata[3]),
     .up_sum(up_sum[3]),
-    .up_exp(up_exp[3])
+    .up_exp(up_exp[3]),
+    .sum_taken(sum_taken[3])
   );
 
   // scan chains 0 to 7 run through the partitions in order; the flow stitches the top's own
@@ -471,9 +477,11 @@ module pvpu_top
   pvpu_reduce u_reduce (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .part_exp(up_exp),
     .part_sum(up_sum),
     .part_rdata(up_rdata),
+    .sum_taken(sum_taken),
     .exp_load(exp_load),
     .sum_header(sum_header),
     .fir_header(fir_header),
