@@ -16,8 +16,3 @@ SIM_VERILATE = $(SIM) verilate
 
 # equivalence of a netlist with the RTL, scan held off
 EQUIV_RUN = tools/equiv.sh
-
-# a small module synthesized on its own, for the gates that an ECO adds
-# $(1) top, $(2) Liberty files, $(3) constraints, $(4) barred cells, $(5) netlist, $(6) sources
-synth_module = $(SYNTH) --top $(1) $(foreach lib,$(2),--lib $(lib)) --sdc $(3) \
-  $(foreach cell,$(4),--dont-use '$(cell)') --threads $(THREADS) --same-polarity -o $(5) $(6)
