@@ -87,7 +87,7 @@ $(PART)/floorplan/pvpu_part.odb: $(PART)/floorplan/inputs.sha256
 	@grep -h "^core \|^macros \|^scan flip-flops" $(@D)/floorplan.log
 
 PLACE_SCRIPTS := flow/part/settings.tcl flow/part/place.tcl flow/common/read_sdc.tcl \
-  flow/common/spares_place.tcl flow/common/scan_stitch.tcl flow/part/picture.tcl
+  flow/common/spares.tcl flow/common/spares_place.tcl flow/common/scan_stitch.tcl flow/part/picture.tcl
 $(PART)/place/inputs.sha256: $(PART)/floorplan/pvpu_part.odb $(PLACE_SCRIPTS) $(PART_SDC)
 $(PART)/place/pvpu_part.odb: $(PART)/place/inputs.sha256
 	$(call started,pvpu_part placement)
@@ -219,3 +219,4 @@ $(PART)/abstract/pvpu_part_%.lib: $(PART)/abstract/inputs.sha256
 ci-part: part-place part-equiv part-check
 
 include $(sort $(wildcard flow/*.mk))
+include tools/power.mk

@@ -1,0 +1,6 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+write_verilog $::env(NETLIST_FILE)
