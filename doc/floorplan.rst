@@ -25,7 +25,7 @@ The tap cells depend on the outline, so the floorplan script lays the core out f
 Quantity                         Value                  Source
 ================================ ====================== ==========================================
 synthesized cells                20,580                 part-place-1 (3,019 registers)
-spare cells                      420                    2% of the cells, below
+spare cells                      420                    2% of the cells, one block a lane
 ``A_cells``                      3,130.6 um2            part-place-1 floorplan
 ``A_rf``                         280.9 um2              8.36 x 33.6 um
 four macros                      1,123.6 um2            4 x ``A_rf``
@@ -36,7 +36,11 @@ four macros                      1,123.6 um2            4 x ``A_rf``
 core                             63.504 x 126.900 um    one row off the north and south edges
 starting utilization             53.3%                  4,299.1 / 8,058.7 um2
 placed utilization               54.9%                  part-place-1
+spare cells, release 2.0         476 (55.93 um2)        28 blocks of 15 with their ties, below
+starting utilization, 2.0        53.4%                  4,304.6 / 8,058.7 um2
 ================================ ====================== ==========================================
+
+The last two rows come from release 2.0's base layout, which keeps the outline of part-place-1. Its floorplan can grow to 4,351.1 um2 before ``H`` takes the next 2.16 um step.
 
 The first estimate of 28,000 cells at 0.13 um2 a cell gave about 67 x 134 um. The synthesized cells are fewer (about 0.15 um2 each with their scan flip-flops), so the partition is about 5% smaller in each direction.
 
@@ -72,7 +76,7 @@ The multipliers and accumulators of lanes 0 to 3 are placed as columns from west
 
 The adder tree and the registers of the north ports have no region. The adder tree's inputs from the lane columns cross the macro row on M5, which the macros leave free.
 
-Spare cells are 2% of the synthesized cells, spread over the four lanes and seven kinds, rounded to 15 of each kind in each lane (420 in part-place-1). The kinds are ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``SDFHx1``. Each lane's spares have their inputs tied low by one tie cell and stand in a block centred on that lane's scaler. The spare flip-flops are on the scan chains (3,079 scan flip-flops in part-place-1, 60 of them spares). The spares count in ``A_cells``. The rounding ECO removed the 360 spare gates to give its new cells room and tracks, so the ECO partition keeps only the 60 spare flip-flops (eco-part-1).
+Spare cells are 2% of the synthesized cells, in 28 blocks of equal size: a grid of four columns and five rows below the macro row, one block in each pin channel beside each lane's result registers, and one above the macro row on each column. Rounded to 15 cells a block, that gives 420 spares. Each block takes one ``SDFHx1``, two each of ``NAND2x2``, ``NOR2x2`` and ``INVx2``, and one each of ``AOI21x1``, ``OAI21x1``, ``AO21x2``, ``OA21x2``, ``AND2x2``, ``OR2x2``, ``BUFx2`` and ``XOR2x2``, with a ``TIELOx1`` that ties its 30 inputs and a ``TIEHIx1``. The grid's columns are centred ``W/4`` apart, and its rows share the height between the lowest row that the first placement filled and one row below the macros. A lane's block is centred on that lane's result registers after the first placement, within the channel less the keep-out and a further 0.5 um on both sides. After the first placement each block is fixed on the free sites nearest its centre, within 10 um, and the second pass places the logic around it. The spare flip-flops are clocked by ``clk`` and are on the scan chains. The spares count in ``A_cells``. The integration notes give the blocks' places, the routing blockages that keep tracks free at the pin channels' mouths, and the use of both (section "Spare cells and metal-only changes"). Releases 1.0 and 1.1 had 15 of each of ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``AOI21x1``, ``OAI21x1`` and ``SDFHx1`` in one block a lane, centred on its scaler (part-place-1).
 
 Pins
 ^^^^
@@ -173,6 +177,8 @@ Macro                          top-place-1            part-place-1 outline
 ============================== ====================== ======================
 
 The sample and result FIFOs and the APB registers have no region. In top-place-1 the top's logic gathered along the south of the quadrant between the west pins and the corner, and the APB logic near the north pins. The top's own logic is 2,990 um2 at synthesis after the FIFO change, coefficient macros included. That is 14% of the quadrant's 20,935 um2 even if all of it stood there. The quadrant's size is fixed by the SoC floorplan, and its empty rows take fill and decap cells.
+
+The top's spare cells are 2% of its synthesized cells in 16 blocks of 15, four beside each of the sequencer, the final reduction and the two FIFOs, with the same kinds and ties as the partition's blocks. Each unit's cells are cut into four groups of equal count, and after the first placement a block is fixed on the free sites nearest the median place of each group.
 
 Top pins
 ^^^^^^^^
@@ -279,6 +285,21 @@ window hops between partitions              +236.2 ps slack or more   flat-timin
 
 Placement had estimated +309, +298 and +203 ps for the last three (top-place-1). With the ECO partition the hops have +232.3 ps or more and ``win_wrap`` to ``u_part0`` +109.2 ps (eco-part-2).
 
+Repair margins
+^^^^^^^^^^^^^^
+
+Both levels repair setup and hold at SS and FF with a margin above zero slack, because the flat timing of the cluster and sign-off's own extraction read each path a little differently from the flow. The partition keeps 5 ps of setup and 10 ps of hold margin at each repair, after the clock tree and on the global routes. The top keeps these margins:
+
+=============================== ======================== ============= ============
+Repair                          Parasitics               Setup margin  Hold margin
+=============================== ======================== ============= ============
+after the clock tree            placement estimates      10 ps         5 ps
+on the global routes            global routes            5 ps          5 ps
+on the detailed routes          extracted                5 ps          8 ps
+=============================== ======================== ============= ============
+
+Sign-off's extraction read up to 5.9 ps less hold than the flow's on the scan links in the strips (top-hold-1), so the repair on extracted parasitics keeps 8 ps of hold. In a trial of release 2.0's base layout a hold margin of 10 ps at every repair took 4,036 hold buffers on the global routes and left 496 violations after the router, so the two earlier repairs keep 5 ps.
+
 Clocks
 ------
 
@@ -286,7 +307,9 @@ Clocks
 
 The tree is built to a skew of 40 ps and a leaf slew of 60 ps at SS and then evened out to 20 ps. The tree builder keeps about 40 ps back for routing, and held to 20 ps it once left the east strips 56 ps late (top-cts-2, top-final-4). On the first global routes the skew had grown to 108.5 ps, so the route stage evens the tree out again before its repairs, which brought it to 64.3 ps (top-final-6). In top-final-6 the top's registers spread over 58.2 ps at SS and the partitions' mean arrivals lie 2.2 to 16.1 ps before the top's mean. The top's sign-off measured 20.3 ps of skew at its port registers (top-signoff-4).
 
-The coefficient macros would get a tree of their own from the tree builder, clocked far from the hub's registers. They are therefore disconnected from the clock while the tree is built and then connected to the nearest ungated leaf of the register tree, through a copy of that leaf's buffer, so their clock passes as many cells as the registers' clock does.
+Each coefficient macro's clock passes a clock gate of its own, opened by the macro's chip enable (specification, Coefficient store). A macro's clock pin loads the gate with 25 fF, which gave an ``ICGx1`` 382 ps of slew, so the clock tree stage makes each of these gates an ``ICGx4``. Left on ``clk``, the gates would get a tree of their own from the tree builder, clocked far from the hub's registers. The gates' clock pins are therefore disconnected from the clock while the tree is built. Afterwards each gate is placed beside its macro's clock pin, on the parent net of the nearest ungated leaf of the register tree, in the place of the copy of that leaf's buffer that releases 1.0 and 1.1 used. The macro's clock then passes as many cells as the registers' clock does.
+
+In the partition each register-file macro's ``rclk`` and ``wclk`` pass clock gates of their own (specification, Register file), with the same 25 fF load, so they too become ``ICGx4``. The gates' clock pins leave the clock before the partition's tree is built and afterwards hang on the register tree through one ``BUFx12f`` a macro, placed beside the macro's gates. The buffer is driven from the level of the tree that brings the macro's clock pins nearest to the registers' mean arrival at SS, which is why the window link counts the macro's clock-to-output from that mean.
 
 The 35 ps for clock OCV and skew on the window link holds while
 

@@ -3,16 +3,18 @@ Pathein-VPU integration notes
 
 The cluster is integrated as one hardened block, ``pvpu_top``, which contains the four partitions ``u_part0`` to ``u_part3`` and the top's own logic. The SoC places one cluster beside each DSP core, with the core's program-control partition in the cluster's notch. The ports, registers and their behaviour are given in the Pathein-VPU interface document, and the floorplan and budgets in the chapter "Floorplan, clocks and budgets".
 
-The cluster is handed off as release 1.1. Its partition carries two changes made after sign-off ("ECOs of the partition"). Release 1.0 rounds half to even, by one gate on each changed register's bit 0 (the released rounding ECO), and release 1.1 saturates symmetrically, by spare gates connected in metal only on release 1.0's partition. Both keep the partition's outline, pins, clock tree and cell places and leave the top's layout as it was, so the top of top-final-6 is reassembled on each. Both levels passed sign-off before the changes (part-signoff-6 and top-signoff-4), with release 1.0 (eco2-part-signoff-1 and eco2-top-signoff-1) and with release 1.1 (eco3-part-signoff-1 and eco3-top-signoff-1). The figures here come from top-final-6 and part-signoff-6 unless a later run is named. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
+The cluster is handed off as release 2.0, a new base layout of both levels. Its RTL rounds half to even and saturates symmetrically, the two changes that releases 1.0 and 1.1 made after sign-off as ECOs of the partition ("ECOs of the partition"), and adds clock gates on the macros and on the registers that hold their values between operations (specification, Scan and clock gating). The cluster keeps the outline, pins and supply pins of release 1.1 (see Abstract). Releases 1.0 and 1.1 are rebuilt from commits fc849b9 and 0390b68, where ``make signoff`` builds every level of the release, signs it off and writes its hand-off (release-3 and release-4).
 
-The top's worst setup slack at SS reads 0.0 ps in its sign-off, before the changes and in both releases. That figure is time borrowing at the scan lockup latches, not a path with no margin. The path from ``u_part2/scan_out[4]`` into ``scan_lockup_3_4/D`` borrows 67.0 ps of the 381.0 ps available before the changes and 76.7 ps in release 1.1 (eco3-top-signoff-1). Before the changes the worst edge-triggered endpoint, ``u_part1/scan_in[2]`` from ``scan_lockup_1_2``, has +43.9 ps, and the worst path into a latch that borrows nothing has +21.1 ps (top-signoff-4, ``func`` at SS). With release 1.1's partition the worst edge-triggered endpoint of both levels in flat timing has +3.3 ps (eco3-part-1).
+The sign-off of release 2.0's base layout is not yet recorded in these notes. Figures that name top-final-6, top-signoff-4, part-signoff-6 or flat-timing-4 come from the base layout of releases 1.0 and 1.1, and those that name eco2 or eco3 runs from the ECO partitions of those releases. They stand until release 2.0's own runs replace them. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
+
+In the sign-off of releases 1.0 and 1.1, and before their changes, the top's worst setup slack at SS read 0.0 ps. That figure is time borrowing at the scan lockup latches, not a path with no margin. The path from ``u_part2/scan_out[4]`` into ``scan_lockup_3_4/D`` borrowed 67.0 ps of the 381.0 ps available before the changes and 76.7 ps in release 1.1 (eco3-top-signoff-1). Before the changes the worst edge-triggered endpoint, ``u_part1/scan_in[2]`` from ``scan_lockup_1_2``, had +43.9 ps, and the worst path into a latch that borrows nothing had +21.1 ps (top-signoff-4, ``func`` at SS). With release 1.1's partition the worst edge-triggered endpoint of both levels in flat timing had +3.3 ps (eco3-part-1).
 
 Hand-off
 --------
 
-``make handoff`` writes the hand-off into ``build/handoff/``. By default it hands off release 1.1 (``HANDOFF_DESIGN=1.1``), the partition from ``build/eco3/final`` in the top reassembled on it in ``build/eco3_top``. ``HANDOFF_DESIGN=1.0`` hands off release 1.0, from ``build/eco2/final`` and ``build/eco2_top``, and ``HANDOFF_DESIGN=frozen`` the design as signed off before both changes, from ``build/pvpu_part/final`` and ``build/pvpu_top/final``. The top's abstract, timing models and constraints are written from the chosen top's final database, and the other files are copied. The first line of ``MANIFEST`` names the design that the folder holds. Each further line gives a file with its SHA-256 checksum, the run that it comes from and its source. The runs are the sign-off runs of the chosen release (``RELEASE11_PART_RUN`` and ``RELEASE11_TOP_RUN`` in ``flow/eco3_layout.mk``, ``RELEASED_ECO_PART_RUN`` and ``RELEASED_ECO_TOP_RUN`` in ``flow/eco2.mk``), top-final-6 and part-signoff-6 for the frozen design, and the run name given by ``make signoff`` when that target writes the hand-off. A missing input stops the target.
+``make handoff`` writes the hand-off of release 2.0 into ``build/handoff/``, from the final databases of the partition (``build/pvpu_part/final``) and of the top (``build/pvpu_top/final``). The top's abstract, timing models and constraints are written from the top's final database, and the other files are copied. The first line of ``MANIFEST`` names the design that the folder holds. Each further line gives a file with its SHA-256 checksum, the run that it comes from and its source. The run is the name that ``make signoff`` gives its own run (``RELEASE_RUN``, ``make-signoff`` unless set), and ``HANDOFF_TOP_RUN`` and ``HANDOFF_PART_RUN`` name it for a hand-off made alone. A missing input stops the target. The hand-offs of releases 1.0 and 1.1 are written at their own commits.
 
-The files are the following (``HANDOFF_FILES`` in ``flow/handoff.mk``, with ``MANIFEST`` and the check):
+The files are the following (``HANDOFF_FILES`` in ``flow/handoff.mk``, with ``MANIFEST`` and the checks):
 
 ====================================== ============================================================================
 File                                   Contents
@@ -26,90 +28,94 @@ File                                   Contents
                                        all corners (the kit has one extraction rule set)
 ``pvpu_top_func.sdc``                  sign-off constraints of the functional mode
 ``pvpu_top_shift.sdc``                 sign-off constraints of scan shift
-``pvpu_part.lef``                      abstract of the partition, the same outline and pins in all three designs
+``pvpu_part.lef``                      abstract of the partition
 ``pvpu_part_ss.lib``, ``_tt``, ``_ff`` timing models of the partition
 ``pvpu_part.gds``                      layout of the partition
 ``MANIFEST``                           the design handed off, then checksums, runs and sources
 ``check.txt``                          the check of the top's views (below)
+``abstract.txt``                       the check of the cluster's abstract against release 1.1's (see Abstract)
+``abstract_part.txt``                  the comparison of the partition's abstract with release 1.1's
 ====================================== ============================================================================
 
-The timing models are written from the extracted top with the partitions' models of the same corner, each corner in a session of its own. They take the functional constraints without the driving cell, because the model would otherwise count that cell's delay into every arc. Each model has setup and hold arcs for the inputs, clock-to-output arcs for the outputs and the clock tree delays of ``clk`` and ``pclk`` (``min_clock_tree_path`` and ``max_clock_tree_path``). Their ``area`` (22,264.56 um2) is not the outline's area.
+The timing models are written from the extracted top with the partitions' models of the same corner, each corner in a session of its own. They take the functional constraints without the driving cell, because the model would otherwise count that cell's delay into every arc. Each model has setup and hold arcs for the inputs, clock-to-output arcs for the outputs and the clock tree delays of ``clk`` and ``pclk`` (``min_clock_tree_path`` and ``max_clock_tree_path``). Their ``area`` (22,264.56 um2 in top-final-6) is not the outline's area.
 
-The models leave out every path inside the cluster, the shift mode (``scan_en`` and ``test_mode`` have no arcs), power, and the bounds on the crossings between ``clk`` and ``pclk``, which are internal paths. Flat timing of both levels with their extracted parasitics covers the inside. It is met in ``func`` and ``shift`` at SS and FF with the partition of release 1.1 (eco3-part-1, ``make eco3-flat-timing``), with that of release 1.0 (eco2-part-signoff-1, ``make eco2-flat-timing``) and before both changes (flat-timing-4).
+The models leave out every path inside the cluster, the shift mode (``scan_en`` and ``test_mode`` have no arcs), power, and the bounds on the crossings between ``clk`` and ``pclk``, which are internal paths. Flat timing of both levels with their extracted parasitics (``make flat-timing``) covers the inside. It was met in ``func`` and ``shift`` at SS and FF on the base layout of releases 1.0 and 1.1 (flat-timing-4) and with the partition of each release (eco2-part-signoff-1, eco3-part-1).
 
 The two SDC files are the sign-off constraints as the timing tool reads them on the final layout, written out whole so that they need none of the project's other files. Times are in ps and capacitances in fF, the units of the ASAP7 libraries, and the files set no units of their own.
 
 The views' check (``flow/top/check_views.py``) compares the abstract's size and obstructions with the die outline in the final DEF, requires every port of the final netlist as a LEF pin and as a pin of each Liberty view, with its direction, and loads the abstract and the three views in the layout tool. ``make handoff-negative`` shows it failing on an abstract without the pin of ``op_data[40]``.
 
+Abstract
+^^^^^^^^
+
+The SoC's floorplan is laid out around the cluster, so release 2.0 keeps the abstract of release 1.1: its size (295.38 x 282.96 um), the notch, every pin with its layer and shapes, and the supply pins on M8 and M9, which the SoC's bumps feed. ``scripts/check_abstract.py`` compares the handed-off ``pvpu_top.lef`` with ``doc/abstract/pvpu_top_1.1.json``, which ``scripts/abstract_ref.py`` wrote from the cluster's abstract in the hand-off of commit 0390b68. It compares the size, origin, class, site and symmetry, the direction, use and shapes of every pin, and the obstruction of every layer, which holds the notch and the open channels to the notch-edge pins, all to 0.0005 um. ``make handoff`` writes its result to ``abstract.txt`` and stops on any difference, and on any LEF statement that the script does not read.
+
+The partition's abstract is compared in the same way with ``doc/abstract/pvpu_part_1.1.json`` and written to ``abstract_part.txt``. Its differences are listed but do not stop the hand-off, because the SoC sees only the cluster. A file that cannot be read does stop it. ``make abstract-negative`` runs the check on a small test abstract (``tests/abstract/``) and shows it failing on a moved pin, a changed size, a closed pin channel and a shortened supply strap, and stopping on a statement that it does not read.
+
 ECO scripts
 ^^^^^^^^^^^
 
-The ECO is handed off as scripts in the repository, which rebuild it from the frozen partition's final database. The frozen RTL and scripts stay as they were signed off. ``eco/round_half_even.patch`` is applied by make to a copy of the frozen sources, which is synthesized for the equivalence checks (``flow/eco.mk``, targets ``eco-src``, ``eco-cases`` and ``eco-synth``). ``make eco2`` (``flow/eco2.mk``) runs the released ECO's scripts below on the frozen database, ``make eco2-top`` merges the top's signed-off layout with the ECO partition's, copies the top's database, netlist and parasitics unchanged and writes the partition's abstract with its supply pins at the landings, and ``make eco2-flat-timing`` times both levels flat with the ECO partition. The ECO signs off with ``signoff/pvpu_part_eco2.toml``, whose ``[frozen]`` table compares it with the frozen partition, and ``signoff/pvpu_top_eco2.toml``.
-
-=============================== ======================================================================
-Script                          Step
-=============================== ======================================================================
-``flow/eco2/round_keep.sv``     the side term of a lane, mapped on its own
-``flow/eco2/patch.py``          the new cells, the spare inverters taken and their connections
-``flow/eco2/place.tcl``         the patch on the frozen database, the spares tied again, the new
-                                cells placed and repaired
-``flow/eco2/route.tcl``         the changed nets routed, every other net held as special wires
-``flow/eco2/splice.py``         the routed nets put back into the patched DEF
-``flow/eco2/load.tcl``          the DEF read back into a database with its supply rules
-``flow/eco2/count.py``          cells, spares and wires against the frozen layout
-``flow/eco/check_lef.py``       the abstract's outline and pins against the frozen ones
-=============================== ======================================================================
-
-The first ECO, which copied the synthesized cones and was replaced by the second, stays buildable with ``make eco`` and ``make eco-top`` (``flow/eco/*``, ``signoff/pvpu_part_eco.toml`` and ``signoff/pvpu_top_eco.toml``).
-
-Release 1.1 is handed off the same way. ``eco/symmetric_saturation.patch`` is applied after the rounding patch to a second copy of the frozen sources, which is synthesized for the equivalence check (``flow/eco3.mk``, targets ``eco3-src``, ``eco3-cases`` and ``eco3-synth``). ``make eco3`` (``flow/eco3_layout.mk``) runs the scripts below on release 1.0's final partition, ``make eco3-top`` reassembles the top on the result, and ``make eco3-flat-timing`` times both levels flat. The change signs off with ``signoff/pvpu_part_eco3.toml``, whose ``[frozen]`` table compares it with release 1.0's partition and keeps its base layers, and ``signoff/pvpu_top_eco3.toml``.
-
-=============================== ======================================================================
-Script                          Step
-=============================== ======================================================================
-``flow/eco3/patch.py``          the spare gates taken and their connections
-``flow/eco3/patch.tcl``         the connections made on the released database
-``flow/eco3/route.tcl``         the changed nets routed, the other signal nets free to make way and
-                                the clock nets held as special wires
-``flow/eco3/splice.py``         the routed nets put back into the patched DEF
-``flow/eco2/load.tcl``          the DEF read back into a database with its supply rules
-``flow/eco3/finish.tcl``        the final database, netlist and parasitics, with the released fill
-``flow/eco3/count.py``          cells, spares, wires and layers against the released layout
-``flow/eco3/paths.tcl``         setup slack from the result registers and through the new bit 0
-``flow/eco/check_lef.py``       the abstract's outline and pins against the frozen ones
-``flow/eco3/picture.py``        the picture of the changed area
-=============================== ======================================================================
+Release 2.0 carries no ECO, since its RTL already rounds and saturates as releases 1.0 and 1.1 did. The ECO scripts, patches and sign-off configurations of those releases stay at commits fc849b9 and 0390b68, and "ECOs of the partition" describes them with their make targets. A later change of release 2.0 in metal only uses the spare cells and free tracks below.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-A metal-only change can use only the spare cells that the base layers hold. The top has none, so at the top level such a change can only rewire cells that are already there. Every spare is in the partition, in one block a lane beside the lane's scaler, and each block's inputs are tied low. The spare flip-flops are on the scan chains, so a change that takes one must also mend its chain. After release 1.1 the blocks hold the following (eco3-part-1):
+A metal-only change can use only the cells that the base layers hold. Releases 1.0 and 1.1 had one block of spares a lane beside each scaler and none at the top. Release 1.1's detection gates therefore stood 13 to 36 um from the result registers that fed them, its x1 gates drove up to 8.2 fF of wire, and its 68 wires across each pin channel's mouth, where the released wiring took 58 to 71% of the M3 and M5 tracks, made the router move 1,738 released nets (eco3-part-1). Release 2.0's base layout spreads smaller blocks over both levels, with stronger kinds, and keeps tracks free at the mouths.
 
-====== ================= ======= ======= ======= ======= ======= ======= ===========
-Lane   Block (um)        INVx2   NAND2   NOR2    XOR2    AOI21   OAI21   SDFHx1
-====== ================= ======= ======= ======= ======= ======= ======= ===========
-0      x 5 to 19,        5       4       8       15      15      6       15
-       y 79 to 84
-1      x 13 to 26,       5       3       6       15      15      7       15
-       y 77 to 83
-2      x 34 to 47,       5       7       10      15      15      9       15
-       y 75 to 80
-3      x 45 to 59,       5       2       4       15      15      2       15
-       y 78 to 83
-====== ================= ======= ======= ======= ======= ======= ======= ===========
+Every block holds 15 spares with a ``TIELOx1`` and a ``TIEHIx1`` of its own. The ``TIELOx1`` ties every input of the block's spares except the flip-flop's clock, ``SE`` and ``SI``, 30 inputs in all, and the ``TIEHIx1`` is left free for a change that needs a constant one, so no tie net leaves its block. A block holds these kinds:
 
-An OAI21 with both OR inputs on one net serves as a NAND2, and an AOI21 with both AND inputs on one net as a NOR2, so the three-input kinds can stand in for the two-input ones. Release 1.1 used 28 OAI21 gates so, where one stood nearer than a free NAND2. Every spare is an x1 or x2 gate.
+========== ==================================================================================================
+Per block  Kinds
+========== ==================================================================================================
+1          ``SDFHx1``
+2 each     ``NAND2x2``, ``NOR2x2``, ``INVx2``
+1 each     ``AOI21x1``, ``OAI21x1``, ``AO21x2``, ``OA21x2``, ``AND2x2``, ``OR2x2``, ``BUFx2``, ``XOR2x2``
+========== ==================================================================================================
 
-Within reach of the spares are the scalers (dump registers, lane exponents and output registers), the ends of the multiply-accumulate arrays next to the scalers (y 55 to 70 um) and the part of the adder tree below the channels' mouths. Release 1.1 shows the cost at the edge of that reach. Its result registers stand 13 to 36 um (22 um at the median) from the first gates that they feed, inside the register file's pin channels, and a four-level detection of x1 gates with wires there and back reached the write-data select 327 to 464 ps after the registers' mean clock arrival at SS (``make eco3-paths``). A change there needs that much slack on the path that it patches. Each wire out of a pin channel crosses its mouth at y = 84.24 um, where the released wiring already took 58 to 71% of the M3 and M5 tracks, and release 1.1's 68 crossings a mouth made the router move 1,738 released nets to make way. Out of reach are the lower parts of the multiply-accumulate arrays (y below 50 um), the north half of the pin channels, the register file's control, the partition's pins on the north edge and the window link, and the whole top: sequencer, coefficient store, FIFOs, final reduction and APB registers.
+An OAI21 with both OR inputs on one net serves as a NAND2, and an AOI21 with both AND inputs on one net as a NOR2. Release 2.0's base layout holds:
 
-The next base layout would need a spare plan of its own:
+=========== ======= ======= ============= ================ ==========
+Level       Blocks  Spares  ``SDFHx1``    Cells with ties  Area (um2)
+=========== ======= ======= ============= ================ ==========
+partition   28      420     28            476              55.93
+top         16      240     16            272              31.96
+=========== ======= ======= ============= ================ ==========
 
-* spares at the top, about 2% of its cells as in the partition (about 250 for its 12,226 synthesized cells), in blocks beside the sequencer, the reduction and the FIFOs
-* in the partition, the spares in blocks of 10 to 20 cells every 20 um or so over the core instead of one block a lane, with blocks inside the pin channels beside the result registers, where the wiring takes a third to two fifths of the vertical tracks against 58 to 71% at the mouths
-* stronger kinds (x2 NAND2 and NOR2, and AO21 and OA21) beside the x1 gates, since the four-level detection of release 1.1 drove up to 8.2 fF of wire from x1 gates
-* a tie cell for every 16 to 32 spare inputs, in the block it ties, so that no tie net crosses the crowded rows (release 1.0's split of the tie nets needed 12 tie cells)
-* the spare flip-flops on a scan chain of their own, or off the chains, so that taking one leaves the other chains as they are
-* tracks kept free at the pin channels' mouths, for example by a routing blockage on part of M3 and M5 there, which the base layout's router leaves for the change
+Each partition's blocks stand as follows (release 2.0's base layout, centres in partition coordinates):
+
+============================ ============================================ ==============================================
+Blocks                       Place                                        Centres (um)
+============================ ============================================ ==============================================
+``row0col0`` to ``row4col3`` a grid below the macro row, four columns     x = 7.9, 23.8, 39.7, 55.6 and
+                             and five rows                                y = 17.8, 32.4, 47.3, 61.8, 76.7
+``lane0`` to ``lane3``       in the pin channels, at the centre of each   (11.9, 96.9), (16.5, 102.3), (45.0, 96.9),
+                             lane's result registers                      (51.4, 96.9)
+``north0`` to ``north3``     above the macro row, on the grid's columns   x as in the grid, y = 122.6
+============================ ============================================ ==============================================
+
+At the top, four blocks stand beside each of the sequencer, the final reduction, the sample FIFO and the result FIFO. The chapter "Floorplan, clocks and budgets" gives how the blocks of both levels are sized and placed.
+
+A change can now reach spares in these places:
+
+* in a partition, a block about every 16 um across and 15 um up the rows below the macro row, so every cell there stands within about 8 um in x and in y of a block's centre
+* inside each pin channel, a block beside the result registers of each lane, close to the scalers, the write-data select and the window registers
+* above the macro row, a block on each column beside the registers of the north ports
+* at the top, beside the sequencer, the final reduction and both FIFOs
+
+The strips, ``win_wrap``, the coefficient store and the APB registers have no block of their own, so a change there must reach the nearest block at the top or rewire cells that are already there.
+
+The spare flip-flops are clocked by ``clk`` through the clock tree, and each is on one of the existing scan chains, because the cluster keeps its nine chain ports and the scan shift simulation requires every scan flip-flop on exactly one chain. A change that takes a spare flip-flop must keep its chain whole. The flip-flop stays in its chain with ``SI`` and ``SE`` as they are, and only ``D`` and its output are joined to the new logic, so the chain keeps its length and order. A chain reconnected around the flip-flop would leave a scan flip-flop on no chain, which the simulation fails. Where a change does alter a chain, the netlist and the chain order file of the placement (``scan_chains.txt``, which the simulation reads) are changed together, and each top chain runs through the same partition chain in all four partitions. Either way the change runs the scan shift simulation of the partition and of the top again (``make part-scan`` and ``make top-scan``).
+
+Routes out of a pin channel cross its mouth at the macro row's south edge (y = 84.24 um). Within each channel, between the keep-outs, the floorplan takes the M3 and M5 tracks that keep their spacing from the M5 straps and puts a routing blockage on every fourth of them, from 2.16 um below to 2.16 um above that edge. The router of release 2.0's base layout leaves these tracks empty, and the blockages stay in its final database:
+
+============ ================ ====================== ======================
+Mouth        x (um)           M3 tracks blocked      M5 tracks blocked
+============ ================ ====================== ======================
+west         9.44 to 22.31    75 of 299 clear        54 of 218 clear
+east         41.19 to 54.06   75 of 301 clear        55 of 219 clear
+============ ================ ====================== ======================
+
+In a trial of release 2.0's base layout without the blockages, only 0 to 2 M3 and 15 to 33 M5 tracks stayed free over that band, against the 68 crossings a mouth that release 1.1 needed. A change removes the blockages on the tracks that its own routes pass through.
 
 
 Placing the cluster
@@ -172,7 +178,7 @@ M9 straps       1.6 um wide, 5.4 um apart for each rail, ``VDD`` to ``VSS`` 2.7 
 M8 straps       the same widths and pitch, joined to M9 and down to the partitions' M5 straps
 =============== ================================================================================
 
-A pad joins the M9 straps of its own net that lie wholly under it. The abstract gives the M8 and M9 straps as the supply pins, together with the ends of the M1 and M2 rails at the outline, which are not meant as connections. Static drop is shared as 1.0% for a partition and 2.0% for the top, of 3% per rail. The drop from the SoC's supply to the bumps is outside that budget. The partition dropped 0.354% on ``VDD`` and 0.397% on ``VSS`` (part-signoff-6) and drew 40.0 mW on the workload. The top dropped 0.62% on ``VDD`` and 1.02% on ``VSS`` (top-signoff-4). The top's sign-off gave 175.7 mW on the workload for the whole cluster (top-signoff-4), of which 169.3 mW are the four partitions' own runs and the two coefficient macros, and the rest the top's cells. With the released ECO partition the partition drops 0.354% and 0.397% and draws 40.0 mW (eco2-part-signoff-1), the top's drop is unchanged, and the cluster draws 175.75 mW (eco2-top-signoff-1).
+A pad joins the M9 straps of its own net that lie wholly under it. The abstract gives the M8 and M9 straps as the supply pins, together with the ends of the M1 and M2 rails at the outline, which are not meant as connections. Static drop is shared as 1.0% for a partition and 2.0% for the top, of 3% per rail. The drop from the SoC's supply to the bumps is outside that budget. The partition dropped 0.354% on ``VDD`` and 0.397% on ``VSS`` (part-signoff-6) and drew 40.0 mW on the workload. The top dropped 0.62% on ``VDD`` and 1.02% on ``VSS`` (top-signoff-4). The top's sign-off gave 175.7 mW on the workload for the whole cluster (top-signoff-4), of which 169.3 mW are the four partitions' own runs and the two coefficient macros, and the rest the top's cells. With release 1.0's partition the partition dropped 0.354% and 0.397% and drew 40.0 mW (eco2-part-signoff-1), the top's drop was unchanged, and the cluster drew 175.75 mW (eco2-top-signoff-1).
 
 Clocks
 ------
@@ -187,7 +193,7 @@ Clock        Period                         Use
 
 The two clocks are asynchronous to each other. Every crossing inside the cluster ends in a two-flop synchronizer or in a payload held under a synchronized handshake, so the SoC needs no timing between them.
 
-The clock tree delays are the timing models' ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge at an input slew of 20 ps, from the hand-off of the design before the ECO (top-final-6). The hand-off of the released ECO design differs only in the largest ``clk`` delay at FF, 208.1 ps in place of 202.0 ps (release-3), since the partition's clock arrives about 4 ps later at FF beside the ECO's new wires. The mean arrival at the registers comes from the clock report of the top's final timing in top-final-6:
+The clock tree delays are the timing models' ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge at an input slew of 20 ps, from the hand-off of top-final-6, the base layout of releases 1.0 and 1.1. Release 1.0's hand-off differs only in the largest ``clk`` delay at FF, 208.1 ps in place of 202.0 ps (release-3), since the partition's clock arrives about 4 ps later at FF beside the ECO's new wires. The mean arrival at the registers comes from the clock report of the top's final timing in top-final-6:
 
 ====== ======================== =============== ======================== ===============
 Corner ``clk`` min to max (ps)  ``clk`` mean    ``pclk`` min to max      ``pclk`` mean
@@ -225,7 +231,7 @@ In ``shift`` every port takes 4,000 ps at the 10 ns period. The constraints driv
 Partition port budgets
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Each partition signs off alone against the budgets below, the same in the frozen and the ECO sign-off configurations (``[[timing.port]]`` in ``signoff/pvpu_part.toml`` and ``signoff/pvpu_part_eco2.toml``). They are derived in the chapter "Floorplan, clocks and budgets", section "Port budgets". Each counts from the mean clock arrival at the partition's registers, every minimum delay is 0 ps, and the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs loaded with 5 fF. The top and the flat timing of both levels hold the other side of each budget.
+Each partition signs off alone against the budgets below (``[[timing.port]]`` in ``signoff/pvpu_part.toml``). They are derived in the chapter "Floorplan, clocks and budgets", section "Port budgets". Each counts from the mean clock arrival at the partition's registers, every minimum delay is 0 ps, and the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs loaded with 5 fF. The top and the flat timing of both levels hold the other side of each budget.
 
 ============================================ ===== ================================
 Partition ports                              Dir   Delay outside, ``func`` (ps)
@@ -263,14 +269,14 @@ Chains  Path                                                                    
         on ``pclk``
 ======= ======================================================================== ==============
 
-The lengths come from the scan shift simulation (``make top-scan``) on the placed top of top-final-6. The released ECO partition passes the same simulation through its eight chains with 3,079 flip-flops, as many as the frozen partition has (``make eco2-checks``), so the lengths hold for the ECO design. Chains 2 and 6 invert their data from ``scan_in`` to ``scan_out``, and the others do not. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn`` released (high), with both clocks at 10 ns. ``test_mode`` bypasses the reset synchronizers. In functional mode both ``scan_en`` and ``test_mode`` must be held at 0. No test patterns are handed off.
+The lengths come from the scan shift simulation (``make top-scan``) on the placed top of top-final-6, the base layout of releases 1.0 and 1.1, in which chains 2 and 6 invert their data from ``scan_in`` to ``scan_out`` and the others do not. Release 2.0 has other flip-flops on its chains (28 spare flip-flops in each partition in place of 60, 16 at the top, and the registers that its clock gating adds), so the same simulation on its placed top gives its own lengths and inversions. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn`` released (high), with both clocks at 10 ns. ``test_mode`` bypasses the reset synchronizers. In functional mode both ``scan_en`` and ``test_mode`` must be held at 0. No test patterns are handed off.
 
 Open items
 ----------
 
-No sign-off miss is open. Every level of both designs ends in ``SIGNOFF PASS`` (part-signoff-6, top-signoff-4, eco2-part-signoff-1, eco2-top-signoff-1), and ``signoff/pending``, where an open miss would stand with its figure and cause, is empty. The DRC deck of the sign-off runs covers only the windows that sign-off draws (174 of the top's 870 and 36 of the partition's 91 in top-signoff-4 and part-signoff-6), so part of the die is not checked by the deck.
+The sign-off of release 2.0's base layout is not yet recorded, and no miss of it stands in ``signoff/pending``, where an open miss would stand with its figure and cause. Every level of releases 1.0 and 1.1 and of their base layout ended in ``SIGNOFF PASS`` (part-signoff-6, top-signoff-4, eco2-part-signoff-1, eco2-top-signoff-1, eco3-part-signoff-1, eco3-top-signoff-1). The DRC deck of the sign-off runs covers only the windows that sign-off draws (174 of the top's 870 and 36 of the partition's 91 in top-signoff-4 and part-signoff-6), so part of the die is not checked by the deck.
 
-The views' check of this hand-off passes and notes two items:
+The views' check of the hand-off of top-final-6 passed and noted two items:
 
 * 54 ``VDD`` and 61 ``VSS`` supply shapes reach 0.009 um beyond the outline. These are the M9 straps at the south edge and the ends of the M1 and M2 rails at the corners, and the GDS holds the same shapes.
 * The timing models leave out the exceptions with ``-to`` (the clock-crossing bounds), as the timing tool warns when it writes them. These concern only paths inside the cluster.

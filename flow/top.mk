@@ -39,7 +39,8 @@ $(TOP)/pdn/pvpu_top.odb: $(TOP)/pdn/inputs.sha256
 	@grep -E "PSM-0040|sources" $(@D)/pdn.log || true
 
 $(TOP)/place/inputs.sha256: $(TOP)/pdn/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_SDC) \
-  flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/read_sdc.tcl
+  flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/read_sdc.tcl flow/common/spares.tcl \
+  flow/top/spares.tcl flow/top/spares_place.tcl
 $(TOP)/place/pvpu_top.odb: $(TOP)/place/inputs.sha256
 	$(TOP_PNR_ENV) START_ODB=$(TOP)/pdn/pvpu_top.odb \
 	  $(PNR_RUN) flow/top/place.tcl > $(@D)/place.log 2>&1 || { tail -40 $(@D)/place.log; exit 1; }

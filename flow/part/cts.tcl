@@ -24,7 +24,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # The tree builder would give the macros a tree of their own, clocked well before the registers.
-# Their clock pins are taken off the clock net here and hung on the register tree after it is built.
+# Each macro clock pin runs behind a clock gate of its own, so the gates' clock pins are taken off
+# the clock net here and hung on the register tree after it is built, one buffer for each macro.
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -32,8 +33,15 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach pin $macro_clock_pin_names {
-    set iterm [$inst findITerm $pin]
-    lappend macro_clock_pins $iterm
+    set gate [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "clock tree: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    if {[[$gate getMaster] getName] ne $macro_clock_gate} {
+      $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+    }
+    set iterm [$gate findITerm CLK]
+    lappend macro_clock_pins [list $inst $iterm]
     $iterm disconnect
   }
 }
@@ -90,15 +98,15 @@ foreach inst [$block getInsts] {
 
 # Each macro gets a buffer of its own beside its clock pins. The macro's two clock pins would load
 # a shared leaf with about as much as 80 register clock pins.
-set macro_insts [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]]
+set macro_insts [lsort -unique [lmap entry $macro_clock_pins {lindex $entry 0}]]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers {}
 foreach inst $macro_insts {
-  set pins [lmap iterm $macro_clock_pins {
-    if {[$iterm getInst] ne $inst} {
+  set pins [lmap entry $macro_clock_pins {
+    if {[lindex $entry 0] ne $inst} {
       continue
     }
-    set iterm
+    lindex $entry 1
   }]
   lassign [lrange [[lindex $pins 0] getAvgXY] 1 2] x y
   set best NULL
@@ -121,7 +129,7 @@ foreach inst $macro_insts {
   }
   regsub -all {[^A-Za-z0-9]+} [$inst getName] _ suffix
   set buffer [insert_buffer -buffer_cell $clock_macro_buffer \
-    -load_pins [lmap iterm $pins {get_pins "[$inst getName]/[[$iterm getMTerm] getName]"}] \
+    -load_pins [lmap iterm $pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_$suffix -net_name clknet_$suffix]
   dict set macro_buffers [$inst getName] [list [$block findInst [get_full_name $buffer]] $best]

@@ -16,8 +16,39 @@ source flow/common/read_sdc.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# spares count as cells from the start
+# spares count as cells from the start, in blocks of about equal size
 source flow/common/spares.tcl
+set logic_cells 0
+set lanes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr logic_cells
+  if {[regexp $spare_anchor [$inst getName] -> lane] && $lane ni $lanes} {
+    lappend lanes $lane
+  }
+}
+if {![llength $lanes]} {
+  error "spares: no cell matches $spare_anchor"
+}
+set spare_blocks {}
+for {set row 0} {$row < $spare_field_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    lappend spare_blocks row${row}col$column
+  }
+}
+foreach lane [lsort $lanes] {
+  lappend spare_blocks lane$lane
+}
+for {set column 0} {$column < $spare_columns} {incr column} {
+  lappend spare_blocks north$column
+}
+set spare_count [expr {round($spare_share * $logic_cells / [llength $spare_blocks])}]
+foreach name $spare_blocks {
+  make_spare_block $name $spare_count
+}
+report_spares
 
 # core size: cells with their scan flip-flops, spares, taps and macros at the starting utilization
 set block [ord::get_db_block]
@@ -109,6 +140,65 @@ puts [format "macros at y %.3f, pin channels %.3f um wide" $macro_y [expr {$core
 
 source flow/part/pdn.tcl
 source flow/part/pins.tcl
+
+# Routing blockages at the pin channels' mouths, on every few tracks of each layer that the straps
+# and their vias leave free and outside the keep-outs, so that the router leaves those tracks for a
+# later change. Routes out of a channel cross its mouth, where release 1.1 found too few tracks.
+set strap_spans {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {[$box xMax] - [$box xMin] < [$box yMax] - [$box yMin]} {
+        lappend strap_spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set mouth_y [expr {round($macro_y * $dbu)}]
+set band_y1 [expr {$mouth_y - round([lindex $mouth_band 0] * $dbu)}]
+set band_y2 [expr {$mouth_y + round([lindex $mouth_band 1] * $dbu)}]
+set pairs [lsort -integer -index 0 [lmap inst $macros {
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax]
+}]]
+foreach {west east} $pairs {
+  set channel_x1 [expr {[lindex $west 1] + round($macro_halo * $dbu)}]
+  set channel_x2 [expr {[lindex $east 0] - round($macro_halo * $dbu)}]
+  set counts {}
+  foreach layer_name $mouth_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    set spacing [$layer getSpacing]
+    set clear {}
+    foreach x [[$block findTrackGrid $layer] getGridX] {
+      if {$x - $half < $channel_x1 || $x + $half > $channel_x2} {
+        continue
+      }
+      set free 1
+      foreach span $strap_spans {
+        if {$x + $half + $spacing > [lindex $span 0] && $x - $half - $spacing < [lindex $span 1]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        lappend clear $x
+      }
+    }
+    set blocked 0
+    for {set k [expr {$mouth_track_step / 2}]} {$k < [llength $clear]} {incr k $mouth_track_step} {
+      set x [lindex $clear $k]
+      odb::dbObstruction_create $block $layer [expr {$x - $half}] $band_y1 [expr {$x + $half}] $band_y2
+      incr blocked
+    }
+    lappend counts "$layer_name $blocked of [llength $clear]"
+  }
+  puts [format "mouth x %.3f to %.3f: blocked %s tracks clear of the straps" \
+    [expr {double($channel_x1) / $dbu}] [expr {double($channel_x2) / $dbu}] [join $counts ", "]]
+}
+
 source flow/common/scan_swap.tcl
 
 report_design_area > $reports/floorplan_area.txt

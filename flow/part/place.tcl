@@ -44,18 +44,19 @@ for {set lane 0} {$lane < 4} {incr lane} {
   puts [format "column %d: %d cells, %.1f um tall" $lane [llength $members] [expr {double($height) / $dbu}]]
 }
 
-# first placement, then the spares beside the scalers and the chains by location
+# first placement, then the spare blocks and the chains by location
 global_placement -timing_driven -routability_driven -density $place_density
 
-# the columns have set the order of the lanes, and a second pass without them shortens their paths
+# the columns have set the order of the lanes, and a second pass without them shortens their paths.
+# The spares are fixed before it, so that it places the logic around them.
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
 }
-global_placement -incremental -timing_driven -routability_driven -density $place_density
 source flow/common/spares_place.tcl
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 source flow/common/scan_stitch.tcl
 
 estimate_parasitics -placement

@@ -9,6 +9,9 @@ set clock_cluster_diameter 30
 # register-file macros on the register tree, aimed at this offset from the registers' mean
 # arrival at SS, in ps
 set macro_clock_pin_names {rclk wclk}
+
+# each macro clock pin loads its gate with 25 fF, which gave an ICGx1 a slew of 382 ps
+set macro_clock_gate ICGx4_ASAP7_75t_R
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_offset 0
 

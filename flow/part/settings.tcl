@@ -22,9 +22,19 @@ set win_pin_gap 1.5
 # scan
 set scan_chains 8
 
-# spares
+# spares: blocks in a grid of rows and columns below the macros, a row of columns above them and
+# one beside each lane's result registers, with a margin in um inside the keep-out of a pin channel
 set spare_share 0.02
-set spare_anchor {^g_lane\\?\[(\d+)\\?\]\.u_lane/u_scaler}
+set spare_field_rows 5
+set spare_columns 4
+set spare_anchor {^g_lane\\?\[(\d+)\\?\]\.u_lane/u_scaler\.result\\?\[}
+set spare_channel_margin 0.5
+
+# free tracks at the pin channels' mouths: every fourth M3 and M5 track clear of the straps, over a
+# band below and above the macros' south edge, in um
+set mouth_layers {M3 M5}
+set mouth_track_step 4
+set mouth_band {2.16 2.16}
 
 # placement
 set column_density 0.7

@@ -16,14 +16,20 @@ set_wire_rc -clock -layer M5
 
 # coefficient macros
 # the tree builder would give the macros a tree of their own beside the partitions, clocked far
-# from the hub's registers. they leave the clock before the tree is built and hang on a leaf of
-# the register tree afterwards
+# from the hub's registers. each macro's clock runs behind a clock gate of its own, whose clock pin
+# leaves the clock before the tree is built and hangs on a leaf of the register tree afterwards
 set block [ord::get_db_block]
 set coefficient_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
-    [$inst findITerm clk] disconnect
-    lappend coefficient_macros $inst
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/clk is not driven by a clock gate"
+    }
+    # the macro's clock pin loads the gate with 25 fF, which gave an ICGx1 a slew of 382 ps
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    [$gate findITerm CLK] disconnect
+    lappend coefficient_macros [list $inst $gate]
   }
 }
 
@@ -58,7 +64,8 @@ proc ungated_leaf {net} {
   expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}
 }
 
-foreach macro $coefficient_macros {
+foreach entry $coefficient_macros {
+  lassign $entry macro gate
   set pin [[$macro findITerm clk] getBBox]
   set pin_x [$pin xMin]
   set pin_y [$pin yMin]
@@ -79,21 +86,17 @@ foreach macro $coefficient_macros {
     error "no leaf of the clk tree for [$macro getName]"
   }
 
-  # a copy of the leaf's buffer beside the macro, on the leaf's own parent net, so the macro's
-  # clock passes as many cells as the registers' and its slew stays that of a leaf
+  # the gate stands beside the macro on the leaf's own parent net, so the macro's clock passes as
+  # many cells as the registers' and its slew stays that of a leaf
   set leaf_buffer [[$best getFirstOutput] getInst]
   foreach iterm [$leaf_buffer getITerms] {
     if {[$iterm isInputSignal]} {
       set parent [$iterm getNet]
     }
   }
-  [$macro findITerm clk] connect $parent
-  set name [$macro getName]
-  regsub -all {[.]} $name _ name
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins [$macro getName]/clk] \
-    -location [list [ord::dbu_to_microns [expr {$pin_x - 2 * [$block getDbUnitsPerMicron]}]] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name clkbuf_$name -net_name clknet_$name
-  puts "clock: [$macro getName] on [$parent getName] by a [[$leaf_buffer getMaster] getName], as the leaf [$best getName]"
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation [expr {$pin_x - 2 * [$block getDbUnitsPerMicron]}] $pin_y
+  puts "clock: [$macro getName] on [$parent getName] by its clock gate, as the leaf [$best getName]"
 }
 
 # constraints again on the built tree, so the port delays count from the mean register arrival
@@ -104,7 +107,7 @@ estimate_parasitics -placement
 
 # repair at both corners
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -37,8 +37,10 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
   lappend mouths $mouth
 }
 
-# first placement, which the scan chains are ordered by
+# first placement, which the spare blocks and the scan chains are placed by
+source flow/top/spares.tcl
 global_placement -timing_driven -density 0.6
+source flow/top/spares_place.tcl
 source flow/top/scan_stitch.tcl
 
 global_placement -timing_driven -incremental -density 0.6

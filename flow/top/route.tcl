@@ -48,7 +48,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -102,7 +102,7 @@ for {set call 1} {$call <= 5} {incr call} {
 
 # repair on extracted parasitics at both corners, which routes each round again
 if {$markers == 0} {
-  repair_routed_timing -setup_margin 5 -hold_margin 5 \
+  repair_routed_timing -setup_margin 5 -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
   detailed_route -check_only -output_drc $reports/route_drc.rpt
   set markers [route_markers $reports/route_drc.rpt]
