@@ -1,32 +1,12 @@
 # the hand-off to chip integration. The final folders of the top and of the partition are read, never
 # rebuilt: their files are named in the recipes and hashed into the stamp, and are no prerequisites
-# here. The design handed off is release 1.1 (HANDOFF_DESIGN = 1.1): the partition of the saturation
-# ECO, in metal only on release 1.0, and the top reassembled on it. HANDOFF_DESIGN = 1.0 hands off
-# release 1.0, the partition of the released rounding ECO in the top reassembled on it, and
-# HANDOFF_DESIGN = frozen the design as it was signed off before the rounding ECO.
+# here. The design handed off is release 2.0, the base layout of both levels.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_DESIGN ?= 1.1
-ifeq ($(HANDOFF_DESIGN),1.1)
-HANDOFF_TOP ?= $(RELEASE11_TOP)
-HANDOFF_PART ?= $(RELEASE11_PART)
-HANDOFF_TOP_RUN ?= $(RELEASE11_TOP_RUN)
-HANDOFF_PART_RUN ?= $(RELEASE11_PART_RUN)
-HANDOFF_ABOUT := release 1.1, the symmetric-saturation ECO of the partition in metal only, in the top reassembled on it
-else ifeq ($(HANDOFF_DESIGN),1.0)
-HANDOFF_TOP ?= $(RELEASED_ECO_TOP)
-HANDOFF_PART ?= $(RELEASED_ECO_PART)
-HANDOFF_TOP_RUN ?= $(RELEASED_ECO_TOP_RUN)
-HANDOFF_PART_RUN ?= $(RELEASED_ECO_PART_RUN)
-HANDOFF_ABOUT := release 1.0, the released rounding ECO of the partition, in the top reassembled on it
-else ifeq ($(HANDOFF_DESIGN),frozen)
 HANDOFF_TOP ?= $(BUILD)/pvpu_top/final
 HANDOFF_PART ?= $(PART)/final
-HANDOFF_TOP_RUN ?= top-final-6
-HANDOFF_PART_RUN ?= part-signoff-6
-HANDOFF_ABOUT := the design as signed off before the rounding ECO
-else
-$(error HANDOFF_DESIGN is 1.1, 1.0 or frozen, not $(HANDOFF_DESIGN))
-endif
+HANDOFF_TOP_RUN ?= make-signoff
+HANDOFF_PART_RUN ?= make-signoff
+HANDOFF_ABOUT := release 2.0, the base layout with the rounding and saturation of release 1.1 and the power recovery
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
@@ -43,8 +23,8 @@ HANDOFF_TOP_COPIES := pvpu_top.gds pvpu_top.v pvpu_top.spef
 HANDOFF_PART_COPIES := pvpu_part.lef pvpu_part.gds $(foreach corner,$(HANDOFF_CORNERS),pvpu_part_$(corner).lib)
 HANDOFF_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_PART_COPIES)
 
-handoff: $(HANDOFF)/MANIFEST $(HANDOFF)/check.txt
-.PHONY: handoff handoff-negative
+handoff: $(HANDOFF)/MANIFEST $(HANDOFF)/check.txt $(HANDOFF)/abstract.txt
+.PHONY: handoff handoff-negative abstract-negative
 
 # a missing input stops the hand-off
 $(HANDOFF)/inputs.sha256: FORCE
@@ -52,7 +32,7 @@ $(HANDOFF)/inputs.sha256: FORCE
 	@for file in $(HANDOFF_TOP_INPUTS) $(HANDOFF_PART_INPUTS) $(HANDOFF_MACRO_LIB) $(HANDOFF_SCRIPTS); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	@{ sha256sum $(HANDOFF_TOP_INPUTS) $(HANDOFF_PART_INPUTS) $(HANDOFF_MACRO_LIB) $(HANDOFF_SCRIPTS); \
-	  echo '$(LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(HANDOFF_DESIGN) $(HANDOFF_TOP_RUN) $(HANDOFF_PART_RUN)'; } > $@.new
+	  echo '$(LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(HANDOFF_TOP_RUN) $(HANDOFF_PART_RUN)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # copies of the assembled layout, the final netlist and parasitics, and the partition's views
@@ -96,7 +76,7 @@ $(HANDOFF)/check.txt: $(addprefix $(HANDOFF)/,pvpu_top.v pvpu_top.lef $(foreach 
 
 # each file with its checksum, the run that it comes from and its source
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-	@{ echo "# design: $(HANDOFF_DESIGN), $(HANDOFF_ABOUT)"; \
+	@{ echo "# design: $(HANDOFF_ABOUT)"; \
 	  printf '%-64s  %-36s  %-16s  %s\n' sha256 file run source; \
 	  for file in $(HANDOFF_TOP_COPIES); do \
 	    printf '%-64s  %-36s  %-16s  %s\n' $$(sha256sum < $(@D)/$$file | cut -d' ' -f1) $$file \
@@ -114,3 +94,19 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 handoff-negative: $(addprefix $(HANDOFF)/,pvpu_top.v pvpu_top.lef $(foreach corner,$(HANDOFF_CORNERS),pvpu_top_$(corner).lib))
 	python3 tests/negative.py lost-top-pin --source $(HANDOFF)/pvpu_top.lef --out $(HANDOFF)/negative \
 	  -- $(CHECK_VIEWS) --work $(HANDOFF)/negative/check
+
+# the cluster's abstract keeps release 1.1's size, notch, pins and supply landings, so the SoC's
+# floorplan holds. The partition's abstract is compared for information only: its differences are
+# listed and do not stop the hand-off, but a file that cannot be read does.
+$(HANDOFF)/abstract.txt: $(HANDOFF)/pvpu_top.lef $(HANDOFF)/pvpu_part.lef scripts/check_abstract.py \
+  doc/abstract/pvpu_top_1.1.json doc/abstract/pvpu_part_1.1.json
+	@python3 scripts/check_abstract.py doc/abstract/pvpu_top_1.1.json $(HANDOFF)/pvpu_top.lef > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	@status=0; python3 scripts/check_abstract.py doc/abstract/pvpu_part_1.1.json $(HANDOFF)/pvpu_part.lef \
+	  > $(@D)/abstract_part.txt || status=$$?; test $$status -le 1 || { cat $(@D)/abstract_part.txt; exit 1; }
+	@mv $@.new $@
+	@cat $@; tail -1 $(@D)/abstract_part.txt
+
+# the abstract check is seen to fail on a moved pin and a changed size
+abstract-negative:
+	ABSTRACT_OUT=$(BUILD)/abstract/test tests/abstract/run.sh
