@@ -135,3 +135,23 @@ ir-split:
 ir-split-negative:
 	python3 tests/negative.py top-drop --source $(TOP_REPORT) --out $(CHECKS)/negative/ir_split \
 	  -- $(call ir_split,$(PART_REPORT),$(TOP_REPORT))
+
+# power by unit, clock gating and activity of both levels, and the partition's power density, from
+# the last whole sign-off runs of the partition and the top
+POWER_REPORT := $(BUILD)/power
+PART_SIGNOFF ?= $(BUILD)/signoff/pvpu_part
+TOP_SIGNOFF ?= $(BUILD)/signoff/pvpu_top
+
+power-report:
+	@mkdir -p $(POWER_REPORT)
+	python3 scripts/power_units.py part $(PART_SIGNOFF) --def $(PART)/final/pvpu_part.def \
+	  --rst $(POWER_REPORT)/part_units.rst --csv $(POWER_REPORT)/part_units.csv
+	python3 scripts/power_units.py top $(TOP_SIGNOFF) --def $(TOP_FINAL)/pvpu_top.def --lef $(PART)/final/pvpu_part.lef \
+	  --block-report pvpu_part=$(PART_SIGNOFF)/report.json --rst $(POWER_REPORT)/top_units.rst --csv $(POWER_REPORT)/top_units.csv
+	python3 scripts/power_activity.py part $(PART_SIGNOFF) $(PART)/final/pvpu_part.def \
+	  --rst $(POWER_REPORT)/part_activity.rst --csv $(POWER_REPORT)/part_activity.csv
+	python3 scripts/power_activity.py top $(TOP_SIGNOFF) $(TOP_FINAL)/pvpu_top.def --lef $(PART)/final/pvpu_part.lef \
+	  --rst $(POWER_REPORT)/top_activity.rst --csv $(POWER_REPORT)/top_activity.csv
+	$(PYTHON_EXE) scripts/power_density.py $(PART_SIGNOFF) $(PART)/final/pvpu_part.def $(POWER_REPORT)/pvpu_part_power.png \
+	  --title "pvpu_part, power over the FIR window" --max 10000
+.PHONY: power-report

@@ -11,6 +11,17 @@ synth = "build/pvpu_part/synth/pvpu_part.v"
 def = "build/pvpu_part/final/pvpu_part.def"
 gds = "build/pvpu_part/final/pvpu_part.gds"
 
+# power and drop are judged over the FIR itself, between the figures that the bench's workload run
+# prints, so that idle time and configuration writes do not dilute them
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# release 2.0: at least 10% under release 1.1's 48.28 mW over the same window (base11-power-1)
+[[goal]]
+figure = "power_mw"
+max = 43.45
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
