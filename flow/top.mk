@@ -189,3 +189,16 @@ $(TOP_FINAL)/pvpu_top.png: $(TOP_FINAL)/pvpu_top.def flow/top/picture_final.tcl
 # the README's picture, cut to 64 colours
 runs/pvpu_top_routed.png: $(TOP_FINAL)/pvpu_top.png
 	convert $< -resize 640x -colors 64 PNG8:$@
+
+# the flow's hold at FF against sign-off's at the 50 worst endpoints of the last whole sign-off run
+HOLD_GAP := $(BUILD)/hold_gap
+hold-gap:
+	@mkdir -p $(HOLD_GAP)
+	python3 scripts/hold_gap.py endpoints --sta $(BUILD)/signoff/pvpu_top/timing/func/FF/sta.tsv > $(HOLD_GAP)/endpoints.txt
+	$(TOP_CORNER_ENV) LIB_FILES="$(FAST_LIB_FILES)" ADDITIONAL_LIBS="$(TOP_FAST_LIBS)" \
+	  FINAL_ODB=$(TOP_FINAL)/pvpu_top.odb SPEF_FILE=$(TOP_FINAL)/pvpu_top.spef \
+	  ENDPOINTS_FILE=$(HOLD_GAP)/endpoints.txt GAP_FILE=$(HOLD_GAP)/flow.tsv \
+	  $(PNR_RUN) flow/top/hold_gap.tcl $(call logged,$(HOLD_GAP)/hold_gap.log)
+	python3 scripts/hold_gap.py compare --sta $(BUILD)/signoff/pvpu_top/timing/func/FF/sta.tsv \
+	  --flow $(HOLD_GAP)/flow.tsv | tee $(HOLD_GAP)/hold_gap.txt
+.PHONY: hold-gap

@@ -44,8 +44,10 @@ global_route -start_incremental
 # east strip to the inner corner came out 40 ps later than the tree builder's own estimate
 repair_clock_tree -max_skew 20 -max_slew 60 -no_timing -judge_by skew
 
+# slew is repaired 10% inside the limit, since a long scan link that met it here read 325 ps at
+# sign-off, over the 320 ps limit (r20-top-signoff-1)
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin
