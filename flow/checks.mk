@@ -151,7 +151,22 @@ power-report:
 	python3 scripts/power_activity.py part $(PART_SIGNOFF) $(PART)/final/pvpu_part.def \
 	  --rst $(POWER_REPORT)/part_activity.rst --csv $(POWER_REPORT)/part_activity.csv
 	python3 scripts/power_activity.py top $(TOP_SIGNOFF) $(TOP_FINAL)/pvpu_top.def --lef $(PART)/final/pvpu_part.lef \
-	  --rst $(POWER_REPORT)/top_activity.rst --csv $(POWER_REPORT)/top_activity.csv
+	  --block-report pvpu_part=$(PART_SIGNOFF)/report.json --rst $(POWER_REPORT)/top_activity.rst --csv $(POWER_REPORT)/top_activity.csv
 	$(PYTHON_EXE) scripts/power_density.py $(PART_SIGNOFF) $(PART)/final/pvpu_part.def $(POWER_REPORT)/pvpu_part_power.png \
 	  --title "pvpu_part, power over the FIR window" --max 10000
 .PHONY: power-report
+
+# power over the whole workload run, for idle and configuration power beside the FIR window: copies
+# of both configurations without the window and the goal. The top's copy counts each partition with
+# the window figure of the partition's own whole sign-off run, so its whole-run total is its own
+# power plus four times the partition's whole-run figure (scripts/power_whole.py).
+$(POWER_REPORT)/%_whole.toml: signoff/%.toml
+	@mkdir -p $(@D)
+	@python3 scripts/power_whole.py config $< > $@
+
+power-whole: $(POWER_REPORT)/pvpu_part_whole.toml $(POWER_REPORT)/pvpu_top_whole.toml
+	$(SIGNOFF) run $(POWER_REPORT)/pvpu_part_whole.toml --only power -j $(THREADS) --out $(POWER_REPORT)/part_whole
+	$(SIGNOFF) run $(POWER_REPORT)/pvpu_top_whole.toml --only power -j $(THREADS) --out $(POWER_REPORT)/top_whole
+	python3 scripts/power_whole.py total $(POWER_REPORT)/part_whole/report.json $(POWER_REPORT)/top_whole/report.json \
+	  | tee $(POWER_REPORT)/whole.txt
+.PHONY: power-whole

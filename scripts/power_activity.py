@@ -221,6 +221,8 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("def_path")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--block-report", action="append", default=[],
+                        help="CELL=report.json of a hardened block's own run")
     parser.add_argument("--top", type=int, default=40, help="register groups listed, 0 for all")
     parser.add_argument("--rst")
     parser.add_argument("--csv")
@@ -228,7 +230,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        result = analyse(args.level, args.out_dir, args.def_path, args.lef, [])
+        result = analyse(args.level, args.out_dir, args.def_path, args.lef, args.block_report)
         data = study(result, clock_roots(args.out_dir))
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"power_activity: {error}", file=sys.stderr)

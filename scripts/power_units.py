@@ -44,7 +44,7 @@ LEVELS = {
         "lane_units": [],
         "units": ["sequencer", "coefficient store", "FIFOs", "strip 0", "strip 1", "strip 2", "strip 3",
                   "window wrap", "final reduction", "APB and registers", "scan lockup latches", "repair buffers",
-                  "clock tree", "clock gates", "partitions", "fill and tap"],
+                  "clock tree", "clock gates", "spares", "partitions", "fill and tap"],
         "rules": [
             ("block", r"^u_part\d+$", "partitions"),
             ("buffer", REPAIR.pattern, "repair buffers"),
@@ -58,6 +58,8 @@ LEVELS = {
              "APB and registers"),
             ("any", r"^scan_lockup_", "scan lockup latches"),
             ("any", r"^u_part\d+_\d+$", "window wrap"),
+            ("any", r"^spare_", "spares"),
+            ("tie", r"^_\d+_$", "window wrap"),
         ],
         "attract": {},
     },
@@ -101,6 +103,8 @@ class Assignment:
                 continue
             if kind == "buffer" and not re.match(r"(BUF|INV|HB)", cell):
                 continue
+            if kind == "tie" and not re.match(r"TIE(HI|LO)", cell):
+                continue
             match = pattern.match(name)
             if match:
                 return unit.format(*match.groups())
@@ -114,7 +118,7 @@ class Assignment:
         if kind:
             self.how["clock network by tracing"] += 1
             return "clock tree" if kind == "buffer" else "clock gates"
-        unit = self.rule(name, cell, ("block", "buffer"))
+        unit = self.rule(name, cell, ("block", "buffer", "tie"))
         if unit is not None:
             self.how["by name"] += 1
             return unit
