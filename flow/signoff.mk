@@ -15,7 +15,7 @@ signoff:
 	step $(MAKE) part-views top-final top-gds; \
 	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pvpu_part.toml; \
 	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pvpu_top.toml; \
-	step $(MAKE) checks checks-top ir-split flat-timing flat-timing-check power-report; \
+	step $(MAKE) checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
 	step $(MAKE) checks-negative top-floorplan-negative ir-split-negative handoff-negative abstract-negative; \
 	step $(MAKE) handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
 	grep "^== failed" $(SIGNOFF_LOG) || echo "== every step passed" | tee -a $(SIGNOFF_LOG); \
