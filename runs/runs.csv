@@ -51,3 +51,8 @@ eco3-top-signoff-1,pvpu_top,sign-off,0.0,0.0,0.0024,0,0,3529.2,SIGNOFF PASS of t
 release-4,pvpu_top+pvpu_part,make signoff --release (clean),0.0,0.0,0.0024,,0,,release 1.1 at 0390b68: SIGNOFF PASS under the release bars for pvpu_part pvpu_top pvpu_part_eco2 pvpu_top_eco2 pvpu_part_eco3 pvpu_top_eco3; own checks and hand-off of release 1.1 pass; 5884 s
 base11-power-1,pvpu_part,power over the FIR window,,,,,,,release 1.1's partition: 48.28 mW from 9904 to 13058 ns (40.01 over the whole run); 26.44 mW on the register-file macros' clock pins; drop 0.357% and 0.397%
 base11-power-1,pvpu_top,power over the FIR window,,,,,,,release 1.1's top: 209.87 mW with 4 x 48.28 for the partitions (175.78 over the whole run); own 16.75; drop 0.788% and 1.083%
+r20-build-1,pvpu_top,detailed route,,,,1,6114,,release 2.0 top build 1: strip gates and 10 ps hold margin at every repair; 4036 hold buffers on the global routes; 496 router violations after call 1
+r20-build-1,pvpu_top,detailed route,,,,9,6058,,release 2.0 top build 2: strip gates; 1096 router violations after call 1 over u_part2; strip gates taken out
+r20-part-signoff-1,pvpu_part,sign-off,0.0152,0.0,0.0079,0,0,3447.3,SIGNOFF PASS of release 2.0's partition: 21.09 mW over the FIR window (48.28 in release 1.1); drop 0.127% and 0.123%; 476 spare cells
+r20-top-signoff-1,pvpu_top,sign-off,0.0331,0.0,0.0069,0,0,3672.0,SIGNOFF FAIL on electrical only: rebuffer574/A 324.7 ps slew at SS against 320
+r20-top-signoff-2,pvpu_top,sign-off,0.0406,0.0,0.0075,0,0,3676.4,SIGNOFF PASS of release 2.0's top with slew repaired 10% inside the limit: 97.42 mW over the FIR window (209.87 in release 1.1); edge-triggered setup with no latch borrow
