@@ -298,7 +298,7 @@ on the global routes            global routes            5 ps          5 ps
 on the detailed routes          extracted                5 ps          8 ps
 =============================== ======================== ============= ============
 
-Sign-off's extraction read up to 5.9 ps less hold than the flow's on the scan links in the strips (top-hold-1), so the repair on extracted parasitics keeps 8 ps of hold. In a trial of release 2.0's base layout a hold margin of 10 ps at every repair took 4,036 hold buffers on the global routes and left 496 violations after the router, so the two earlier repairs keep 5 ps.
+Sign-off's extraction read up to 5.9 ps less hold than the flow's on the scan links in the strips (top-hold-1), so the repair on extracted parasitics keeps 8 ps of hold. In the first build of release 2.0's top a hold margin of 10 ps at every repair took 4,036 hold buffers on the global routes and left 496 violations after the router (r20-build-1), so the two earlier repairs keep 5 ps.
 
 Clocks
 ------

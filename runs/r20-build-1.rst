@@ -55,6 +55,23 @@ Hold at the top
 
 The top's setup is edge-triggered: no scan lockup latch borrows in release 2.0 (release 1.1 borrowed 76.7 ps).
 
+Spares and free tracks
+----------------------
+
+The spare blocks and the blockages at the pin channels' mouths were tried on the partition in scratch builds of the same netlist (build/spares), before the builds above. Each cell gives setup and hold in ps.
+
+=========================================  ============  =================  ==============  =========================  =======
+Build                                      Placed setup  After the tree     Routed          Global route: tightest,    Markers
+                                                                                            die above 100%
+=========================================  ============  =================  ==============  =========================  =======
+spares one block a lane, no blockage       +23.8         +4.8 / +9.0        +5.6 / +3.1     114%, 1.3%                 0
+28 blocks, no blockage                     +16.8         +7.4 / +10.0       +7.4 / +8.8     117%, 1.3%                 0
+28 blocks, every fourth track (kept)       -27.8         +5.0 / +7.2        +7.8 / +5.0     118%, 1.9%                 0
+28 blocks, every eighth track              +25.7         +5.0 / +7.4        +5.1 / +2.7     120%, 1.7%                 0
+=========================================  ============  =================  ==============  =========================  =======
+
+Without the blockages, only 0 to 2 M3 and 15 to 33 M5 tracks stayed free over the band from 2.16 um below to 2.16 um above the mouths (y = 84.24 um). With every fourth track blocked, 75 M3 and 54 or 55 M5 tracks stay free at each mouth, and no signal wire uses a blocked track. The -27.8 ps at placement is on ``dump_q`` into the adder tree, away from every spare block. An earlier build of the kept setup, with the lowest grid row placed otherwise, read +36.1 ps there, so the figure is taken as placement scatter, and the tree's repair closes it. The spare blocks take 55.93 um2 (476 cells) against 60.5 um2 (424 cells) before, so the floorplan area falls from 4,309.2 to 4,304.6 um2 on the same netlist.
+
 Not checked here
 ----------------
 
