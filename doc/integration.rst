@@ -5,9 +5,9 @@ The cluster is integrated as one hardened block, ``pvpu_top``, which contains th
 
 The cluster is handed off as release 2.0, a new base layout of both levels. Its RTL rounds half to even and saturates symmetrically, the two changes that releases 1.0 and 1.1 made after sign-off as ECOs of the partition ("ECOs of the partition"), and adds clock gates on the macros and on the registers that hold their values between operations (specification, Scan and clock gating). The cluster keeps the outline, pins and supply pins of release 1.1 (see Abstract). Releases 1.0 and 1.1 are rebuilt from commits fc849b9 and 0390b68, where ``make signoff`` builds every level of the release, signs it off and writes its hand-off (release-3 and release-4).
 
-The sign-off of release 2.0's base layout is not yet recorded in these notes. Figures that name top-final-6, top-signoff-4, part-signoff-6 or flat-timing-4 come from the base layout of releases 1.0 and 1.1, and those that name eco2 or eco3 runs from the ECO partitions of those releases. They stand until release 2.0's own runs replace them. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
+Release 2.0 is signed off in r20-part-signoff-1 (the partition) and r20-top-signoff-2 (the top) and rebuilt by ``make signoff`` in release-5. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
 
-In the sign-off of releases 1.0 and 1.1, and before their changes, the top's worst setup slack at SS read 0.0 ps. That figure is time borrowing at the scan lockup latches, not a path with no margin. The path from ``u_part2/scan_out[4]`` into ``scan_lockup_3_4/D`` borrowed 67.0 ps of the 381.0 ps available before the changes and 76.7 ps in release 1.1 (eco3-top-signoff-1). Before the changes the worst edge-triggered endpoint, ``u_part1/scan_in[2]`` from ``scan_lockup_1_2``, had +43.9 ps, and the worst path into a latch that borrows nothing had +21.1 ps (top-signoff-4, ``func`` at SS). With release 1.1's partition the worst edge-triggered endpoint of both levels in flat timing had +3.3 ps (eco3-part-1).
+The top's worst setup slack at SS is +40.6 ps, from ``scan_lockup_2_5`` into ``u_part2/scan_in[5]``, and its worst hold slack at FF is +7.5 ps, from ``smp_data[127]`` into the sample FIFO (r20-top-signoff-2, ``func``). No scan lockup latch borrows time. The partition has +15.2 ps of setup at SS and +7.9 ps of hold at FF (r20-part-signoff-1). In flat timing of both levels the worst setup slack at SS is +20.0 ps, at ``u_part1/g_lane[2].u_lane/u_cmac/p_re[25]``, and the worst hold slack at FF is +8.1 ps (``make flat-timing`` on release 2.0).
 
 Hand-off
 --------
@@ -37,9 +37,9 @@ File                                   Contents
 ``abstract_part.txt``                  the comparison of the partition's abstract with release 1.1's
 ====================================== ============================================================================
 
-The timing models are written from the extracted top with the partitions' models of the same corner, each corner in a session of its own. They take the functional constraints without the driving cell, because the model would otherwise count that cell's delay into every arc. Each model has setup and hold arcs for the inputs, clock-to-output arcs for the outputs and the clock tree delays of ``clk`` and ``pclk`` (``min_clock_tree_path`` and ``max_clock_tree_path``). Their ``area`` (22,264.56 um2 in top-final-6) is not the outline's area.
+The timing models are written from the extracted top with the partitions' models of the same corner, each corner in a session of its own. They take the functional constraints without the driving cell, because the model would otherwise count that cell's delay into every arc. Each model has setup and hold arcs for the inputs, clock-to-output arcs for the outputs and the clock tree delays of ``clk`` and ``pclk`` (``min_clock_tree_path`` and ``max_clock_tree_path``). Their ``area`` (22,556.77 um2 in r20-top-signoff-2) is not the outline's area.
 
-The models leave out every path inside the cluster, the shift mode (``scan_en`` and ``test_mode`` have no arcs), power, and the bounds on the crossings between ``clk`` and ``pclk``, which are internal paths. Flat timing of both levels with their extracted parasitics (``make flat-timing``) covers the inside. It was met in ``func`` and ``shift`` at SS and FF on the base layout of releases 1.0 and 1.1 (flat-timing-4) and with the partition of each release (eco2-part-signoff-1, eco3-part-1).
+The models leave out every path inside the cluster, the shift mode (``scan_en`` and ``test_mode`` have no arcs), power, and the bounds on the crossings between ``clk`` and ``pclk``, which are internal paths. Flat timing of both levels with their extracted parasitics (``make flat-timing``) covers the inside. It is met in ``func`` and ``shift`` at SS and FF (``make flat-timing`` on release 2.0).
 
 The two SDC files are the sign-off constraints as the timing tool reads them on the final layout, written out whole so that they need none of the project's other files. Times are in ps and capacitances in fF, the units of the ASAP7 libraries, and the files set no units of their own.
 
@@ -115,7 +115,7 @@ west         9.44 to 22.31    75 of 299 clear        54 of 218 clear
 east         41.19 to 54.06   75 of 301 clear        55 of 219 clear
 ============ ================ ====================== ======================
 
-In a trial of release 2.0's base layout without the blockages, only 0 to 2 M3 and 15 to 33 M5 tracks stayed free over that band, against the 68 crossings a mouth that release 1.1 needed. A change removes the blockages on the tracks that its own routes pass through.
+In a build of release 2.0's partition without the blockages (r20-build-1), only 0 to 2 M3 and 15 to 33 M5 tracks stayed free over that band, against the 68 crossings a mouth that release 1.1 needed. A change removes the blockages on the tracks that its own routes pass through.
 
 
 Placing the cluster
@@ -155,7 +155,7 @@ north (y = 282.96)                     ``pclk``, ``presetn``, the APB ports, ``s
 east, south                            none                                                              0
 ====================================== ================================================================= ===== ===== ================
 
-The operation port and the core clock face the program-control partition across the notch edges. The pins on the notch edges stand two tracks (0.096 um) back from the edges, because the router took the notch as an obstruction and flagged pins that touched it. The abstract keeps the 0.096 um from each of these pins to the edge free of obstruction on the pin's layer, as wide as the pin, so the SoC's router reaches them from the notch. In the final DEF of top-final-6 no wire of another net and no supply shape lies in these channels.
+The operation port and the core clock face the program-control partition across the notch edges. The pins on the notch edges stand two tracks (0.096 um) back from the edges, because the router took the notch as an obstruction and flagged pins that touched it. The abstract keeps the 0.096 um from each of these pins to the edge free of obstruction on the pin's layer, as wide as the pin, so the SoC's router reaches them from the notch. In the final DEF of release 1.1's top (top-final-6) no wire of another net and no supply shape lies in these channels. Release 2.0's routed DEF was not checked for this, and its abstract's channels are free of obstructions, as release 1.1's.
 
 Routing layers
 ^^^^^^^^^^^^^^
@@ -178,7 +178,9 @@ M9 straps       1.6 um wide, 5.4 um apart for each rail, ``VDD`` to ``VSS`` 2.7 
 M8 straps       the same widths and pitch, joined to M9 and down to the partitions' M5 straps
 =============== ================================================================================
 
-A pad joins the M9 straps of its own net that lie wholly under it. The abstract gives the M8 and M9 straps as the supply pins, together with the ends of the M1 and M2 rails at the outline, which are not meant as connections. Static drop is shared as 1.0% for a partition and 2.0% for the top, of 3% per rail. The drop from the SoC's supply to the bumps is outside that budget. The partition dropped 0.354% on ``VDD`` and 0.397% on ``VSS`` (part-signoff-6) and drew 40.0 mW on the workload. The top dropped 0.62% on ``VDD`` and 1.02% on ``VSS`` (top-signoff-4). The top's sign-off gave 175.7 mW on the workload for the whole cluster (top-signoff-4), of which 169.3 mW are the four partitions' own runs and the two coefficient macros, and the rest the top's cells. With release 1.0's partition the partition dropped 0.354% and 0.397% and drew 40.0 mW (eco2-part-signoff-1), the top's drop was unchanged, and the cluster drew 175.75 mW (eco2-top-signoff-1).
+A pad joins the M9 straps of its own net that lie wholly under it. The abstract gives the M8 and M9 straps as the supply pins, together with the ends of the M1 and M2 rails at the outline, which are not meant as connections. Static drop is shared as 1.0% for a partition and 2.0% for the top, of 3% per rail. The drop from the SoC's supply to the bumps is outside that budget. The partition dropped 0.127% on ``VDD`` and 0.123% on ``VSS`` (r20-part-signoff-1), and the top 0.58% on ``VDD`` and 0.85% on ``VSS`` (r20-top-signoff-2).
+
+Power is signed off over the FIR window of the bench's workload run, from 9,904 to 13,058 ns (the ``[power]`` window of the sign-off configurations). The partition drew 21.09 mW over the window (r20-part-signoff-1) and 12.31 mW over the whole run (``make power-whole`` on the same layout). The top's sign-off gave 97.42 mW over the window for the whole cluster (r20-top-signoff-2), of which 84.36 mW are the four partitions' own runs, 5.96 mW the two coefficient macros and 7.10 mW the top's cells. Over the whole run the cluster drew 58.67 mW (``make power-whole``).
 
 Clocks
 ------
@@ -193,20 +195,20 @@ Clock        Period                         Use
 
 The two clocks are asynchronous to each other. Every crossing inside the cluster ends in a two-flop synchronizer or in a payload held under a synchronized handshake, so the SoC needs no timing between them.
 
-The clock tree delays are the timing models' ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge at an input slew of 20 ps, from the hand-off of top-final-6, the base layout of releases 1.0 and 1.1. Release 1.0's hand-off differs only in the largest ``clk`` delay at FF, 208.1 ps in place of 202.0 ps (release-3), since the partition's clock arrives about 4 ps later at FF beside the ECO's new wires. The mean arrival at the registers comes from the clock report of the top's final timing in top-final-6:
+The clock tree delays are the timing models' ``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge at an input slew of 20 ps, from the hand-off of the layout signed off in r20-top-signoff-2. The mean arrival at the registers comes from the clock report of the top's final timing on the same layout:
 
 ====== ======================== =============== ======================== ===============
 Corner ``clk`` min to max (ps)  ``clk`` mean    ``pclk`` min to max      ``pclk`` mean
 ====== ======================== =============== ======================== ===============
-SS     279.5 to 351.0           320.3           122.9 to 129.9           126.3
-TT     196.5 to 253.2           227.4           89.5 to 95.3             91.1
-FF     148.2 to 202.0           175.0           69.8 to 74.9             70.7
+SS     262.0 to 309.8           289.2           117.4 to 123.8           120.0
+TT     190.7 to 231.0           206.9           86.6 to 91.4             87.0
+FF     147.3 to 186.5           160.3           68.6 to 72.5             68.3
 ====== ======================== =============== ======================== ===============
 
 Port budgets
 ^^^^^^^^^^^^
 
-Each port delay counts from the mean clock arrival at the cluster's registers, not from the clock pin. In the constraints every port delay names as its reference pin the clock pin of the register nearest that mean (``u_reduce.total_q[41]$_DFF_P_/CLK`` for ``clk`` and ``u_apb.scratch[24]$_SDFFE_PP0P_/CLK`` for ``pclk`` in top-final-6). The SoC's registers on these ports must therefore be clocked at the cluster's mean arrival, which is what a clock tree that takes the cluster's clock pin as a sink with the model's tree delay gives. Every minimum delay is 0 ps.
+Each port delay counts from the mean clock arrival at the cluster's registers, not from the clock pin. In the constraints every port delay names as its reference pin the clock pin of the register nearest that mean (``u_res_fifo.head_data[60]$_DFF_P_/CLK`` for ``clk`` and ``u_apb.scratch[24]$_SDFFE_PP0P_/CLK`` for ``pclk`` in r20-top-signoff-2). The SoC's registers on these ports must therefore be clocked at the cluster's mean arrival, which is what a clock tree that takes the cluster's clock pin as a sink with the model's tree delay gives. Every minimum delay is 0 ps.
 
 ============================================ ===== ================================ ===============
 Ports                                        Dir   Delay outside, ``func`` (ps)     Clock
@@ -262,21 +264,21 @@ Every flip-flop is on a scan chain, and the clock gates are enabled in shift thr
 ======= ======================================================================== ==============
 Chains  Path                                                                     Flip-flops
 ======= ======================================================================== ==============
-0 to 7  from ``scan_in[i]`` through the top's flip-flops, chain ``i`` of         2,250 to 2,256
+0 to 7  from ``scan_in[i]`` through the top's flip-flops, chain ``i`` of         2,245 to 2,250
         ``u_part0`` to ``u_part3`` (a lockup latch at each partition entry)
         and the top's flip-flops again to ``scan_out[i]``, on ``clk``
 8       from ``scan_in[8]`` through the APB registers to ``scan_out[8]``,        124
         on ``pclk``
 ======= ======================================================================== ==============
 
-The lengths come from the scan shift simulation (``make top-scan``) on the placed top of top-final-6, the base layout of releases 1.0 and 1.1, in which chains 2 and 6 invert their data from ``scan_in`` to ``scan_out`` and the others do not. Release 2.0 has other flip-flops on its chains (28 spare flip-flops in each partition in place of 60, 16 at the top, and the registers that its clock gating adds), so the same simulation on its placed top gives its own lengths and inversions. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn`` released (high), with both clocks at 10 ns. ``test_mode`` bypasses the reset synchronizers. In functional mode both ``scan_en`` and ``test_mode`` must be held at 0. No test patterns are handed off.
+The lengths come from the scan shift simulation (``make top-scan``) on the placed top of the layout signed off in r20-top-signoff-2, in which chain 0 inverts its data from ``scan_in`` to ``scan_out`` and the others do not. Shift mode holds ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn`` released (high), with both clocks at 10 ns. ``test_mode`` bypasses the reset synchronizers. In functional mode both ``scan_en`` and ``test_mode`` must be held at 0. No test patterns are handed off.
 
 Open items
 ----------
 
-The sign-off of release 2.0's base layout is not yet recorded, and no miss of it stands in ``signoff/pending``, where an open miss would stand with its figure and cause. Every level of releases 1.0 and 1.1 and of their base layout ended in ``SIGNOFF PASS`` (part-signoff-6, top-signoff-4, eco2-part-signoff-1, eco2-top-signoff-1, eco3-part-signoff-1, eco3-top-signoff-1). The DRC deck of the sign-off runs covers only the windows that sign-off draws (174 of the top's 870 and 36 of the partition's 91 in top-signoff-4 and part-signoff-6), so part of the die is not checked by the deck.
+Both levels of release 2.0 ended in ``SIGNOFF PASS`` (r20-part-signoff-1, r20-top-signoff-2), and release-5 rebuilds them. No miss stands in ``signoff/pending``, where an open miss would stand with its figure and cause. The DRC deck of the sign-off runs covers only the windows that sign-off draws (174 of the top's 870 and 36 of the partition's 91 in r20-top-signoff-2 and r20-part-signoff-1), so part of the die is not checked by the deck.
 
-The views' check of the hand-off of top-final-6 passed and noted two items:
+The views' check of release 2.0's hand-off passed and noted two items:
 
 * 54 ``VDD`` and 61 ``VSS`` supply shapes reach 0.009 um beyond the outline. These are the M9 straps at the south edge and the ends of the M1 and M2 rails at the corners, and the GDS holds the same shapes.
 * The timing models leave out the exceptions with ``-to`` (the clock-crossing bounds), as the timing tool warns when it writes them. These concern only paths inside the cluster.
