@@ -3,7 +3,7 @@ Design review
 
 The plan was checked before design work by working concrete cases through it, first in cases R and m and then, on a second reading, in cases S. The last column names the test or run that covers each case. Every bench run named in cases R, m and S passed on the RTL frozen at commit bb2b44b (release-4).
 
-Release 2.0 changes that RTL, and each change is a case of its own. Cases F1 and F2 bring the rounding and the saturation that releases 1.0 and 1.1 made by ECO into the RTL, the model and the test cases. Cases G1 to G6 add clock gates where the power of release 1.1 over the FIR window (base11-power-1) showed clocks running while nothing changed. Gates on the strips' sample, read-out and sum copies were tried as well and left out, because the top's router then left 1,096 violations over ``u_part2`` (r20-build-1). A gate's enable covers every cycle in which its registers or macro take a new value, and each row says why. The testbench is unchanged. Its test cases are generated again by the model, which rounds and saturates as the RTL does, so every result word of every run is checked against the new rule. The runs that cover cases F and G belong to the sign-off of release 2.0, which is not yet recorded.
+Release 2.0 changes that RTL, and each change is a case of its own. Cases F1 and F2 bring the rounding and the saturation that releases 1.0 and 1.1 made by ECO into the RTL, the model and the test cases. Cases G1 to G6 add clock gates where the power of release 1.1 over the FIR window (base11-power-1) showed clocks running while nothing changed. Gates on the strips' sample, read-out and sum copies were tried as well and left out, because the top's router then left 1,096 violations over ``u_part2`` (r20-build-1). A gate's enable covers every cycle in which its registers or macro take a new value, and each row says why. The testbench is unchanged. Its test cases are generated again by the model, which rounds and saturates as the RTL does, so every result word of every run is checked against the new rule. The runs that cover cases F and G passed in the sign-off of release 2.0 (r20-part-signoff-1, r20-top-signoff-2 and release-5).
 
 .. list-table::
    :header-rows: 1
