@@ -8,14 +8,14 @@ Partition
 
 The partition routed clean in the first detailed call in every build. With the spare blocks and the blockages at the mouths, its starting floorplan area is 4,304.6 um2 of the 4,351.1 um2 that the 63.504 x 127.44 um outline allows at 54%, so the outline is unchanged. The clock gates of the register-file macros first had the kit's ``ICGx1``, whose 25 fF load gave 382 ps of slew at the gates' outputs, over the 320 ps limit (sign-off ``electrical`` on a trial build). The clock-tree step now swaps them to ``ICGx4`` before the tree is built. Placement reads -27.8 ps of setup on ``dump_q`` into the adder tree with an ideal clock, and the tree's repair closes it.
 
-============================ ============ ============ ==============
-Stage, partition             Setup SS ps  Hold FF ps   Router markers
-============================ ============ ============ ==============
-placement (ideal clock)      -27.8
-clock tree and repair        +5.6         +9.2
-routing, flow extraction     +9.3         +6.5         0
+============================== ============ ============ ==============
+Stage, partition               Setup SS ps  Hold FF ps   Router markers
+============================== ============ ============ ==============
+placement (ideal clock)        -27.8
+clock tree and repair          +5.6         +9.2
+routing, flow extraction       +9.3         +6.5         0
 sign-off (r20-part-signoff-1)  +15.2        +7.9         0
-============================ ============ ============ ==============
+============================== ============ ============ ==============
 
 Top
 ---
@@ -39,14 +39,14 @@ In build 1 the hold repair at 10 ps on the global routes took 4,036 buffers, aga
 
 Build 2 still failed. In that area it differs from release 1.1 by the strips' three gated groups (``bc_wdata``, ``up_rdata`` and ``up_sum``, 340 flip-flops a strip), whose gated branches each span the strip, and by 1,888 hold buffers on the global routes against 1,144. Which of the two filled the tracks was not separated. Those gates were taken out of the RTL (case G6 of the design review keeps the strips' copy of the dump bit for the final reduction). Build 3 routed clean in one call, with no overflow in global routing except 1 track on 1 gcell edge, its tightest area at the inner corner (135%). Its sign-off (r20-top-signoff-1) failed only ``electrical``: one pin, ``rebuffer574/A``, on a scan link from ``u_strip3`` to the hub, had 324.7 ps of slew at SS against the 320 ps limit, which the flow's own estimate had met. Build 4 repairs slew 10% inside the limit on the global routes and passed sign-off (r20-top-signoff-2). Its cells and wires differ from build 3 only where that repair added buffers. The strips' three groups took about 2 mW of the top's 209.87 mW in base11-power-1, so the gates would have saved at most that.
 
-============================ ============ ============ ============
-Stage, top (build 4)         Setup SS ps  Hold FF ps   Hold TT ps
-============================ ============ ============ ============
-routing, flow extraction     +37.7        +8.0         +13.9
-sign-off (r20-top-signoff-2) +40.6        +7.5         +13.6
-flat timing, func            +20.0        +8.1
-flat timing, shift           +207.4       +8.1
-============================ ============ ============ ============
+============================== ============ ============ ============
+Stage, top (build 4)           Setup SS ps  Hold FF ps   Hold TT ps
+============================== ============ ============ ============
+routing, flow extraction       +37.7        +8.0         +13.9
+sign-off (r20-top-signoff-2)   +40.6        +7.5         +13.6
+flat timing, func              +20.0        +8.1
+flat timing, shift             +207.4       +8.1
+============================== ============ ============ ============
 
 Hold at the top
 ---------------
