@@ -56,3 +56,4 @@ r20-build-1,pvpu_top,detailed route,,,,9,6058,,release 2.0 top build 2: strip ga
 r20-part-signoff-1,pvpu_part,sign-off,0.0152,0.0,0.0079,0,0,3447.3,SIGNOFF PASS of release 2.0's partition: 21.09 mW over the FIR window (48.28 in release 1.1); drop 0.127% and 0.123%; 476 spare cells
 r20-top-signoff-1,pvpu_top,sign-off,0.0331,0.0,0.0069,0,0,3672.0,SIGNOFF FAIL on electrical only: rebuffer574/A 324.7 ps slew at SS against 320
 r20-top-signoff-2,pvpu_top,sign-off,0.0406,0.0,0.0075,0,0,3676.4,SIGNOFF PASS of release 2.0's top with slew repaired 10% inside the limit: 97.42 mW over the FIR window (209.87 in release 1.1); edge-triggered setup with no latch borrow
+release-5,pvpu_top+pvpu_part,make signoff --release (clean),0.0406,0.0,0.0075,,0,,release 2.0 at e3cd241: SIGNOFF PASS under the release bars for pvpu_part and pvpu_top with the power goals met (21.09 and 97.42 mW over the FIR window); own checks and hand-off of release 2.0 pass; the cluster abstract equals release 1.1's; 12:46 to 13:21
