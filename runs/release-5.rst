@@ -1,5 +1,5 @@
 release-5: release 2.0, make signoff from a clean clone
-======================================================
+=======================================================
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release RELEASE_RUN=release-5`` ran on a fresh clone of commit e3cd241 beside the locked limits and testbench, with an empty build folder, from 12:46 to 13:21, and ended with ``== every step passed`` and exit 0. Nothing came from an earlier build.
 
