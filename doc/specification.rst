@@ -36,15 +36,17 @@ computed exactly, then shifted right arithmetically (toward minus infinity) by t
 Size
 ----
 
-A partition synthesizes to 20,576 cells and the top's own logic to 12,226, so the cluster is about 94,500 cells at synthesis. The counts are synthesized cells, before spare cells, tap cells and the buffers that placement adds:
+In release 2.0 a partition synthesizes to 20,630 cells and the top's own logic to 12,061, so the cluster is about 94,600 cells at synthesis. The counts are synthesized cells, before spare cells, tap cells and the buffers that placement adds:
 
 ============================== ======== ================================================================
 Level                          Cells    Run
 ============================== ======== ================================================================
-partition, ``LANES`` = 4       20,576   part-signoff-6 (20,580 with 3,019 registers in part-place-1,
+partition, ``LANES`` = 4       20,630   release-5 (release 2.0)
+partition, frozen RTL          20,576   part-signoff-6 (20,580 with 3,019 registers in part-place-1,
                                         from which the outline is derived)
 partition, ``LANES`` = 3       15,451   synthesis with ``LANES`` = 3 (``make lanes3``)
-top's own logic                12,226   top-signoff-4
+top's own logic                12,061   release-5 (release 2.0)
+top's own logic, frozen RTL    12,226   top-signoff-4
 top's own logic, FIFO change   12,029   synthesis after the FIFO change (one clock gate per entry),
                                         2,990 um2 with the coefficient macros
 top's own logic, first         16,527   top-place-1, one clock gate for all FIFO storage
