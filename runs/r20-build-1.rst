@@ -70,7 +70,7 @@ spares one block a lane, no blockage       +23.8         +4.8 / +9.0        +5.6
 28 blocks, every eighth track              +25.7         +5.0 / +7.4        +5.1 / +2.7     120%, 1.7%                 0
 =========================================  ============  =================  ==============  =========================  =======
 
-Without the blockages, only 0 to 2 M3 and 15 to 33 M5 tracks stayed free over the band from 2.16 um below to 2.16 um above the mouths (y = 84.24 um). With every fourth track blocked, 75 M3 and 54 or 55 M5 tracks stay free at each mouth, and no signal wire uses a blocked track. The -27.8 ps at placement is on ``dump_q`` into the adder tree, away from every spare block. An earlier build of the kept setup, with the lowest grid row placed otherwise, read +36.1 ps there, so the figure is taken as placement scatter, and the tree's repair closes it. The spare blocks take 55.93 um2 (476 cells) against 60.5 um2 (424 cells) before, so the floorplan area falls from 4,309.2 to 4,304.6 um2 on the same netlist.
+Without the blockages, only 0 to 2 M3 and 15 to 33 M5 tracks stayed free over the band from 2.16 um below to 2.16 um above the mouths (y = 84.24 um). With every fourth track blocked, 75 M3 and 54 or 55 M5 tracks stay free at each mouth, and no signal wire uses a blocked track. The -27.8 ps at placement is on ``dump_q`` into the adder tree, away from every spare block. An earlier build of the kept setup, with the lowest grid row placed otherwise, read +36.1 ps there, so the figure is taken as placement scatter, and the tree's repair closes it. The spare blocks take 55.93 um2 (476 cells) against 60.5 um2 (424 cells) before, so the floorplan area falls from 4,309.2 to 4,304.6 um2 on the same netlist. Against release 1.1's floorplan area of 4,299.1 um2, release 2.0's 4,304.6 um2 is the spare plan's 4.6 um2 less and 10.1 um2 more for the folded rounding and saturation and the new clock gates, net of the 128 load enables of ``up_rdata`` that the read-out gate replaces. That leaves 46.5 um2 before the next row step.
 
 Not checked here
 ----------------
