@@ -12,6 +12,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # simulation: four-state runs in poppy, the sign-off bench in Verilator
 SIM_RUN = $(SIM) sim
+sim_param = -G$(1)=$(2)
 SIM_VERILATE = $(SIM) verilate
 
 # equivalence of a netlist with the RTL, scan held off
