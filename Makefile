@@ -11,9 +11,29 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-VT_LIST := LVT RVT
 
-corner_libs = $(foreach vt,$(VT_LIST), \
+# speed grade: 1228 for 1228.8 MHz, the default, or 1352 for 1351.68 MHz. Each grade has its own
+# build folders, constraints and sign-off configurations; the 1352 grade's layout may use SLVT cells,
+# which synthesis never maps to.
+GRADE ?= 1228
+ifeq ($(GRADE),1228)
+GS :=
+CLK_PERIOD_NS := 0.8138
+VT_LIST := LVT RVT
+else ifeq ($(GRADE),1352)
+GS := _1352
+CLK_PERIOD_NS := 0.7398
+VT_LIST := LVT RVT SLVT
+else
+$(error GRADE is 1228 or 1352)
+endif
+SYNTH_VT_LIST := LVT RVT
+VT_LEF := $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(VT_LIST))))
+
+# the thresholds of the layout, for fill that matches the implant of the cells beside it
+export CELL_VT := $(VT_LEF)
+
+corner_libs = $(foreach vt,$(or $(2),$(VT_LIST)), \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -21,8 +41,9 @@ corner_libs = $(foreach vt,$(VT_LIST), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export SC_LEF := $(foreach vt,$(VT_LEF),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export LIB_FILES := $(strip $(call corner_libs,SS))
+SYNTH_LIB_FILES := $(strip $(call corner_libs,SS,$(SYNTH_VT_LIST)))
 SLOW_LIB_FILES := $(LIB_FILES)
 FAST_LIB_FILES := $(strip $(call corner_libs,FF))
 TYPICAL_LIB_FILES := $(strip $(call corner_libs,TT))
@@ -33,6 +54,10 @@ export THREADS
 export NUM_CORES := $(THREADS)
 
 BUILD := build
+
+# the last whole sign-off run of each level of the grade
+PART_SIGNOFF ?= $(BUILD)/signoff/pvpu_part$(GS)
+TOP_SIGNOFF ?= $(BUILD)/signoff/pvpu_top$(GS)
 
 # a stage reruns when the content of its inputs changes, not their dates
 FORCE:
@@ -48,10 +73,10 @@ logged = > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 started = @echo "$(1) started $$(date +%T)"
 
 # partition
-PART := $(BUILD)/pvpu_part
+PART := $(BUILD)/pvpu_part$(GS)
 PART_RTL := $(addprefix rtl/,pvpu_pkg.sv pvpu_part.sv pvpu_part_rf.sv pvpu_rf_macro.sv pvpu_lane.sv \
   pvpu_cmac.sv pvpu_booth_csa.sv pvpu_scaler.sv pvpu_adder_tree.sv pvpu_clock_gate.sv)
-PART_SDC := $(wildcard flow/sdc/pvpu_part*.sdc)
+PART_SDC := flow/sdc/pvpu_grade_$(GRADE).sdc $(filter-out $(if $(GS),,%_1352.sdc),$(wildcard flow/sdc/pvpu_part*.sdc))
 PART_ENV = DESIGN_NAME=pvpu_part RESULTS_DIR=$(@D) REPORTS_DIR=$(@D)
 PART_CORNERS := ss ff tt
 LIBS_ss := $(SLOW_LIB_FILES)
@@ -72,7 +97,7 @@ $(PART)/synth/inputs.sha256: private STAGE_SETTINGS += $(PART_KEEP_MODULES)
 $(PART)/synth/pvpu_part.v: $(PART)/synth/inputs.sha256
 	$(call started,pvpu_part synthesis)
 	@rm -rf $(@D)/stages
-	@$(PART_ENV) VERILOG_FILES="$(PART_RTL)" SDC_FILE=flow/sdc/pvpu_part.sdc \
+	@$(PART_ENV) VERILOG_FILES="$(PART_RTL)" SDC_FILE=flow/sdc/pvpu_part$(GS).sdc LIB_FILES="$(SYNTH_LIB_FILES)" \
 	  SYNTH_KEEP_MODULES="$(PART_KEEP_MODULES)" DONT_USE_CELLS="$(DONT_USE_CELLS) SDF*" \
 	  $(SYNTH_RUN) $(call logged,$(@D)/synth.log)
 	@grep -h "^cells\|^area" $(@D)/synth_results.txt
@@ -82,7 +107,7 @@ FLOORPLAN_SCRIPTS := flow/part/settings.tcl flow/part/floorplan.tcl flow/part/pd
 $(PART)/floorplan/inputs.sha256: $(PART)/synth/pvpu_part.v $(FLOORPLAN_SCRIPTS) $(PART_SDC)
 $(PART)/floorplan/pvpu_part.odb: $(PART)/floorplan/inputs.sha256
 	$(call started,pvpu_part floorplan)
-	@$(PART_ENV) NETLIST=$(PART)/synth/pvpu_part.v SDC_FILE=flow/sdc/pvpu_part.sdc \
+	@$(PART_ENV) NETLIST=$(PART)/synth/pvpu_part.v SDC_FILE=flow/sdc/pvpu_part$(GS).sdc \
 	  $(PNR_RUN) flow/part/floorplan.tcl $(call logged,$(@D)/floorplan.log)
 	@grep -h "^core \|^macros \|^scan flip-flops" $(@D)/floorplan.log
 
@@ -91,7 +116,7 @@ PLACE_SCRIPTS := flow/part/settings.tcl flow/part/place.tcl flow/common/read_sdc
 $(PART)/place/inputs.sha256: $(PART)/floorplan/pvpu_part.odb $(PLACE_SCRIPTS) $(PART_SDC)
 $(PART)/place/pvpu_part.odb: $(PART)/place/inputs.sha256
 	$(call started,pvpu_part placement)
-	@$(PART_ENV) FLOORPLAN_DB=$(PART)/floorplan/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part.sdc \
+	@$(PART_ENV) FLOORPLAN_DB=$(PART)/floorplan/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part$(GS).sdc \
 	  $(PNR_RUN) flow/part/place.tcl $(call logged,$(@D)/place.log)
 	@DEF_FILE=$(@D)/pvpu_part.def IMAGE_FILE=$(@D)/pvpu_part.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/part/picture.tcl $(call logged,$(@D)/picture.log)
@@ -103,7 +128,7 @@ $(PART)/cts/inputs.sha256: $(PART)/place/pvpu_part.odb $(CTS_SCRIPTS) $(PART_SDC
 $(PART)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
 $(PART)/cts/pvpu_part.odb: $(PART)/cts/inputs.sha256
 	$(call started,pvpu_part clock tree)
-	@$(PART_ENV) PLACED_DB=$(PART)/place/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part.sdc \
+	@$(PART_ENV) PLACED_DB=$(PART)/place/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part$(GS).sdc \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  $(PNR_RUN) flow/part/cts.tcl $(call logged,$(@D)/cts.log)
 	@grep -h "^mean clock arrival\|^worst slack\|^tns\|^Design area" $(@D)/cts.log
@@ -114,7 +139,7 @@ $(PART)/route/inputs.sha256: $(PART)/cts/pvpu_part.odb $(ROUTE_SCRIPTS) $(PART_S
 $(PART)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
 $(PART)/route/pvpu_part.odb: $(PART)/route/inputs.sha256
 	$(call started,pvpu_part routing)
-	@$(PART_ENV) CTS_DB=$(PART)/cts/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part.sdc \
+	@$(PART_ENV) CTS_DB=$(PART)/cts/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part$(GS).sdc \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  $(PNR_RUN) flow/part/route.tcl $(call logged,$(@D)/route.log)
 	@grep -h "^worst slack\|^tns\|GRT-9011\|^router markers" $(@D)/route.log
@@ -143,13 +168,13 @@ $(FINAL)/timing_%.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
 $(FINAL)/timing_%.txt: $(FINAL)/timing_%.sha256
 	$(call started,pvpu_part timing $*)
 	@$(PART_ENV) MODE=$* FINAL_DB=$(FINAL)/pvpu_part.odb SPEF_FILE=$(FINAL)/pvpu_part.spef \
-	  SDC_FILE=flow/sdc/pvpu_part_$*.sdc SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  SDC_FILE=flow/sdc/pvpu_part_$*$(GS).sdc SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	  $(PNR_RUN) flow/part/report.tcl $(call logged,$(@D)/timing_$*.log)
 	@grep -h "^$* \|^tns" $(@D)/timing_$*.log | tee $@
 
 # GDS: the routed DEF with the kit's cell layouts; the register-file macro has none and stays a box
 PYTHON_EXE ?= python3
-CELL_GDS := $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS := $(foreach vt,$(VT_LEF),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(FINAL)/gds.sha256: $(FINAL)/pvpu_part.def scripts/merge_gds.py
 $(FINAL)/gds.sha256: private STAGE_SETTINGS += $(CELL_GDS)
 $(FINAL)/pvpu_part.gds: $(FINAL)/gds.sha256
@@ -170,7 +195,7 @@ $(FINAL)/pvpu_part.lef: $(FINAL)/views.sha256
 $(FINAL)/pvpu_part_%.lib: $(FINAL)/views.sha256
 	$(call started,pvpu_part timing view $*)
 	@$(PART_ENV) DB=$(FINAL)/pvpu_part.odb SPEF_FILE=$(FINAL)/pvpu_part.spef CORNER=$* LIB_FILES="$(LIBS_$*)" \
-	  SDC_FILE=flow/sdc/pvpu_part_views.sdc \
+	  SDC_FILE=flow/sdc/pvpu_part_views$(GS).sdc \
 	  $(PNR_RUN) flow/part/timing_model.tcl $(call logged,$(@D)/view_$*.log)
 
 $(FINAL)/pvpu_part.png: $(FINAL)/pvpu_part.def flow/part/picture.tcl
@@ -212,7 +237,7 @@ $(PART)/abstract/pvpu_part.lef: $(PART)/abstract/inputs.sha256
 $(PART)/abstract/pvpu_part_%.lib: $(PART)/abstract/inputs.sha256
 	$(call started,pvpu_part timing model $*)
 	@$(PART_ENV) DB=$(PART)/place/pvpu_part.odb CORNER=$* LIB_FILES="$(LIBS_$*)" \
-	  SDC_FILE=flow/sdc/pvpu_part_views.sdc \
+	  SDC_FILE=flow/sdc/pvpu_part_views$(GS).sdc \
 	  $(PNR_RUN) flow/part/timing_model.tcl $(call logged,$(@D)/model_$*.log)
 
 # the partition's part of CI: the flow through placement, equivalence, floorplan and scan targets

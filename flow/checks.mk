@@ -1,4 +1,4 @@
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(GS)
 
 # checks and checks-negative need the partition placed, checks-top the top as well
 checks: fourstate latency part-scan part-stats
@@ -14,10 +14,10 @@ CHECK_MODELS = $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard tb/models/*
 # four-state reset run of the top and of the partition alone, from an unknown start
 fourstate_top = python3 scripts/sim_check.py --name fourstate-top --log $(1) \
   --figure core_cycles_checked --figure apb_cycles_checked --figure result_words_checked --figure apb_reads_checked \
-  -- $(SIM_RUN) --top pvpu_top_fourstate_tb $(CHECK_RTL) $(CHECK_MODELS) tests/fourstate/pvpu_top_fourstate_tb.sv
+  -- $(SIM_RUN) --top pvpu_top_fourstate_tb $(call sim_param,CLK_PERIOD,$(CLK_PERIOD_NS)) $(CHECK_RTL) $(CHECK_MODELS) tests/fourstate/pvpu_top_fourstate_tb.sv
 fourstate_part = python3 scripts/sim_check.py --name fourstate-part --log $(1) \
   --figure window_cycles_checked --figure dump_cycles_checked --figure readout_cycles_checked \
-  -- $(SIM_RUN) --top pvpu_part_fourstate_tb $(PART_RTL) rtl/macros/fakeregfile_128x64.sv \
+  -- $(SIM_RUN) --top pvpu_part_fourstate_tb $(call sim_param,CLK_PERIOD,$(CLK_PERIOD_NS)) $(PART_RTL) rtl/macros/fakeregfile_128x64.sv \
   tb/models/ICGx1_ASAP7_75t_R.v tests/fourstate/pvpu_part_fourstate_tb.sv
 
 fourstate:
@@ -31,7 +31,7 @@ fourstate-negative:
 # operation and coefficient latency in every partition
 latency_run = python3 scripts/sim_check.py --name latency --log $(1) \
   $(foreach part,0 1 2 3,--figure op_edges_part$(part) --figure coef_edges_part$(part)) \
-  -- $(SIM_RUN) --top pvpu_latency_tb $(CHECK_RTL) $(CHECK_MODELS) tests/latency/pvpu_latency_tb.sv
+  -- $(SIM_RUN) --top pvpu_latency_tb $(call sim_param,CLK_PERIOD,$(CLK_PERIOD_NS)) $(CHECK_RTL) $(CHECK_MODELS) tests/latency/pvpu_latency_tb.sv
 
 latency:
 	$(call latency_run,$(CHECKS)/latency/latency.log)
@@ -60,7 +60,7 @@ part-scan-negative: $(PART)/place/pvpu_part.odb
 # the top's netlist, written from its placed database
 TOP_SCAN_NETLIST ?= $(CHECKS)/top_scan/pvpu_top.v
 
-$(CHECKS)/top_scan/pvpu_top.v: $(BUILD)/pvpu_top/place/pvpu_top.odb
+$(CHECKS)/top_scan/pvpu_top.v: $(TOP)/place/pvpu_top.odb
 	@mkdir -p $(@D)
 	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
 	@$(PNR_RUN) $(@D)/write_netlist.tcl $(call logged,$(@D)/write_netlist.log)
@@ -81,7 +81,7 @@ cell_stats = python3 scripts/cell_stats.py $(foreach level,$(1),--level $(level)
 part-stats: $(PART)/place/pvpu_part.odb
 	$(call cell_stats,pvpu_part=$(PART_STATS_DEF))
 
-stats: $(PART)/place/pvpu_part.odb $(BUILD)/pvpu_top/place/pvpu_top.odb
+stats: $(PART)/place/pvpu_part.odb $(TOP)/place/pvpu_top.odb
 	$(call cell_stats,pvpu_part=$(PART_STATS_DEF) pvpu_top=$(TOP_STATS_DEF), \
 	  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PART_ABSTRACT)/pvpu_part.lef)
 
@@ -115,19 +115,19 @@ top_floorplan = python3 scripts/check_top_floorplan.py --def $(1) \
   --lef $(PART_ABSTRACT)/pvpu_part.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
   --channel 10 12 --strip 11 12 --margin 2 --wrap-margin 8
 
-top-floorplan: $(BUILD)/pvpu_top/place/pvpu_top.odb
+top-floorplan: $(TOP)/place/pvpu_top.odb
 	$(call top_floorplan,$(TOP_FLOORPLAN_DEF))
 
-top-floorplan-negative: $(BUILD)/pvpu_top/place/pvpu_top.odb
+top-floorplan-negative: $(TOP)/place/pvpu_top.odb
 	python3 tests/negative.py wide-channel --source $(TOP_FLOORPLAN_DEF) --out $(CHECKS)/negative/top_floorplan \
 	  -- $(call top_floorplan,$(TOP_FLOORPLAN_DEF))
 
 # static drop of each level against its share and of both together against 3% per rail, from the
 # reports of the last whole sign-off runs of the partition and the top
-PART_REPORT ?= $(BUILD)/signoff/pvpu_part/report.json
-TOP_REPORT ?= $(BUILD)/signoff/pvpu_top/report.json
-ir_split = python3 scripts/ir_split.py --level $(1) signoff/pvpu_part.limits.toml \
-  --level $(2) signoff/pvpu_top.limits.toml --total 3.0
+PART_REPORT ?= $(PART_SIGNOFF)/report.json
+TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
+ir_split = python3 scripts/ir_split.py --level $(1) signoff/pvpu_part$(GS).limits.toml \
+  --level $(2) signoff/pvpu_top$(GS).limits.toml --total 3.0
 
 ir-split:
 	$(call ir_split,$(PART_REPORT),$(TOP_REPORT))
@@ -138,9 +138,7 @@ ir-split-negative:
 
 # power by unit, clock gating and activity of both levels, and the partition's power density, from
 # the last whole sign-off runs of the partition and the top
-POWER_REPORT := $(BUILD)/power
-PART_SIGNOFF ?= $(BUILD)/signoff/pvpu_part
-TOP_SIGNOFF ?= $(BUILD)/signoff/pvpu_top
+POWER_REPORT := $(BUILD)/power$(GS)
 
 power-report:
 	@mkdir -p $(POWER_REPORT)
@@ -162,11 +160,11 @@ power-report:
 # power plus four times the partition's whole-run figure (scripts/power_whole.py).
 $(POWER_REPORT)/%_whole.toml: signoff/%.toml
 	@mkdir -p $(@D)
-	@python3 scripts/power_whole.py config $< > $@
+	@python3 scripts/power_whole.py config $< --limits-dir $(@D) > $@
 
-power-whole: $(POWER_REPORT)/pvpu_part_whole.toml $(POWER_REPORT)/pvpu_top_whole.toml
-	$(SIGNOFF) run $(POWER_REPORT)/pvpu_part_whole.toml --only power -j $(THREADS) --out $(POWER_REPORT)/part_whole
-	$(SIGNOFF) run $(POWER_REPORT)/pvpu_top_whole.toml --only power -j $(THREADS) --out $(POWER_REPORT)/top_whole
+power-whole: $(POWER_REPORT)/pvpu_part$(GS)_whole.toml $(POWER_REPORT)/pvpu_top$(GS)_whole.toml
+	$(SIGNOFF) run $(POWER_REPORT)/pvpu_part$(GS)_whole.toml --only power -j $(THREADS) --out $(POWER_REPORT)/part_whole
+	$(SIGNOFF) run $(POWER_REPORT)/pvpu_top$(GS)_whole.toml --only power -j $(THREADS) --out $(POWER_REPORT)/top_whole
 	python3 scripts/power_whole.py total $(POWER_REPORT)/part_whole/report.json $(POWER_REPORT)/top_whole/report.json \
 	  | tee $(POWER_REPORT)/whole.txt
 .PHONY: power-whole

@@ -1,9 +1,13 @@
 # continuous integration
-CI := $(BUILD)/ci
+CI := $(BUILD)/ci$(GS)
 SIGNOFF := signoff
 
-ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks abstract-negative
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks
+ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks abstract-negative ci-1352
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks ci-1352
+
+# the 1351.68 MHz grade: its bench at its own clock, and its partition's flow through placement
+ci-1352:
+	$(MAKE) GRADE=1352 ci-bench ci-part ci-early
 
 ci-model:
 	python3 model/pvpu_model.py --self-test > /dev/null
@@ -13,14 +17,14 @@ ci-model:
 	diff -rq tests/cases $(CI)/cases
 
 ci-bench:
-	$(SIGNOFF) run signoff/pvpu_part.toml --only lock,design,bench --out $(CI)/part-bench
-	$(SIGNOFF) run signoff/pvpu_top.toml --only lock,design,bench,coverage --out $(CI)/top-bench
+	$(SIGNOFF) run signoff/pvpu_part$(GS).toml --only lock,design,bench --out $(CI)/part-bench
+	$(SIGNOFF) run signoff/pvpu_top$(GS).toml --only lock,design,bench,coverage --out $(CI)/top-bench
 
 ci-mutants:
 	$(SIGNOFF) run signoff/pvpu_top.toml --only mutants --out $(CI)/top-mutants
 
 ci-early: part-place part-abstract top-synth
-	$(SIGNOFF) run signoff/pvpu_part.toml --early $(PART)/place/pvpu_part.def --out $(CI)/part-early
-	$(SIGNOFF) run signoff/pvpu_top.toml --early $(TOP)/synth/pvpu_top.v -D part_views=$(PART)/abstract -D part_lef=$(PART)/abstract/pvpu_part.lef --out $(CI)/top-early
+	$(SIGNOFF) run signoff/pvpu_part$(GS).toml --early $(PART)/place/pvpu_part.def --out $(CI)/part-early
+	$(SIGNOFF) run signoff/pvpu_top$(GS).toml --early $(TOP)/synth/pvpu_top.v -D part_views=$(PART)/abstract -D part_lef=$(PART)/abstract/pvpu_part.lef --out $(CI)/top-early
 
 ci-checks: checks checks-negative

@@ -1,20 +1,22 @@
-# the hand-off to chip integration. The final folders of the top and of the partition are read, never
-# rebuilt: their files are named in the recipes and hashed into the stamp, and are no prerequisites
-# here. The design handed off is release 2.0, the base layout of both levels.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP ?= $(BUILD)/pvpu_top/final
+# the hand-off to chip integration, each grade in a folder of its own. The final folders of the top
+# and of the partition are read, never rebuilt: their files are named in the recipes and hashed into
+# the stamp, and are no prerequisites here.
+HANDOFF := $(BUILD)/handoff$(GS)
+HANDOFF_TOP ?= $(TOP)/final
 HANDOFF_PART ?= $(PART)/final
 HANDOFF_TOP_RUN ?= make-signoff
 HANDOFF_PART_RUN ?= make-signoff
-HANDOFF_ABOUT := release 2.0, the base layout with the rounding and saturation of release 1.1 and the power recovery
+HANDOFF_ABOUT_1228 := release 2.0, 1228.8 MHz, the base layout with the rounding and saturation of release 1.1 and the power recovery
+HANDOFF_ABOUT_1352 := release 3.0, the 1351.68 MHz grade of release 2.0's design
+HANDOFF_ABOUT := $(HANDOFF_ABOUT_$(GRADE))
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
 HANDOFF_TOP_INPUTS = $(addprefix $(HANDOFF_TOP)/pvpu_top.,odb def v spef gds)
 HANDOFF_PART_INPUTS = $(addprefix $(HANDOFF_PART)/,pvpu_part.lef pvpu_part.gds \
   $(foreach corner,$(HANDOFF_CORNERS),pvpu_part_$(corner).lib))
-HANDOFF_SCRIPTS := flow/top/abstract.tcl flow/top/abstract_obstruction.py flow/top/views.tcl flow/top/check_views.py flow/common/read_sdc.tcl \
-  flow/sdc/pvpu_top_views.sdc flow/sdc/pvpu_top_func.sdc flow/sdc/pvpu_top_shift.sdc flow/sdc/pvpu_top_common.sdc
+HANDOFF_SCRIPTS = flow/top/abstract.tcl flow/top/abstract_obstruction.py flow/top/views.tcl flow/top/check_views.py flow/common/read_sdc.tcl \
+  $(TOP_SDC) flow/sdc/pvpu_top_views.sdc $(if $(GS),flow/sdc/pvpu_top_views$(GS).sdc)
 HANDOFF_MACRO_LIB := $(LIB_DIR)/fakeram7_256x32.lib
 
 HANDOFF_TOP_VIEWS := pvpu_top.lef $(foreach corner,$(HANDOFF_CORNERS),pvpu_top_$(corner).lib) \
@@ -26,9 +28,12 @@ HANDOFF_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_PART_COPIE
 handoff: $(HANDOFF)/MANIFEST $(HANDOFF)/check.txt $(HANDOFF)/abstract.txt
 .PHONY: handoff handoff-negative abstract-negative
 
-# a missing input stops the hand-off
+# A missing input stops the hand-off. Release 2.0 is handed off from this checkout only while its
+# final DEFs equal those of release-5, the clean build of its commit e3cd241, byte for byte.
 $(HANDOFF)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
+	@$(if $(GS),true,sha256sum --quiet -c doc/abstract/release_2.0_defs.sha256) \
+	  || { echo "handoff: the final DEFs differ from release 2.0's: write its hand-off from a clone of e3cd241"; exit 1; }
 	@for file in $(HANDOFF_TOP_INPUTS) $(HANDOFF_PART_INPUTS) $(HANDOFF_MACRO_LIB) $(HANDOFF_SCRIPTS); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	@{ sha256sum $(HANDOFF_TOP_INPUTS) $(HANDOFF_PART_INPUTS) $(HANDOFF_MACRO_LIB) $(HANDOFF_SCRIPTS); \
@@ -53,7 +58,7 @@ $(HANDOFF)/pvpu_top_%.lib: $(HANDOFF)/inputs.sha256
 	$(call started,pvpu_top timing model $*)
 	@CORNER=$* LIB_FILES="$(LIBS_$*)" MACRO_LIBS="$(HANDOFF_MACRO_LIB) $(HANDOFF_PART)/pvpu_part_$*.lib" \
 	  FINAL_ODB=$(HANDOFF_TOP)/pvpu_top.odb SPEF_FILE=$(HANDOFF_TOP)/pvpu_top.spef \
-	  SDC_FILE=flow/sdc/pvpu_top_views.sdc MODEL_FILE=$@ \
+	  SDC_FILE=flow/sdc/pvpu_top_views$(GS).sdc MODEL_FILE=$@ \
 	  $(PNR_RUN) flow/top/views.tcl $(call logged,$(@D)/model_$*.log)
 
 # the sign-off constraints of each mode, written out whole with the port budgets' reference pins of
@@ -62,7 +67,7 @@ $(HANDOFF)/pvpu_top_func.sdc $(HANDOFF)/pvpu_top_shift.sdc: $(HANDOFF)/pvpu_top_
 	$(call started,pvpu_top constraints $*)
 	@CORNER=ss LIB_FILES="$(LIBS_ss)" MACRO_LIBS="$(HANDOFF_MACRO_LIB) $(HANDOFF_PART)/pvpu_part_ss.lib" \
 	  FINAL_ODB=$(HANDOFF_TOP)/pvpu_top.odb SPEF_FILE=$(HANDOFF_TOP)/pvpu_top.spef \
-	  SDC_FILE=flow/sdc/pvpu_top_$*.sdc CONSTRAINTS_FILE=$@ \
+	  SDC_FILE=flow/sdc/pvpu_top_$*$(GS).sdc CONSTRAINTS_FILE=$@ \
 	  $(PNR_RUN) flow/top/views.tcl $(call logged,$(@D)/constraints_$*.log)
 
 # the views against the top's outline and ports, and as the tool loads them
@@ -75,8 +80,10 @@ $(HANDOFF)/check.txt: $(addprefix $(HANDOFF)/,pvpu_top.v pvpu_top.lef $(foreach 
 	@cat $@
 
 # each file with its checksum, the run that it comes from and its source
-$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(PART_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
 	@{ echo "# design: $(HANDOFF_ABOUT)"; \
+	  for report in $(PART_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json; do \
+	    python3 scripts/signoff_state.py $$report || exit 1; done; \
 	  printf '%-64s  %-36s  %-16s  %s\n' sha256 file run source; \
 	  for file in $(HANDOFF_TOP_COPIES); do \
 	    printf '%-64s  %-36s  %-16s  %s\n' $$(sha256sum < $(@D)/$$file | cut -d' ' -f1) $$file \

@@ -1,14 +1,14 @@
 # top level: synthesis with the partition as a box, then floorplan, power grid and placement on
 # the partition's abstract
-TOP := $(BUILD)/pvpu_top
+TOP := $(BUILD)/pvpu_top$(GS)
 TOP_RTL := rtl/pvpu_pkg.sv $(filter-out rtl/pvpu_pkg.sv,$(sort $(wildcard rtl/pvpu_*.sv)))
-TOP_SDC := $(filter-out %_views.sdc,$(wildcard flow/sdc/pvpu_top*.sdc))
+TOP_SDC := flow/sdc/pvpu_grade_$(GRADE).sdc $(filter-out %_views.sdc %_views_1352.sdc $(if $(GS),,%_1352.sdc),$(wildcard flow/sdc/pvpu_top*.sdc))
 PART_ABSTRACT ?= $(PART)/final
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PART_ABSTRACT)/pvpu_part.lef
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_ss.lib
 # the partition's abstract as the top's drop analysis reads it, with its supply pins at the landings
 TOP_PART_LEF := $(TOP)/pdn/pvpu_part.lef
-TOP_ENV = DESIGN_NAME=pvpu_top RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) SDC_FILE=flow/sdc/pvpu_top.sdc
+TOP_ENV = DESIGN_NAME=pvpu_top RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) SDC_FILE=flow/sdc/pvpu_top$(GS).sdc
 TOP_PNR_ENV = $(TOP_ENV) ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" ADDITIONAL_LIBS="$(TOP_MACRO_LIBS)"
 
 top-synth: $(TOP)/synth/pvpu_top.v
@@ -20,7 +20,7 @@ top-place: $(TOP)/place/pvpu_top.odb $(TOP)/place/pvpu_top.png
 $(TOP)/synth/inputs.sha256: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 $(TOP)/synth/pvpu_top.v: $(TOP)/synth/inputs.sha256
 	rm -rf $(@D)/stages
-	$(TOP_ENV) VERILOG_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=pvpu_part \
+	$(TOP_ENV) VERILOG_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=pvpu_part LIB_FILES="$(SYNTH_LIB_FILES)" \
 	  ADDITIONAL_LIBS="$(LIB_DIR)/fakeram7_256x32.lib" DONT_USE_CELLS="$(DONT_USE_CELLS) SDF*" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@tail -3 $(@D)/synth.log
@@ -104,6 +104,7 @@ $(TOP_FINAL)/summary_%.txt: $(TOP_FINAL)/pvpu_top.spef $(TOP_SDC) $(PART_ABSTRAC
   flow/common/edge_slack.tcl
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	  DESIGN_NAME=pvpu_top REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner LIB_FILES="$(LIBS_$(word 2,$(subst _, ,$*)))" \
+	  SDC_FILE=flow/sdc/pvpu_top_$$mode$(GS).sdc \
 	  ADDITIONAL_LIBS="$(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_$$corner.lib" \
 	  FINAL_ODB=$(TOP_FINAL)/pvpu_top.odb SPEF_FILE=$(TOP_FINAL)/pvpu_top.spef \
 	  $(PNR_RUN) flow/top/timing.tcl $(call logged,$(@D)/timing_$*.log)
@@ -127,7 +128,7 @@ $(TOP_FINAL)/pvpu_top.gds: $(TOP_FINAL)/pvpu_top.spef $(PART_FINAL)/pvpu_part.gd
 	$(call started,pvpu_top layout merge)
 	@KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$(TOP_FINAL)/pvpu_top.def \
 	  ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" BLACK_BOXES=fakeram7_256x32 GDS_OUT=$@ \
-	  GDS_FILES="$(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART_FINAL)/pvpu_part.gds" \
+	  GDS_FILES="$(foreach vt,$(filter-out L,$(VT_LEF)) L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART_FINAL)/pvpu_part.gds" \
 	  $(PYTHON_EXE) flow/top/merge_gds.py $(call logged,$(@D)/merge_gds.log)
 	@grep "^merge:" $(@D)/merge_gds.log
 
@@ -141,7 +142,7 @@ signoff/pvpu_part_sources.toml: $(TOP)/pdn/pvpu_top.odb flow/top/landings.tcl
 	@grep "^landings:" $(TOP)/pdn/landings.log
 
 # flat timing of both levels from their final netlists and extracted parasitics
-FLAT := $(BUILD)/flat
+FLAT := $(BUILD)/flat$(GS)
 flat-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,ss ff,$(FLAT)/flat_$(mode)_$(corner).pass))
 	@cat $(^:.pass=.txt)
 .PHONY: flat-timing flat-timing-check
@@ -160,23 +161,26 @@ $(FLAT)/flat_%.pass: $(FLAT)/pvpu_part.spef $(TOP_FINAL)/pvpu_top.spef $(PART_FI
   flow/top/flat_timing.tcl flow/top/clock_report.tcl flow/common/edge_slack.tcl
 	$(call started,flat timing $*)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	  REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner SDC_FILE=flow/sdc/pvpu_top_$$mode.sdc \
+	  REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner SDC_FILE=flow/sdc/pvpu_top_$$mode$(GS).sdc \
 	  LIB_FILES="$(call FLAT_LIBS,$(word 2,$(subst _, ,$*)))" $(FLAT_INPUTS) \
 	  $(PNR_RUN) flow/top/flat_timing.tcl $(call logged,$(@D)/flat_$*.log)
 	@grep -h "^result" $(@D)/flat_$*.txt > $@
 
-# the same check on a copy of the functional constraints with the core period cut to 700 ps must
+# the same check with the grade's core period cut by 14% (813.8 to 699.9 ps, 739.8 to 636.2 ps) must
 # fail, or the flat timing proves nothing
+CUT_SHARE := 0.86
 flat-timing-check: $(FLAT)/pvpu_part.spef $(TOP_FINAL)/pvpu_top.spef $(PART_FINAL)/pvpu_part.v
 	@rm -rf $(FLAT)/cut && mkdir -p $(FLAT)/cut
-	@sed 's/-period 813.8 /-period 700.0 /' flow/sdc/pvpu_top_func.sdc > $(FLAT)/cut/pvpu_top_func.sdc
-	@grep -q -- "-period 700.0 " $(FLAT)/cut/pvpu_top_func.sdc
+	@{ cat flow/sdc/pvpu_grade_$(GRADE).sdc; echo 'set clk_period [expr {$(CUT_SHARE) * $$clk_period}]'; } \
+	  > $(FLAT)/cut/pvpu_grade_cut.sdc
+	@printf 'set grade_file %s\nsource flow/sdc/pvpu_top_func.sdc\n' $(FLAT)/cut/pvpu_grade_cut.sdc \
+	  > $(FLAT)/cut/pvpu_top_func.sdc
 	@if REPORTS_DIR=$(FLAT)/cut MODE=func CORNER=ss SDC_FILE=$(FLAT)/cut/pvpu_top_func.sdc \
 	  LIB_FILES="$(call FLAT_LIBS,ss)" $(FLAT_INPUTS) \
 	  $(PNR_RUN) flow/top/flat_timing.tcl > $(FLAT)/cut/flat.log 2>&1; then \
-	  echo "flat timing passed with a 700 ps core period"; exit 1; fi
+	  echo "flat timing passed with the core period cut by 14%"; exit 1; fi
 	@grep -q "^result: negative slack" $(FLAT)/cut/flat_func_ss.txt
-	@echo "flat timing fails as it should on a 700 ps core period:"; grep "^overall" $(FLAT)/cut/flat_func_ss.txt
+	@echo "flat timing fails as it should with the core period cut by 14%:"; grep "^overall" $(FLAT)/cut/flat_func_ss.txt
 
 # picture of the routed top
 top-picture: $(TOP_FINAL)/pvpu_top.png
@@ -191,14 +195,14 @@ runs/pvpu_top_routed.png: $(TOP_FINAL)/pvpu_top.png
 	convert $< -resize 640x -colors 64 PNG8:$@
 
 # the flow's hold at FF against sign-off's at the 50 worst endpoints of the last whole sign-off run
-HOLD_GAP := $(BUILD)/hold_gap
+HOLD_GAP := $(BUILD)/hold_gap$(GS)
 hold-gap:
 	@mkdir -p $(HOLD_GAP)
-	python3 scripts/hold_gap.py endpoints --sta $(BUILD)/signoff/pvpu_top/timing/func/FF/sta.tsv > $(HOLD_GAP)/endpoints.txt
+	python3 scripts/hold_gap.py endpoints --sta $(TOP_SIGNOFF)/timing/func/FF/sta.tsv > $(HOLD_GAP)/endpoints.txt
 	$(TOP_CORNER_ENV) LIB_FILES="$(FAST_LIB_FILES)" ADDITIONAL_LIBS="$(TOP_FAST_LIBS)" \
 	  FINAL_ODB=$(TOP_FINAL)/pvpu_top.odb SPEF_FILE=$(TOP_FINAL)/pvpu_top.spef \
-	  ENDPOINTS_FILE=$(HOLD_GAP)/endpoints.txt GAP_FILE=$(HOLD_GAP)/flow.tsv \
+	  ENDPOINTS_FILE=$(HOLD_GAP)/endpoints.txt GAP_FILE=$(HOLD_GAP)/flow.tsv SDC_FILE=flow/sdc/pvpu_top_func$(GS).sdc \
 	  $(PNR_RUN) flow/top/hold_gap.tcl $(call logged,$(HOLD_GAP)/hold_gap.log)
-	python3 scripts/hold_gap.py compare --sta $(BUILD)/signoff/pvpu_top/timing/func/FF/sta.tsv \
+	python3 scripts/hold_gap.py compare --sta $(TOP_SIGNOFF)/timing/func/FF/sta.tsv \
 	  --flow $(HOLD_GAP)/flow.tsv | tee $(HOLD_GAP)/hold_gap.txt
 .PHONY: hold-gap

@@ -41,11 +41,22 @@ report_tns -digits 1
 
 # The detailed router starts at M2 as well. Given M1, it drew wires over the cells' own M1 pins,
 # which broke the V0 and M1 rules of the kit's deck and left markers at the pin channels.
+proc router_markers {file} {
+  set report [open $file]
+  set count [regexp -all -line {^violation type} [read $report]]
+  close $report
+  return $count
+}
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $route_layer_top
+
+# The router stops after a few rounds that gain nothing. A second call starts from its wires and
+# cleared the 330 markers at the pin channels' mouths that the 1351.68 MHz grade's first call left.
+if {[router_markers $reports/route_drc.rpt] > 0} {
+  puts "router markers [router_markers $reports/route_drc.rpt] after the first call"
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $route_layer_top
+}
 check_placement -verbose
-set drc_report [open $reports/route_drc.rpt]
-puts "router markers [regexp -all -line {^violation type} [read $drc_report]]"
-close $drc_report
+puts "router markers [router_markers $reports/route_drc.rpt]"
 
 write_db $results/$design.odb
 write_def $results/$design.def

@@ -21,7 +21,7 @@ set hold_margin 10
 
 # finish: fill of both thresholds, since the filler must match the implant of the cells beside it
 set fill_cells {}
-foreach vt {L R} {
+foreach vt $::env(CELL_VT) {
   foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${kind}_ASAP7_75t_$vt
   }

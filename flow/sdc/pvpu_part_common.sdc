@@ -29,18 +29,19 @@ if {$port_budgets eq "shift"} {
   set_output_delay {*}$outside -max $share [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
-  # broadcast and read-out ports meet a strip register outside, which takes 500 ps of the cycle
-  set_input_delay {*}$outside -max 500 $strip_inputs
+  # broadcast and read-out ports meet a strip register outside, which takes the grade's share of
+  # the cycle
+  set_input_delay {*}$outside -max $part_strip_delay $strip_inputs
   set_input_delay {*}$outside -min 0 $strip_inputs
-  set_output_delay {*}$outside -max 500 $strip_outputs
+  set_output_delay {*}$outside -max $part_strip_delay $strip_outputs
   set_output_delay {*}$outside -min 0 $strip_outputs
 
-  # Window link: 430 ps from clk to win_out, 210 ps from win_in to the window registers. The minimum
-  # delays are 0, since hold across the link hangs on the skew between two partitions and is judged
+  # Window link: the grade's shares from clk to win_out and from win_in to the window registers. The
+  # minimum delays are 0, since hold across the link hangs on the skew between two partitions and is judged
   # in the flat timing of the link.
-  set_output_delay {*}$outside -max 358.8 [get_ports {win_out[*]}]
+  set_output_delay {*}$outside -max $part_win_out_delay [get_ports {win_out[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {win_out[*]}]
-  set_input_delay {*}$outside -max 578.8 [get_ports {win_in[*]}]
+  set_input_delay {*}$outside -max $part_win_in_delay [get_ports {win_in[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {win_in[*]}]
 
   set share [expr {0.4 * $period}]

@@ -1,6 +1,10 @@
 set_units -time ps -capacitance fF
 
-set period 813.8
+# the grade's clock and budgets: the 1228.8 MHz grade unless a grade's wrapper named another
+if {![info exists grade_file]} { set grade_file flow/sdc/pvpu_grade_1228.sdc }
+source $grade_file
+
+set period $clk_period
 create_clock -name clk -period $period [get_ports clk]
 
 # scan is off in functional mode

@@ -64,7 +64,7 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[8]}]
 # clock domain crossings
 # clk and pclk are asynchronous. every crossing ends in a two-flop synchronizer or in a payload
 # held under a synchronized handshake, so its delay is bounded to one core period and hold is not checked
-set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 813.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

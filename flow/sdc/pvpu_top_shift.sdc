@@ -1,5 +1,9 @@
 set_units -time ps -capacitance fF
 
+# the grade's clock and budgets: the 1228.8 MHz grade unless a grade's wrapper named another
+if {![info exists grade_file]} { set grade_file flow/sdc/pvpu_grade_1228.sdc }
+source $grade_file
+
 # clocks
 create_clock -name clk -period 10000.0 [get_ports clk]
 create_clock -name pclk -period 10000.0 [get_ports pclk]
@@ -16,6 +20,9 @@ set res_delay 4000.0
 set apb_delay 4000.0
 set clk_scan_delay 4000.0
 set pclk_scan_delay 4000.0
+
+# crossings stay bounded to one functional core period
+set crossing_delay $clk_period
 
 source flow/sdc/pvpu_top_common.sdc
 

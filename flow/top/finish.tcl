@@ -9,7 +9,7 @@ report_design_area
 # every gap in the rows is filled, decap first, in both thresholds, since a filler must match the
 # implant of the cells beside it; the empty rows of the upper quadrant take most of it
 set fill_cells {}
-foreach vt {L R} {
+foreach vt $::env(CELL_VT) {
   foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${kind}_ASAP7_75t_$vt
   }

@@ -150,6 +150,10 @@ puts $report [format "clock spread of the partitions' means %.1f ps" \
 
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/flat_${mode}_${corner}_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/flat_${mode}_${corner}_hold.txt
+
+# the worst path to each of the 5,000 worst endpoints, for scripts/timing_classes.py
+report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -format summary -digits 1 \
+  > $reports/flat_${mode}_${corner}_endpoints.txt
 puts $report [expr {$negative ? "result: negative slack" : "result: met"}]
 close $report
 if {$negative} {

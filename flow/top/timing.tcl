@@ -9,7 +9,6 @@ foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(FINAL_ODB)
 read_spef $::env(SPEF_FILE)
-set ::env(SDC_FILE) flow/sdc/pvpu_top_$mode.sdc
 source flow/common/read_sdc.tcl
 set_propagated_clock [all_clocks]
 report_worst_slack -max > /dev/null

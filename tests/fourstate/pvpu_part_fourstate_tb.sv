@@ -3,7 +3,7 @@
 module pvpu_part_fourstate_tb;
   import pvpu_pkg::*;
 
-  localparam real CLK_PERIOD = 0.8138;
+  parameter real CLK_PERIOD = 0.8138;
   localparam real RUN_LIMIT_NS = 20000.0;
   localparam int ERROR_LIMIT = 10;
 

@@ -3,7 +3,7 @@
 module pvpu_top_fourstate_tb;
   import pvpu_pkg::*;
 
-  localparam real CLK_PERIOD = 0.8138;
+  parameter real CLK_PERIOD = 0.8138;
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_PHASE = 1.37;
 

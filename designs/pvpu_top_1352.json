@@ -1,0 +1,104 @@
+{
+  "top": "pvpu_top",
+  "files": [
+    "rtl/pvpu_pkg.sv",
+    "rtl/pvpu_clock_gate.sv",
+    "rtl/pvpu_rf_macro.sv",
+    "rtl/pvpu_part_rf.sv",
+    "rtl/pvpu_booth_csa.sv",
+    "rtl/pvpu_cmac.sv",
+    "rtl/pvpu_scaler.sv",
+    "rtl/pvpu_lane.sv",
+    "rtl/pvpu_adder_tree.sv",
+    "rtl/pvpu_part.sv",
+    "rtl/pvpu_sync.sv",
+    "rtl/pvpu_reset_sync.sv",
+    "rtl/pvpu_fifo.sv",
+    "rtl/pvpu_coef_macro.sv",
+    "rtl/pvpu_coef_store.sv",
+    "rtl/pvpu_op_decode.sv",
+    "rtl/pvpu_sequencer.sv",
+    "rtl/pvpu_strip.sv",
+    "rtl/pvpu_win_wrap.sv",
+    "rtl/pvpu_reduce.sv",
+    "rtl/pvpu_handshake_apb.sv",
+    "rtl/pvpu_handshake_core.sv",
+    "rtl/pvpu_apb.sv",
+    "rtl/pvpu_core_regs.sv",
+    "rtl/pvpu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7398,
+      "target_ns": 0.7398
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pvpu_tb",
+    "files": [
+      "tb/pvpu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=backpressure",
+      "+test=coef_swap",
+      "+test=mixed_scale",
+      "+test=short_blocks",
+      "+test=lane_mask",
+      "+test=back_to_back",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pvpu_model.py",
+  "macros": [
+    "pvpu_part",
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "flow/sdc/pvpu_top_func_1352.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_output",
+    "claimed": 10.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A New Scalable DSP Architecture for System on Chip (SoC) Domains"
+    ]
+  }
+}

@@ -1,0 +1,10 @@
+# The 1228.8 MHz grade: the core clock and the partition's port budgets, in ps. Every functional
+# constraint of both levels reads its clock from here; the default grade when no other is named.
+set clk_period 813.8
+
+# partition ports, outside shares from the mean clock arrival: the strip registers take 500 ps of
+# the broadcast and read-out paths, and the window link leaves 430 ps from clk to win_out and 210 ps
+# from win_in to the window registers, after the setup uncertainty
+set part_strip_delay 500
+set part_win_out_delay 358.8
+set part_win_in_delay 578.8

@@ -1,0 +1,10 @@
+# The 1351.68 MHz grade: the core clock and the partition's port budgets, in ps, read through the
+# grade's wrappers (flow/sdc/*_1352.sdc)
+set clk_period 739.8
+
+# partition ports, outside shares from the mean clock arrival. The strips' side of the broadcast and
+# read-out paths took at most 300 ps of release 2.0's layout and the link's other partition about
+# 200 ps, while win_wrap needs 490 ps to reach u_part0 (r30-gap-1), so the shares move inside.
+set part_strip_delay 440
+set part_win_out_delay 300
+set part_win_in_delay 500
