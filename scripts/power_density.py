@@ -169,8 +169,11 @@ def main():
               file=sys.stderr)
         return 1
     title = args.title or os.path.basename(args.def_path)
-    caption = [f"{total:.2f} mW in {geometry[2]:.2f} x {geometry[3]:.2f} um bins",
-               f"macros with their fixed figure, {clipped} bins above the scale"]
+    caption = [f"{total:.2f} mW in {geometry[2]:.2f} x {geometry[3]:.2f} um bins, {clipped} bins above the scale"]
+    fixed = sorted({MACRO_MW.get(cell, 0.0) for _, cell, *_ in rows if library[cell]["class"] == "BLOCK"})
+    if fixed:
+        figures = " or ".join(f"{value:.1f}" for value in fixed)
+        caption.append(f"macro labels are fixed {figures} mW plus pin and leakage power")
     draw(args.png, density, macros, geometry, args.scale, title, caption)
     print(f"power_density: {args.png}: {total:.3f} mW, peak {max(values):.0f} mW/mm2, "
           f"{clipped} of {len(values)} bins above {args.scale:g}")
