@@ -1,5 +1,10 @@
 set report_file $::env(REPORT_FILE)
 
+# warnings that the make include lets pass, named TOOL-NUMBER
+foreach message $::env(QUIET_MESSAGES) {
+  suppress_message {*}[split $message -]
+}
+
 # libraries and layout
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -86,12 +91,48 @@ foreach group $groups {
   }
 }
 
-# The specification takes 2.0 mW for each register-file macro on top of its Liberty power, as
-# sign-off does, so that figure is added beside the Liberty totals.
-set macro_master fakeregfile_128x64
-set macro_mw 2.0
-set macros [llength [get_cells -quiet -filter "ref_name == $macro_master" *]]
-set added [expr {$macros * $macro_mw}]
+# A hardened block counts by its own estimate. Its timing model has no power data, but the nets
+# that it drives give it switching power here, which sign-off leaves out as well, so it is taken out.
+set blocks {}
+foreach master $::env(BLOCKS) {
+  set instances [get_cells -quiet -filter "ref_name == $master" *]
+  if {[llength $instances] == 0} {
+    error "power: no instance of the block $master"
+  }
+  with_output_to_variable json {
+    report_power -instances $instances -format json -digits 6
+  }
+  foreach kind $kinds {
+    set taken($master,$kind) 0.0
+    set found 0
+    foreach {match watts} [regexp -all -inline "\"$kind\":\\s*(\[-+0-9.eE\]+)" $json] {
+      set taken($master,$kind) [expr {$taken($master,$kind) + $watts * 1e3}]
+      incr found
+    }
+    if {$found != [llength $instances]} {
+      error "power: $kind power of $found of the [llength $instances] instances of $master in report_power"
+    }
+  }
+  foreach group {Macro Total} {
+    foreach kind $kinds {
+      set power($group,$kind) [expr {$power($group,$kind) - $taken($master,$kind)}]
+    }
+  }
+  lappend blocks $master [llength $instances]
+}
+
+# The specification's fixed figure for each macro, which sign-off adds to its Liberty power, is
+# added beside the Liberty totals.
+set added 0.0
+set macro_rows {}
+foreach {master macro_mw} $::env(MACRO_MW) {
+  set macros [llength [get_cells -quiet -filter "ref_name == $master" *]]
+  if {$macros == 0} {
+    error "power: no instance of $master, which has a fixed figure"
+  }
+  set added [expr {$added + $macros * $macro_mw}]
+  lappend macro_rows "macro, $macros x $master at $macro_mw mW" [expr {$macros * $macro_mw}]
+}
 
 set out [open $report_file w]
 puts $out [format "power in mW over %.1f ns of activity, %s clocks, %s parasitics" \
@@ -109,11 +150,32 @@ foreach group $groups {
   puts $out [format "%-15s %9s %9s %9s %9s" {*}$row]
 }
 puts $out ""
-puts $out [format "%-40s %9.3f mW" "macro, $macros x $macro_master at $macro_mw mW" $added]
+foreach {master count} $blocks {
+  puts $out [format "%-40s %9.3f mW" "block, $count x $master, taken out" $taken($master,total)]
+}
+foreach {label mw} $macro_rows {
+  puts $out [format "%-40s %9.3f mW" $label $mw]
+}
 puts $out [format "%-40s %9.3f mW" "macro with that figure" [expr {$power(Macro,total) + $added}]]
 puts $out [format "%-40s %9.3f mW" "total with that figure" [expr {$power(Total,total) + $added}]]
 puts $out [format "%-40s %9d" "pins given activity" $annotated]
 puts $out [format "%-40s %9d" "pins on nets" $connected]
+close $out
+
+# the same figures for the cluster's sum
+set out [open $::env(FIGURES_FILE) w]
+puts $out "window_ns $window_ns"
+foreach kind {internal switching leakage} {
+  puts $out "${kind}_mw $power(Total,$kind)"
+}
+foreach group $groups {
+  puts $out "[string tolower $group]_mw $power($group,total)"
+}
+puts $out "added_mw $added"
+puts $out "power_mw [expr {$power(Total,total) + $added}]"
+foreach {master count} $blocks {
+  puts $out "block $master $count"
+}
 close $out
 
 set in [open $report_file]
