@@ -144,6 +144,20 @@ $(PART)/route/pvpu_part.odb: $(PART)/route/inputs.sha256
 	  $(PNR_RUN) flow/part/route.tcl $(call logged,$(@D)/route.log)
 	@grep -h "^worst slack\|^tns\|GRT-9011\|^router markers" $(@D)/route.log
 
+# Threshold recovery, for a grade whose layout may use SLVT: cells go back to LVT or RVT on the routed
+# database where the margins allow (flow/common/vt_recover.tcl)
+RECOVER_SCRIPTS := flow/part/settings.tcl flow/part/route_settings.tcl flow/part/recover.tcl \
+  flow/common/vt_recover.tcl flow/common/read_sdc.tcl
+$(PART)/recover/inputs.sha256: $(PART)/route/pvpu_part.odb $(RECOVER_SCRIPTS) $(PART_SDC)
+$(PART)/recover/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(PART)/recover/pvpu_part.odb: $(PART)/recover/inputs.sha256
+	$(call started,pvpu_part threshold recovery)
+	@$(PART_ENV) ROUTED_DB=$(PART)/route/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part$(GS).sdc \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(PNR_RUN) flow/part/recover.tcl $(call logged,$(@D)/recover.log)
+	@grep -h "^vt recovery\|^worst slack\|^tns" $(@D)/recover.log
+PART_ROUTED := $(if $(filter SLVT,$(VT_LIST)),$(PART)/recover,$(PART)/route)/pvpu_part.odb
+
 # Fill, the final database, netlist and parasitics. The later outputs share the final folder,
 # so each has a stamp of its own there.
 FINAL := $(PART)/final
@@ -154,17 +168,18 @@ $(FINAL)/%.sha256: FORCE
 .PRECIOUS: $(FINAL)/%.sha256
 
 FINISH_SCRIPTS := flow/part/route_settings.tcl flow/part/finish.tcl
-$(FINAL)/finish.sha256: $(PART)/route/pvpu_part.odb $(FINISH_SCRIPTS)
+$(FINAL)/finish.sha256: $(PART_ROUTED) $(FINISH_SCRIPTS)
 $(addprefix $(FINAL)/pvpu_part.,odb def v spef) &: $(FINAL)/finish.sha256
 	$(call started,pvpu_part finish)
-	@$(PART_ENV) ROUTED_DB=$(PART)/route/pvpu_part.odb \
+	@$(PART_ENV) ROUTED_DB=$(PART_ROUTED) \
 	  $(PNR_RUN) flow/part/finish.tcl $(call logged,$(@D)/finish.log)
 
 # setup and hold of each mode at the slow and fast corners, on the extracted parasitics
 PART_MODES := func shift
-$(FINAL)/timing_%.sha256: $(FINAL)/pvpu_part.odb $(FINAL)/pvpu_part.spef flow/part/report.tcl \
+# explicit stamps, so that the stamp recipe above makes them
+$(foreach mode,$(PART_MODES),$(FINAL)/timing_$(mode).sha256): $(FINAL)/pvpu_part.odb $(FINAL)/pvpu_part.spef flow/part/report.tcl \
   flow/common/read_sdc.tcl $(PART_SDC)
-$(FINAL)/timing_%.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(foreach mode,$(PART_MODES),$(FINAL)/timing_$(mode).sha256): private STAGE_SETTINGS += $(FAST_LIB_FILES)
 $(FINAL)/timing_%.txt: $(FINAL)/timing_%.sha256
 	$(call started,pvpu_part timing $*)
 	@$(PART_ENV) MODE=$* FINAL_DB=$(FINAL)/pvpu_part.odb SPEF_FILE=$(FINAL)/pvpu_part.spef \
@@ -245,3 +260,17 @@ ci-part: part-place part-equiv part-check
 
 include $(sort $(wildcard flow/*.mk))
 include tools/power.mk
+
+# setup by path class at a stage of the partition, read from its database without changing it:
+#   make part-classes CLASS_STAGE=place   (or cts, route, final)
+CLASS_STAGE ?= final
+CLASS_DB = $(if $(filter final,$(CLASS_STAGE)),$(FINAL),$(PART)/$(CLASS_STAGE))/pvpu_part.odb
+part-classes:
+	@mkdir -p $(PART)/classes
+	@$(PART_ENV) STAGE=$(CLASS_STAGE) STAGE_DB=$(CLASS_DB) SDC_FILE=flow/sdc/pvpu_part_func$(GS).sdc \
+	  SPEF_FILE=$(if $(filter final,$(CLASS_STAGE)),$(FINAL)/pvpu_part.spef) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  REPORT_FILE=$(PART)/classes/$(CLASS_STAGE).txt \
+	  $(PNR_RUN) flow/part/classes.tcl $(call logged,$(PART)/classes/$(CLASS_STAGE).log)
+	@python3 scripts/timing_classes.py --summary --near 0 $(PART)/classes/$(CLASS_STAGE).txt \
+	  | tee $(PART)/classes/$(CLASS_STAGE)_classes.txt
+.PHONY: part-classes

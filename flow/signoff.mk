@@ -1,23 +1,33 @@
-# every level from the checkout to GDS, the sign-off command on each level, the project's own checks
-# and the hand-off. Each step runs even when one before it fails, and the target fails at the end if
-# any did. Releases 1.0 and 1.1 are rebuilt from their own commits (README)
+# every level of both grades from the checkout to GDS, the sign-off command on each level, the project's
+# own checks and the hand-offs. Each step runs even when one before it fails, and the target fails at the
+# end if any did. Releases 1.0 and 1.1 are rebuilt from their own commits (README)
 SIGNOFF_LOG := $(BUILD)/signoff-all.log
 # the name of this run, given to the files of the hand-off
 RELEASE_RUN ?= make-signoff
-# cores of each sign-off run, and further options, such as --release for the release bars
+# cores of each sign-off run, and further options
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+
+# The 1228.8 MHz grade is always judged by the release bars. The 1351.68 MHz grade is too, unless
+# signoff/pending lists one of its rows, and its levels then end in SIGNOFF OPEN.
+SIGNOFF_FLAGS_1228 := --release
+SIGNOFF_FLAGS_1352 = $(if $(shell grep -s '^pvpu_[a-z]*_1352' signoff/pending),,--release)
+
+signoff_grade = \
+  step $(MAKE) GRADE=$(1) part-views top-final top-gds; \
+  step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_$(1)) $(SIGNOFF_FLAGS) signoff/pvpu_part$(2).toml; \
+  step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_$(1)) $(SIGNOFF_FLAGS) signoff/pvpu_top$(2).toml; \
+  step $(MAKE) GRADE=$(1) checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
+  step $(MAKE) GRADE=$(1) checks-negative top-floorplan-negative ir-split-negative handoff-negative; \
+  step $(MAKE) GRADE=$(1) handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN)
 
 signoff:
 	@status=0; \
 	step() { echo "== $$*" | tee -a $(SIGNOFF_LOG); "$$@" || { echo "== failed: $$*" | tee -a $(SIGNOFF_LOG); status=1; }; }; \
 	: > $(SIGNOFF_LOG); \
-	step $(MAKE) part-views top-final top-gds; \
-	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pvpu_part.toml; \
-	step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pvpu_top.toml; \
-	step $(MAKE) checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
-	step $(MAKE) checks-negative top-floorplan-negative ir-split-negative handoff-negative abstract-negative; \
-	step $(MAKE) handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
+	$(call signoff_grade,1228,); \
+	$(call signoff_grade,1352,_1352); \
+	step $(MAKE) abstract-negative; \
 	grep "^== failed" $(SIGNOFF_LOG) || echo "== every step passed" | tee -a $(SIGNOFF_LOG); \
 	exit $$status
 .PHONY: signoff

@@ -52,9 +52,12 @@ $(TOP)/place/pvpu_top.png: $(TOP)/place/pvpu_top.odb flow/top/picture.tcl
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
-# sign-off's supply sources at the bumps, as the power grid lays them out
+# sign-off's supply sources at the bumps, as the power grid lays them out. Both grades share the
+# grid, and the 1228.8 MHz grade's build writes them.
+ifeq ($(GRADE),1228)
 signoff/pvpu_top_bumps.toml: $(TOP)/pdn/pvpu_top.odb
 	cp $(TOP)/pdn/bumps.toml $@
+endif
 
 # clock tree, routing and the final views, each stage on both corners with the partition's views
 TOP_FAST_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_ff.lib
@@ -65,7 +68,7 @@ top-cts: $(TOP)/cts/pvpu_top.odb
 .PHONY: top-cts
 
 $(TOP)/cts/inputs.sha256: $(TOP)/place/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
-  flow/top/cts.tcl $(TOP_CORNER_SCRIPTS)
+  flow/top/cts.tcl flow/top/port_buffers.tcl $(TOP_CORNER_SCRIPTS)
 $(TOP)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
 $(TOP)/cts/pvpu_top.odb: $(TOP)/cts/inputs.sha256
 	$(call started,pvpu_top clock tree)
@@ -77,7 +80,7 @@ top-route: $(TOP)/route/pvpu_top.odb
 .PHONY: top-route
 
 $(TOP)/route/inputs.sha256: $(TOP)/cts/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
-  flow/top/route.tcl flow/top/built_sdc.tcl $(TOP_CORNER_SCRIPTS)
+  flow/top/route.tcl flow/top/built_sdc.tcl flow/top/port_buffers.tcl $(TOP_CORNER_SCRIPTS)
 $(TOP)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
 $(TOP)/route/pvpu_top.odb: $(TOP)/route/inputs.sha256
 	$(call started,pvpu_top routing)
@@ -104,7 +107,7 @@ $(TOP_FINAL)/summary_%.txt: $(TOP_FINAL)/pvpu_top.spef $(TOP_SDC) $(PART_ABSTRAC
   flow/common/edge_slack.tcl
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	  DESIGN_NAME=pvpu_top REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner LIB_FILES="$(LIBS_$(word 2,$(subst _, ,$*)))" \
-	  SDC_FILE=flow/sdc/pvpu_top_$$mode$(GS).sdc \
+	  SDC_FILE=flow/sdc/pvpu_top_$${mode}$(GS).sdc \
 	  ADDITIONAL_LIBS="$(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_$$corner.lib" \
 	  FINAL_ODB=$(TOP_FINAL)/pvpu_top.odb SPEF_FILE=$(TOP_FINAL)/pvpu_top.spef \
 	  $(PNR_RUN) flow/top/timing.tcl $(call logged,$(@D)/timing_$*.log)
@@ -136,10 +139,12 @@ $(TOP_PART_LEF): signoff/pvpu_part_sources.toml $(PART_ABSTRACT)/pvpu_part.lef f
 	$(PYTHON_EXE) flow/top/supply_pins.py $(PART_ABSTRACT)/pvpu_part.lef signoff/pvpu_part_sources.toml $@
 
 # supply sources of the partition's drop analysis: where the top's via stacks land on its straps
+ifeq ($(GRADE),1228)
 signoff/pvpu_part_sources.toml: $(TOP)/pdn/pvpu_top.odb flow/top/landings.tcl
 	START_ODB=$< SOURCES_FILE=$@ $(PNR_RUN) flow/top/landings.tcl > $(TOP)/pdn/landings.log 2>&1 \
 	  || { tail -20 $(TOP)/pdn/landings.log; exit 1; }
 	@grep "^landings:" $(TOP)/pdn/landings.log
+endif
 
 # flat timing of both levels from their final netlists and extracted parasitics
 FLAT := $(BUILD)/flat$(GS)
@@ -161,7 +166,7 @@ $(FLAT)/flat_%.pass: $(FLAT)/pvpu_part.spef $(TOP_FINAL)/pvpu_top.spef $(PART_FI
   flow/top/flat_timing.tcl flow/top/clock_report.tcl flow/common/edge_slack.tcl
 	$(call started,flat timing $*)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	  REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner SDC_FILE=flow/sdc/pvpu_top_$$mode$(GS).sdc \
+	  REPORTS_DIR=$(@D) MODE=$$mode CORNER=$$corner SDC_FILE=flow/sdc/pvpu_top_$${mode}$(GS).sdc \
 	  LIB_FILES="$(call FLAT_LIBS,$(word 2,$(subst _, ,$*)))" $(FLAT_INPUTS) \
 	  $(PNR_RUN) flow/top/flat_timing.tcl $(call logged,$(@D)/flat_$*.log)
 	@grep -h "^result" $(@D)/flat_$*.txt > $@

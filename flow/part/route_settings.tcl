@@ -19,6 +19,11 @@ set macro_clock_offset 0
 set setup_margin 5
 set hold_margin 10
 
+# Threshold recovery on the routed partition, in ps of the flow's extraction. Flat timing of the
+# cluster read the partition's own paths 12 ps under the flow's figure for the partition alone.
+set recover_setup_margin 25
+set recover_hold_margin 8
+
 # finish: fill of both thresholds, since the filler must match the implant of the cells beside it
 set fill_cells {}
 foreach vt $::env(CELL_VT) {

@@ -108,6 +108,8 @@ estimate_parasitics -placement
 # repair at both corners
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin
+source flow/top/port_buffers.tcl
+restore_port_buffers BUFx2_ASAP7_75t_R
 detailed_placement
 check_placement
 

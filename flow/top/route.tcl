@@ -51,6 +51,8 @@ repair_design -slew_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin
+source flow/top/port_buffers.tcl
+restore_port_buffers BUFx2_ASAP7_75t_R
 detailed_placement
 check_placement
 global_route -end_incremental
