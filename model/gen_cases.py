@@ -1061,6 +1061,40 @@ def case_reset_both(seed):
     case.send_op(model.KIND_FIR, 64, 0, 2, 0xFFFF, 0x38, samples=random_samples(rng, 2))
     case.wait_results()
     case.read(model.ADDR_BEXP)
+
+    # a coefficient read in flight as a common reset asserts
+    # the core clock stops while the read is requested and the APB reset passes its synchronizer, so the core
+    # side sees both in one cycle, and restarts with the core reset seen in the read's access cycle, in its
+    # busy cycle or in the cycle after
+    index = 40
+    for delay in (None, 1, 2):
+        case.clock(stopped=True)
+        case.apb(coef_address(1, index), post=True, response=RESPONSE_EITHER)
+        case.wait(WAIT_PCLK, 3)
+        case.wait(WAIT_PS, 1000)
+        case.command(CMD_APB_RESET, 1, 1)
+        case.wait(WAIT_PCLK, 3)
+        case.wait(WAIT_PS, 1000)
+        case.clock(stopped=False)
+        if delay is None:
+            case.core_reset_assert(asynchronous=True)
+        else:
+            case.wait(WAIT_CLK, delay)
+            case.core_reset_assert()
+        case.common_reset_models()
+        case.wait(WAIT_PCLK, 6)
+        case.command(CMD_CORE_RESET, 0, 1)
+        case.command(CMD_APB_RESET, 0, 1)
+        case.core_in_reset = False
+        case.read(coef_address(1, index))
+        case.read(model.ADDR_SCRATCH)
+        case.read(model.ADDR_CTRL)
+        case.wait(WAIT_CLK, 400)
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_STATUS, 1)
+    case.send_op(model.KIND_FIR, 64, 0, 2, 0xFFFF, 0x48, samples=random_samples(rng, 2))
+    case.wait_results()
+    case.read(model.ADDR_BEXP)
     case.finish()
     return case
 
