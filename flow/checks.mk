@@ -168,3 +168,13 @@ power-whole: $(POWER_REPORT)/pvpu_part$(GS)_whole.toml $(POWER_REPORT)/pvpu_top$
 	python3 scripts/power_whole.py total $(POWER_REPORT)/part_whole/report.json $(POWER_REPORT)/top_whole/report.json \
 	  | tee $(POWER_REPORT)/whole.txt
 .PHONY: power-whole
+
+# The surviving control mutant, u_handshake_core.hold stuck at 0 in finish, against the design on
+# the APB crossing: a proof that prdata, pslverr and pready never differ, from any start with the
+# testbench's APB master, with and without test mode, and a cover that the mutant's response
+# registers do differ inside (r30-mutant-1). The proof must fail on a copy whose read data has one
+# bit inverted. The formal tools are not in CI.
+FORMAL := $(BUILD)/formal
+mutant-proof:
+	tests/formal/hold_mutant/run.sh $(FORMAL)
+.PHONY: mutant-proof
