@@ -61,7 +61,10 @@ endif
 
 # clock tree, routing and the final views, each stage on both corners with the partition's views
 TOP_FAST_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_ff.lib
-TOP_CORNER_ENV = $(TOP_PNR_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" ADDITIONAL_FAST_LIBS="$(TOP_FAST_LIBS)"
+# the coefficient macros' clock gates, in the grade's fastest threshold
+MACRO_CLOCK_GATE := ICGx4_ASAP7_75t_$(lastword $(VT_LEF))
+TOP_CORNER_ENV = $(TOP_PNR_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" ADDITIONAL_FAST_LIBS="$(TOP_FAST_LIBS)" \
+  MACRO_CLOCK_GATE=$(MACRO_CLOCK_GATE)
 TOP_CORNER_SCRIPTS := flow/top/corners.tcl flow/top/clock_report.tcl flow/common/read_sdc.tcl
 
 top-cts: $(TOP)/cts/pvpu_top.odb
@@ -69,7 +72,7 @@ top-cts: $(TOP)/cts/pvpu_top.odb
 
 $(TOP)/cts/inputs.sha256: $(TOP)/place/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
   flow/top/cts.tcl flow/top/port_buffers.tcl $(TOP_CORNER_SCRIPTS)
-$(TOP)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(TOP)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES) $(MACRO_CLOCK_GATE)
 $(TOP)/cts/pvpu_top.odb: $(TOP)/cts/inputs.sha256
 	$(call started,pvpu_top clock tree)
 	@$(TOP_CORNER_ENV) START_ODB=$(TOP)/place/pvpu_top.odb \

@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
       error "[$inst getName]/clk is not driven by a clock gate"
     }
-    # the macro's clock pin loads the gate with 25 fF, which gave an ICGx1 a slew of 382 ps
-    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    # The macro's clock pin loads the gate with 25 fF, which gave an ICGx1 a slew of 382 ps. An
+    # RVT ICGx4 left 61.4 ps at TT in the 1351.68 MHz grade, over the 60 ps limit, so the grade that
+    # may use SLVT takes its SLVT twin, of the same footprint.
+    $gate swapMaster [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
     [$gate findITerm CLK] disconnect
     lappend coefficient_macros [list $inst $gate]
   }
