@@ -285,6 +285,23 @@ window hops between partitions              +236.2 ps slack or more   flat-timin
 
 Placement had estimated +309, +298 and +203 ps for the last three (top-place-1). With the ECO partition the hops have +232.3 ps or more and ``win_wrap`` to ``u_part0`` +109.2 ps (eco-part-2).
 
+The 1351.68 MHz grade
+^^^^^^^^^^^^^^^^^^^^^
+
+At 739.8 ps a port's share inside the partition is 714.8 ps less the delay outside. Release 2.0's layout timed at that period (r30-gap-1) set the split. The strips' side of the broadcast paths took about 300 ps from the mean arrival, the window link's other partition gave ``win_in`` about 200 ps, and ``win_wrap``'s output reached ``u_part0`` about 490 ps after the mean arrival. The shares outside are therefore:
+
+============================================ ===== ============= =======================================
+Ports                                        Dir   Outside (ps)  Inside (ps)
+============================================ ===== ============= =======================================
+``srst_n``, ``bc_uop``, ``bc_coef``,         in    440           274.8
+``bc_wdata``
+``up_rdata``, ``up_sum``, ``up_exp``         out   440           274.8
+``win_out``                                  out   300           414.8 from ``clk`` to ``win_out``
+``win_in``                                   in    500           214.8 from ``win_in`` to W, with setup
+============================================ ===== ============= =======================================
+
+The window link then takes 414.8 + 214.8 ps of the 714.8 ps, which leaves 85.2 ps for the channel, the clock skew between the two partitions and a margin. ``win_wrap``'s path to ``u_part0`` keeps about 10 ps inside its 500 ps. Flat timing of the grade's layouts holds both sides of every budget at once.
+
 Repair margins
 ^^^^^^^^^^^^^^
 

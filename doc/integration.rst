@@ -9,6 +9,18 @@ Release 2.0 is signed off in r20-part-signoff-1 (the partition) and r20-top-sign
 
 The top's worst setup slack at SS is +40.6 ps, from ``scan_lockup_2_5`` into ``u_part2/scan_in[5]``, and its worst hold slack at FF is +7.5 ps, from ``smp_data[127]`` into the sample FIFO (r20-top-signoff-2, ``func``). No scan lockup latch borrows time. The partition has +15.2 ps of setup at SS and +7.9 ps of hold at FF (r20-part-signoff-1). In flat timing of both levels the worst setup slack at SS is +20.0 ps, at ``u_part1/g_lane[2].u_lane/u_cmac/p_re[25]``, and the worst hold slack at FF is +8.1 ps (``make flat-timing`` on release 2.0).
 
+The 1351.68 MHz grade
+---------------------
+
+A faster grade of the same design runs ``clk`` at 739.8 ps and is released as 3.0 once signed off (specification, Grades). It is a drop-in for release 2.0: the RTL, ports, outline, pins, supply pins and abstract are the same, so the SoC's floorplan and its four clusters take it unchanged (``scripts/check_abstract.py`` holds its LEF to release 1.1's, as for release 2.0). What changes for the SoC:
+
+* ``clk`` runs at 739.8 ps, and ``rst_n``, ``presetn`` and the crossings are bounded to that period.
+* The top's port budgets keep their absolute values (325, 450, 285 and 5,000 ps, see Port budgets), and the scan ports take 40% of 739.8 ps, 295.9 ps.
+* The timing models and the clock tree delays are those of the grade's own hand-off, written by ``make handoff GRADE=1352`` into ``build/handoff_1352/``, whose ``MANIFEST`` names the release and the sign-off state of both levels of the grade.
+* The layout may hold SLVT cells, so the grade's GDS has the SLVT cell layouts besides the LVT and RVT ones.
+
+The partition's own port budgets are re-split for the grade (see Partition port budgets). They concern the partition's sign-off only.
+
 Hand-off
 --------
 
@@ -222,30 +234,32 @@ Ports                                        Dir   Delay outside, ``func`` (ps) 
 ``psel``, ``penable``, ``pwrite``,           in    5,000                            ``pclk``
 ``paddr``, ``pwdata``
 ``prdata``, ``pready``, ``pslverr``          out   5,000                            ``pclk``
-``scan_in[7:0]``, ``scan_en``, ``test_mode`` in    325.5 (40% of the period)        ``clk``
-``scan_out[7:0]``                            out   325.5                            ``clk``
+``scan_in[7:0]``, ``scan_en``, ``test_mode`` in    325.5 (40% of the period),       ``clk``
+                                                   295.9 at 1351.68 MHz
+``scan_out[7:0]``                            out   as ``scan_in``                   ``clk``
 ``scan_in[8]``, ``scan_out[8]``              in,   4,000                            ``pclk``
                                              out
 ============================================ ===== ================================ ===============
 
-In ``shift`` every port takes 4,000 ps at the 10 ns period. The constraints drive every input with ``BUFx2_ASAP7_75t_R`` and load every output with 5 fF. ``rst_n`` and ``presetn`` are bounded to 813.8 ps and have no hold check (see Reset). Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% OCV on cells and wires.
+In ``shift`` every port takes 4,000 ps at the 10 ns period. The constraints drive every input with ``BUFx2_ASAP7_75t_R`` and load every output with 5 fF. ``rst_n`` and ``presetn`` are bounded to one ``clk`` period of the grade (813.8 or 739.8 ps) and have no hold check (see Reset). Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% OCV on cells and wires.
 
 Partition port budgets
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Each partition signs off alone against the budgets below (``[[timing.port]]`` in ``signoff/pvpu_part.toml``). They are derived in the chapter "Floorplan, clocks and budgets", section "Port budgets". Each counts from the mean clock arrival at the partition's registers, every minimum delay is 0 ps, and the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs loaded with 5 fF. The top and the flat timing of both levels hold the other side of each budget.
+Each partition signs off alone against the budgets below (``[[timing.port]]`` in ``signoff/pvpu_part.toml`` and ``signoff/pvpu_part_1352.toml``). They are derived in the chapter "Floorplan, clocks and budgets", section "Port budgets". Each counts from the mean clock arrival at the partition's registers, every minimum delay is 0 ps, and the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs loaded with 5 fF. The top and the flat timing of both levels hold the other side of each budget.
 
-============================================ ===== ================================
-Partition ports                              Dir   Delay outside, ``func`` (ps)
-============================================ ===== ================================
-``srst_n``, ``bc_uop``, ``bc_coef``,         in    500
+============================================ ===== ==================== ====================
+Partition ports                              Dir   Outside, 1228.8 MHz  Outside, 1351.68 MHz
+                                                   (ps)                 (ps)
+============================================ ===== ==================== ====================
+``srst_n``, ``bc_uop``, ``bc_coef``,         in    500                  440
 ``bc_wdata``
-``up_rdata``, ``up_sum``, ``up_exp``         out   500
-``win_in``                                   in    578.8
-``win_out``                                  out   358.8
-``scan_en``, ``test_mode``, ``scan_in``      in    325.5 (40% of the period)
-``scan_out``                                 out   325.5
-============================================ ===== ================================
+``up_rdata``, ``up_sum``, ``up_exp``         out   500                  440
+``win_in``                                   in    578.8                500
+``win_out``                                  out   358.8                300
+``scan_en``, ``test_mode``, ``scan_in``      in    325.5 (40%)          295.9 (40%)
+``scan_out``                                 out   325.5                295.9
+============================================ ===== ==================== ====================
 
 In ``shift`` every partition port takes 40% of the 10 ns period.
 

@@ -264,12 +264,46 @@ Clocks
 ============ ======================== =========================================================
 Clock        Period                   Domain
 ============ ======================== =========================================================
-``clk``      813.8 ps (func)          core, partitions, register files, coefficient store
-             10 ns (shift)
+``clk``      813.8 ps (func), 739.8   core, partitions, register files, coefficient store
+             ps in the 1351.68 MHz
+             grade, 10 ns (shift)
 ``pclk``     10 ns (func and shift)   APB registers, asynchronous to ``clk``
 ============ ======================== =========================================================
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and ``presetn`` are held released (high), and both clocks run at 10 ns. In ``func``, ``clk`` may stop or slow while ``pclk`` runs, and core-side APB transfers then wait for it.
+
+Grades
+------
+
+The cluster is built in two speed grades from the same RTL, with the same ports, outline and abstract. They differ in the period of ``clk`` in ``func``, in the partition's port budgets and in the threshold flavours that the layout may use. Synthesis maps to LVT and RVT in both grades. In the 1351.68 MHz grade the layout's timing repair may also swap cells to SLVT, at most 32% of the cells of each level and of the cluster, and a recovery step after routing swaps back those that the slack allows. The top's port budgets are absolute and equal in both grades (integration notes, Port budgets), and ``rst_n``, ``presetn`` and the clock-domain crossings are bounded to one ``clk`` period of the grade.
+
+============================= ================== ==================
+Figure                        1228.8 MHz         1351.68 MHz
+============================= ================== ==================
+``clk`` period in ``func``    813.8 ps           739.8 ps
+Release                       2.0                3.0
+Threshold flavours            LVT, RVT           LVT, RVT, SLVT
+Partition power, FIR window   at most 43.45 mW   at most 23.84 mW
+Cluster power, FIR window     at most 188.88 mW  at most 110.65 mW
+============================= ================== ==================
+
+The power limits of the 1351.68 MHz grade allow 10% more energy per cycle than release 2.0, outside the fixed figures of the macros (8.0 mW for a partition, 34.4 mW for the cluster).
+
+Each partition signs off alone against port budgets that count from the mean clock arrival at its registers (chapter "Floorplan, clocks and budgets", section "Port budgets"). The delays outside the partition in ``func`` are:
+
+============================================ ===== =============== ===============
+Ports                                        Dir   1228.8 MHz (ps) 1351.68 MHz (ps)
+============================================ ===== =============== ===============
+``srst_n``, ``bc_uop``, ``bc_coef``,         in    500             440
+``bc_wdata``
+``up_rdata``, ``up_sum``, ``up_exp``         out   500             440
+``win_in``                                   in    578.8           500
+``win_out``                                  out   358.8           300
+``scan_en``, ``test_mode``, ``scan_in``,     in,   325.5           295.9
+``scan_out``                                 out
+============================================ ===== =============== ===============
+
+The scan ports take 40% of the period in both grades. The 1351.68 MHz grade's split follows release 2.0's layout timed at 739.8 ps (r30-gap-1): the strips' side of the broadcast and read-out paths took about 300 ps of the cycle, the window link's other partition about 200 ps, and ``win_wrap`` about 490 ps to reach ``u_part0``.
 
 Resets
 ------
