@@ -57,3 +57,9 @@ r20-part-signoff-1,pvpu_part,sign-off,0.0152,0.0,0.0079,0,0,3447.3,SIGNOFF PASS 
 r20-top-signoff-1,pvpu_top,sign-off,0.0331,0.0,0.0069,0,0,3672.0,SIGNOFF FAIL on electrical only: rebuffer574/A 324.7 ps slew at SS against 320
 r20-top-signoff-2,pvpu_top,sign-off,0.0406,0.0,0.0075,0,0,3676.4,SIGNOFF PASS of release 2.0's top with slew repaired 10% inside the limit: 97.42 mW over the FIR window (209.87 in release 1.1); edge-triggered setup with no latch borrow
 release-5,pvpu_top+pvpu_part,make signoff --release (clean),0.0406,0.0,0.0075,,0,,release 2.0 at e3cd241: SIGNOFF PASS under the release bars for pvpu_part and pvpu_top with the power goals met (21.09 and 97.42 mW over the FIR window); own checks and hand-off of release 2.0 pass; the cluster abstract equals release 1.1's; 12:46 to 13:21
+r30-gap-1,pvpu_part+pvpu_top,sign-off slack on release 2.0 at 739.8 ps,-0.0588,-8.677,0.0079,,,,release-5's layouts under the 1351.68 MHz grade's constraints: partition -58.8 ps spread over the MAC pipeline; top -1.9 ps at res_ready; flat -54.0 ps
+r30-part-1352-1,pvpu_part_1352,routing,0.0090,0.0,0.0041,0,330,4599,SLVT in the layout: placement -94.5 ps only at the gated adder tree with ideal clocks; tree and repair +7.7 ps; first detailed route 330 markers at the pin channels' mouths; a second call cleared them
+r30-part-signoff-1,pvpu_part_1352,sign-off,0.02637,0.0,0.001872,0,0,3461.3,SIGNOFF PASS after threshold recovery at 25 ps (979 of 1980 SLVT cells back); 22.84 mW over the FIR window against 23.84
+r30-top-1352-2,pvpu_top_1352,sign-off slack and electrical,0.0,0.0,0.0076,0,0,,electrical failed: penable met logic with no buffer after setup repair took out its port buffer
+r30-top-1352-3,pvpu_top_1352,final timing,0.0,0.0,0.0081,0,0,,the flow's check failed: 61.4 ps of clock slew at TT at the coefficient macro's clock pin (RVT ICGx4)
+r30-top-signoff-1,pvpu_top_1352,sign-off,0.0,0.0,0.008058,0,0,3682.2,SIGNOFF PASS with SLVT coefficient-macro clock gates and port buffers put back; edge-triggered classes +32.4 ps or more and a lockup latch borrowing in func; 105.71 mW over the FIR window against 110.65
