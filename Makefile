@@ -74,6 +74,8 @@ started = @echo "$(1) started $$(date +%T)"
 
 # partition
 PART := $(BUILD)/pvpu_part$(GS)
+# the top's folder, named here since the included checks name it in their prerequisites
+TOP := $(BUILD)/pvpu_top$(GS)
 PART_RTL := $(addprefix rtl/,pvpu_pkg.sv pvpu_part.sv pvpu_part_rf.sv pvpu_rf_macro.sv pvpu_lane.sv \
   pvpu_cmac.sv pvpu_booth_csa.sv pvpu_scaler.sv pvpu_adder_tree.sv pvpu_clock_gate.sv)
 PART_SDC := flow/sdc/pvpu_grade_$(GRADE).sdc $(filter-out $(if $(GS),,%_1352.sdc),$(wildcard flow/sdc/pvpu_part*.sdc))
