@@ -285,7 +285,13 @@ Release                       2.0                3.0
 Threshold flavours            LVT, RVT           LVT, RVT, SLVT
 Partition power, FIR window   at most 43.45 mW   at most 23.84 mW
 Cluster power, FIR window     at most 188.88 mW  at most 110.65 mW
+Partition power, signed off   21.09 mW           22.84 mW
+Cluster power, signed off     97.42 mW           105.71 mW
+SLVT share of cells,          0%, 0%, 0%         3.8%, 3.1%, 3.5%
+partition, top, cluster
 ============================= ================== ==================
+
+The signed-off figures are those of release-5 and of the grade's sign-off in r30-part-signoff-1 and r30-top-signoff-1, and the shares count every cell of a level, fill and taps included (``make stats``).
 
 The power limits of the 1351.68 MHz grade allow 10% more energy per cycle than release 2.0, outside the fixed figures of the macros (8.0 mW for a partition, 34.4 mW for the cluster).
 

@@ -85,7 +85,7 @@ strips into the partitions        +98.9        strip 2 to ``u_part2/bc_wdata[18]
 ``u_part3`` into ``win_wrap``     +115.1
 ================================= ============ =============================================
 
-The top's hold repair added 2,257 hold buffers, against 1,259 in release 2.0. At FF the partitions' registers now arrive 5 to 10 ps after the top's mean, where release 2.0's lay within 2 ps of it, since the grade's partition has 15 ps more insertion delay of its own at FF (122.4 against 106.9 ps in its view), so the top's paths into the partitions need more delay.
+The top's hold margins stay release 2.0's (5 ps on estimated wires, 8 ps on extracted ones). ``make hold-gap`` on the grade reads the flow's FF hold -0.8 to +4.2 ps above sign-off's over the top's 50 worst endpoints, inside the 8 ps. The top's hold repair added 2,257 hold buffers, against 1,259 in release 2.0. At FF the partitions' registers now arrive 5 to 10 ps after the top's mean, where release 2.0's lay within 2 ps of it, since the grade's partition has 15 ps more insertion delay of its own at FF (122.4 against 106.9 ps in its view), so the top's paths into the partitions need more delay.
 
 Flat
 ----
@@ -111,3 +111,4 @@ What failed or went unchecked
 * The partition's first detailed route left 330 markers (fixed by a second router call), the top's second build failed ``electrical`` on ``penable``, and its third the 60 ps clock slew. Each fix is above.
 * Sizes were not recovered after routing, and the top's cells were not recovered to slower thresholds.
 * The three attempts that the closure plan allows were not needed: the first attempt met the period with Vt alone, and no RTL changed, so the design review gains no row.
+* The later steps of the closure plan were not taken, since Vt closed every class: no clock skew was used on purpose, no region or path group was added to placement, and the floorplan, outline and spare plan are release 2.0's. The partition's clock skew at sign-off is 27.8 ps (32.0 ps in release 2.0) and its port skew 17.2 ps, within the 37.0 ps of 5% of the period and sign-off's 30 ps.

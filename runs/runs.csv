@@ -63,3 +63,5 @@ r30-part-signoff-1,pvpu_part_1352,sign-off,0.02637,0.0,0.001872,0,0,3461.3,SIGNO
 r30-top-1352-2,pvpu_top_1352,sign-off slack and electrical,0.0,0.0,0.0076,0,0,,electrical failed: penable met logic with no buffer after setup repair took out its port buffer
 r30-top-1352-3,pvpu_top_1352,final timing,0.0,0.0,0.0081,0,0,,the flow's check failed: 61.4 ps of clock slew at TT at the coefficient macro's clock pin (RVT ICGx4)
 r30-top-signoff-1,pvpu_top_1352,sign-off,0.0,0.0,0.008058,0,0,3682.2,SIGNOFF PASS with SLVT coefficient-macro clock gates and port buffers put back; edge-triggered classes +32.4 ps or more and a lockup latch borrowing in func; 105.71 mW over the FIR window against 110.65
+release-6,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.008058,,0,,ef229ee: SIGNOFF PASS under --release at all four levels; the own checks of both grades stopped at once on an empty top folder in their prerequisites (fixed in 6e0f92d)
+release-7,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.008058,,0,,release 3.0 at 6e0f92d and release 2.0 rebuilt byte for byte: SIGNOFF PASS under --release at all four levels with the power goals met (22.84 and 105.71 mW against 23.84 and 110.65); own checks of both grades and both hand-offs pass; 17:00 to 18:24
