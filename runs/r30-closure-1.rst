@@ -103,7 +103,7 @@ partition                        20.68        23.21        22.96        22.84   
 cluster                                                    106.30       105.71      110.65
 ================================ ============ ============ ============ =========== ===========
 
-The estimates are the flow's own (``make power-estimate``, at the grade's 739.8 ps, over its window of 2,867 ns), and the cluster's is the top's own cells and four partitions (``LEVEL=top``). Outside the fixed macro figures the partition takes 14.84 mW at 739.8 ps, 10.98 pJ a cycle against release 2.0's 10.65 pJ (+3.1%), and the cluster 71.31 mW, 52.76 pJ against 51.29 pJ (+2.9%), within the 10% that the goals allow.
+The estimates are the flow's own (``make power-estimate``, at the grade's 739.8 ps, over its window of 2,867 ns), and the cluster's is the top's own cells and four partitions (``LEVEL=top``). The top's estimate was run on the final top only, not at its placement or clock tree. Outside the fixed macro figures the partition takes 14.84 mW at 739.8 ps, 10.98 pJ a cycle against release 2.0's 10.65 pJ (+3.1%), and the cluster 71.31 mW, 52.76 pJ against 51.29 pJ (+2.9%), within the 10% that the goals allow.
 
 What failed or went unchecked
 -----------------------------
