@@ -11,7 +11,7 @@ Synthesis at 739.8 ps gave 20,878 cells and 3,986.7 um2, 244 cells and 26.0 um2 
 Placement has no timing repair of its own, and with ideal clocks every class met except the adder tree, whose pair registers sit behind ``u_pair_gate`` and read -94.5 ps on two endpoints. Release 2.0's placement read the same kind of figure there (-27.8 ps, r20-build-1), which the propagated clock of the tree removes. The tree's repair, with SLVT in the library, closed every class:
 
 ================================= ============== ============== ============== ==============
-Class, setup at SS (ps)           Placement,     Clock tree and Sign-off, 2.0's Sign-off,
+Class, setup at SS (ps)           Placement,     Clock tree,    Sign-off, 2.0  Sign-off,
                                   ideal clocks   repair,        layout at      final
                                                  estimates      739.8 ps
 ================================= ============== ============== ============== ==============
