@@ -20,10 +20,16 @@ ifeq ($(GRADE),1228)
 GS :=
 CLK_PERIOD_NS := 0.8138
 VT_LIST := LVT RVT
+PART_CLOCK_TREE_OPTIONS :=
+PART_CLOCK_CLUSTER_DIAMETER := 30
+PART_BUDGETS_ON_WIRES := 0
 else ifeq ($(GRADE),1352)
 GS := _1352
 CLK_PERIOD_NS := 0.7398
 VT_LIST := LVT RVT SLVT
+PART_CLOCK_TREE_OPTIONS := -no_timing
+PART_CLOCK_CLUSTER_DIAMETER := 50
+PART_BUDGETS_ON_WIRES := 1
 else
 $(error GRADE is 1228 or 1352)
 endif
@@ -127,22 +133,25 @@ $(PART)/place/pvpu_part.odb: $(PART)/place/inputs.sha256
 # clock tree, then setup and hold repair at the slow and fast corners together
 CTS_SCRIPTS := flow/part/settings.tcl flow/part/route_settings.tcl flow/part/cts.tcl flow/common/read_sdc.tcl
 $(PART)/cts/inputs.sha256: $(PART)/place/pvpu_part.odb $(CTS_SCRIPTS) $(PART_SDC)
-$(PART)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(PART)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES) $(PART_CLOCK_TREE_OPTIONS) \
+  $(PART_CLOCK_CLUSTER_DIAMETER) $(PART_BUDGETS_ON_WIRES)
 $(PART)/cts/pvpu_part.odb: $(PART)/cts/inputs.sha256
 	$(call started,pvpu_part clock tree)
 	@$(PART_ENV) PLACED_DB=$(PART)/place/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part$(GS).sdc \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  CLOCK_TREE_OPTIONS="$(PART_CLOCK_TREE_OPTIONS)" CLOCK_CLUSTER_DIAMETER=$(PART_CLOCK_CLUSTER_DIAMETER) \
+	  BUDGETS_ON_WIRES=$(PART_BUDGETS_ON_WIRES) \
 	  $(PNR_RUN) flow/part/cts.tcl $(call logged,$(@D)/cts.log)
 	@grep -h "^mean clock arrival\|^worst slack\|^tns\|^Design area" $(@D)/cts.log
 
 # global route, repair on its wires, detailed route on M2 to M5
 ROUTE_SCRIPTS := flow/part/settings.tcl flow/part/route_settings.tcl flow/part/route.tcl flow/common/read_sdc.tcl
 $(PART)/route/inputs.sha256: $(PART)/cts/pvpu_part.odb $(ROUTE_SCRIPTS) $(PART_SDC)
-$(PART)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(PART)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES) $(PART_BUDGETS_ON_WIRES)
 $(PART)/route/pvpu_part.odb: $(PART)/route/inputs.sha256
 	$(call started,pvpu_part routing)
 	@$(PART_ENV) CTS_DB=$(PART)/cts/pvpu_part.odb SDC_FILE=flow/sdc/pvpu_part$(GS).sdc \
-	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" BUDGETS_ON_WIRES=$(PART_BUDGETS_ON_WIRES) \
 	  $(PNR_RUN) flow/part/route.tcl $(call logged,$(@D)/route.log)
 	@grep -h "^worst slack\|^tns\|GRT-9011\|^router markers" $(@D)/route.log
 

@@ -34,6 +34,10 @@ proc vt_recover {setup_margin hold_margin} {
     lappend candidates [list [get_property [lindex $outputs 0] slack_max] $inst [lindex $outputs 0]]
   }
 
+  # A slower flavour also gives a slower edge. Slew is held 10% inside the limit, since at the top a
+  # recovered cell left a pin at 355 ps against the 320 ps limit.
+  set slew_limit [expr {0.9 * [sta::max_slew_check_limit]}]
+
   # most slack first, so that the cells that surely recover go before their neighbours
   set swapped [dict create L 0 R 0]
   set kept 0
@@ -44,6 +48,7 @@ proc vt_recover {setup_margin hold_margin} {
       continue
     }
     set fast [[$inst getMaster] getName]
+    set net_pins [get_pins -of_objects [get_nets -of_objects $pin]]
     set done ""
     foreach vt {R L} {
       set slower [$db findMaster [regsub {_SL$} $fast "_$vt"]]
@@ -51,7 +56,13 @@ proc vt_recover {setup_margin hold_margin} {
         continue
       }
       replace_cell [get_cells [$inst getName]] [$slower getName]
-      if {[get_property $pin slack_max] >= $setup_margin && [get_property $pin slack_min] >= $hold_margin} {
+      set good [expr {[get_property $pin slack_max] >= $setup_margin && [get_property $pin slack_min] >= $hold_margin}]
+      foreach net_pin $net_pins {
+        if {[get_property $net_pin slew_max] > $slew_limit} {
+          set good 0
+        }
+      }
+      if {$good} {
         set done $vt
         break
       }

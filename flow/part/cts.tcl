@@ -46,8 +46,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The 1351.68 MHz grade builds its tree without the data paths (CLOCK_TREE_OPTIONS). At 739.8 ps the
+# builder padded branches for paths that the repair below closes anyway, which cost a level of the
+# tree and 14 ps of insertion delay at SS (r31-tree-1). Its leaf clusters span 50 um
+# (CLOCK_CLUSTER_DIAMETER). At 30 and 40 um a quarter or more of the leaf clusters held 15 sinks or
+# fewer, at a slew well under the aim, and the tree kept seven levels.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+  {*}$::env(CLOCK_TREE_OPTIONS)
 
 # Leaf nets that reach the clock port through buffers and inverters alone, not through a gate
 set clock_port_net [[$block findBTerm clk] getNet]
@@ -173,6 +179,16 @@ dict for {name entry} $macro_buffers {
 }
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew_before_repair.txt
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# above picked before the new clock nets had wires. On the routed tree that register came 8 to 11 ps
+# later at FF than the one that sign-off picks, so port hold paths looked that much better than at
+# sign-off. BUDGETS_ON_WIRES reads them again on the estimated wires; the 1228.8 MHz grade keeps
+# its released layout without it.
+if {$::env(BUDGETS_ON_WIRES)} {
+  source flow/common/read_sdc.tcl
+  estimate_parasitics -placement
+}
 
 # setup and hold at both corners, with hold margin for the flat timing of the cluster
 repair_design

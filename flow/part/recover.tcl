@@ -13,9 +13,11 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(ROUTED_DB)
 
-# timing on the routed wires' own extraction
+# Timing on the routed wires' own extraction. The parasitics are read ahead of the constraints as
+# well, so that the port budgets count from the register nearest the mean arrival on these wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/routed.spef
+read_spef $results/routed.spef
 set ::clock_tree_built 1
 source flow/common/read_sdc.tcl
 read_spef $results/routed.spef

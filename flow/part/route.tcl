@@ -24,6 +24,12 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # repair on the global routes, at both corners
 estimate_parasitics -global_routing
+
+# port budgets again, from the register nearest the mean arrival on the routed clock nets (cts.tcl)
+if {$::env(BUDGETS_ON_WIRES)} {
+  source flow/common/read_sdc.tcl
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 1 > $reports/route_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/route_before_repair.txt
 global_route -start_incremental

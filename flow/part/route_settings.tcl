@@ -4,7 +4,6 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_cluster_size 20
-set clock_cluster_diameter 30
 
 # register-file macros on the register tree, aimed at this offset from the registers' mean
 # arrival at SS, in ps
@@ -19,9 +18,10 @@ set macro_clock_offset 0
 set setup_margin 5
 set hold_margin 10
 
-# Threshold recovery on the routed partition, in ps of the flow's extraction. Flat timing of the
-# cluster read the partition's own paths 12 ps under the flow's figure for the partition alone.
-set recover_setup_margin 25
+# Recovery on the routed partition, in ps of the flow's extraction: the setup margin of repair, and
+# 2 ps for the fill placed afterwards, which takes up to 1.2 ps from register paths. Flat timing reads
+# the partition's own paths as the partition alone does (r31-correlation-1).
+set recover_setup_margin 7
 set recover_hold_margin 8
 
 # finish: fill of both thresholds, since the filler must match the implant of the cells beside it
