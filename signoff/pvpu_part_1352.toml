@@ -69,6 +69,12 @@ name = ["win_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.3]
 
+# a scan output must reach the next partition's lockup latch before it opens (r31-lockup-1)
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.49]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -8,3 +8,6 @@ set clk_period 813.8
 set part_strip_delay 500
 set part_win_out_delay 358.8
 set part_win_in_delay 578.8
+
+# scan outputs, 40% of the period outside as the other scan ports
+set part_scan_out_delay [expr {0.4 * $clk_period}]

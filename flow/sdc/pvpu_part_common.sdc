@@ -47,6 +47,6 @@ if {$port_budgets eq "shift"} {
   set share [expr {0.4 * $period}]
   set_input_delay {*}$outside -max $share $scan_inputs
   set_input_delay {*}$outside -min 0 $scan_inputs
-  set_output_delay {*}$outside -max $share $scan_outputs
+  set_output_delay {*}$outside -max $part_scan_out_delay $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 }
