@@ -63,7 +63,8 @@ TOP_FAST_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(PART_ABSTRACT)/pvpu_part_ff.li
 # the coefficient macros' clock gates, in the grade's fastest threshold
 MACRO_CLOCK_GATE := ICGx4_ASAP7_75t_$(lastword $(VT_LEF))
 TOP_CORNER_ENV = $(TOP_PNR_ENV) FAST_LIB_FILES="$(FAST_LIB_FILES)" ADDITIONAL_FAST_LIBS="$(TOP_FAST_LIBS)" \
-  MACRO_CLOCK_GATE=$(MACRO_CLOCK_GATE)
+  MACRO_CLOCK_GATE=$(MACRO_CLOCK_GATE) LOCKUP_CLOCK_EARLY=$(TOP_LOCKUP_CLOCK_EARLY) \
+  LOCKUP_LATCH=DLLx1_ASAP7_75t_$(lastword $(VT_LEF))
 TOP_CORNER_SCRIPTS := flow/top/corners.tcl flow/top/clock_report.tcl flow/common/read_sdc.tcl
 
 top-cts: $(TOP)/cts/pvpu_top.odb
@@ -71,7 +72,7 @@ top-cts: $(TOP)/cts/pvpu_top.odb
 
 $(TOP)/cts/inputs.sha256: $(TOP)/place/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
   flow/top/cts.tcl flow/top/port_buffers.tcl $(TOP_CORNER_SCRIPTS)
-$(TOP)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES) $(MACRO_CLOCK_GATE)
+$(TOP)/cts/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES) $(MACRO_CLOCK_GATE) $(TOP_LOCKUP_CLOCK_EARLY)
 $(TOP)/cts/pvpu_top.odb: $(TOP)/cts/inputs.sha256
 	$(call started,pvpu_top clock tree)
 	@$(TOP_CORNER_ENV) START_ODB=$(TOP)/place/pvpu_top.odb \
@@ -90,15 +91,27 @@ $(TOP)/route/pvpu_top.odb: $(TOP)/route/inputs.sha256
 	  $(PNR_RUN) flow/top/route.tcl $(call logged,$(@D)/route.log)
 	@grep -h "^route:\|GRT-9011\|GRT-9038\] Overflow of\|Total  " $(@D)/route.log; head -20 $(@D)/route_timing.txt
 
+# threshold recovery, for a grade whose layout may use SLVT: cells go back to LVT or RVT on the
+# routed database where the margins allow (flow/common/vt_recover.tcl)
+$(TOP)/recover/inputs.sha256: $(TOP)/route/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
+  flow/top/recover.tcl flow/top/built_sdc.tcl flow/common/vt_recover.tcl $(TOP_CORNER_SCRIPTS)
+$(TOP)/recover/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(TOP)/recover/pvpu_top.odb: $(TOP)/recover/inputs.sha256
+	$(call started,pvpu_top recovery)
+	@$(TOP_CORNER_ENV) START_ODB=$(TOP)/route/pvpu_top.odb \
+	  $(PNR_RUN) flow/top/recover.tcl $(call logged,$(@D)/recover.log)
+	@grep -h "^vt recovery\|^worst slack\|^tns" $(@D)/recover.log
+TOP_ROUTED := $(if $(filter SLVT,$(VT_LIST)),$(TOP)/recover,$(TOP)/route)/pvpu_top.odb
+
 # final views: fill, netlist and extracted parasitics, then timing in each mode and corner on its own
 TOP_FINAL := $(TOP)/final
 top-final: $(TOP_FINAL)/timing.txt $(TOP_PART_LEF)
 .PHONY: top-final
 
-$(TOP_FINAL)/inputs.sha256: $(TOP)/route/pvpu_top.odb $(TOP_MACRO_LIBS) flow/top/finish.tcl
+$(TOP_FINAL)/inputs.sha256: $(TOP_ROUTED) $(TOP_MACRO_LIBS) flow/top/finish.tcl
 $(TOP_FINAL)/pvpu_top.spef: $(TOP_FINAL)/inputs.sha256
 	$(call started,pvpu_top final views)
-	@$(TOP_PNR_ENV) START_ODB=$(TOP)/route/pvpu_top.odb \
+	@$(TOP_PNR_ENV) START_ODB=$(TOP_ROUTED) \
 	  $(PNR_RUN) flow/top/finish.tcl $(call logged,$(@D)/finish.log)
 
 TOP_MODES := func shift

@@ -13,3 +13,9 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(ADDITIONAL_FAST_LIBS)] {
 # global routes and left 496 router violations.
 set hold_margin 5
 set routed_hold_margin 8
+
+# Recovery after routing, for a grade whose layout may use SLVT, in ps of the flow's extraction, as
+# in the partition: setup at SS kept by each recovered cell's output, the margin of repair and 2 ps
+# for fill, and hold at FF as in the routed repair
+set recover_setup_margin 7
+set recover_hold_margin $routed_hold_margin

@@ -101,6 +101,63 @@ foreach entry $coefficient_macros {
   puts "clock: [$macro getName] on [$parent getName] by its clock gate, as the leaf [$best getName]"
 }
 
+# Lockup latches. A latch opens half a cycle after its own clock, and must pass the bit on to its
+# partition within the next half cycle, whose registers the top's tree sets about 10 ps early at SS.
+# On a leaf 30 ps after the registers' mean, a latch left -24.6 ps into u_part2. In the grade that
+# asks for it (LOCKUP_CLOCK_EARLY) each latch takes its leaf or the leaf's parent net, one buffer
+# earlier, whichever leaves more setup slack on the worse of the paths into and out of it, with no
+# time borrowed (r31-lockup-1).
+proc lockup_slack {latch} {
+  set worst inf
+  foreach side [list [list -to $latch/D] [list -through $latch/Q]] {
+    with_output_to_variable text {
+      report_checks -path_delay max -corner ss {*}$side -format slack_only -digits 2
+    }
+    foreach {- slack} [regexp -all -inline -line {^\S.*\s(-?[0-9]+\.[0-9]+)$} $text] {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  with_output_to_variable text {
+    report_checks -path_delay max -corner ss -to $latch/D -digits 2
+  }
+  if {[regexp {([-0-9.]+)\s+[-0-9.]+\s+time borrowed from endpoint} $text -> borrowed] && $borrowed > 0} {
+    set worst [expr {min($worst, 0.0)}]
+  }
+  return $worst
+}
+if {$::env(LOCKUP_CLOCK_EARLY)} {
+  # the grade's fastest latch, since an RVT latch took 81 ps from its clock to the partition's pin
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_lockup_\d+_\d+$} [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $::env(LOCKUP_LATCH)]
+    }
+  }
+  set ::clock_tree_built 1
+  source flow/common/read_sdc.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {![regexp {^scan_lockup_\d+_\d+$} [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    foreach iterm [[[$leaf getFirstOutput] getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set parent [$iterm getNet]
+      }
+    }
+    set on_leaf [lockup_slack [$inst getName]]
+    $clock_pin connect $parent
+    estimate_parasitics -placement
+    set on_parent [lockup_slack [$inst getName]]
+    if {$on_parent <= $on_leaf} {
+      $clock_pin connect $leaf
+      estimate_parasitics -placement
+    }
+    puts [format "clock: %s on %s, %.1f ps on its leaf, %.1f ps on the parent" [$inst getName] \
+      [[$clock_pin getNet] getName] $on_leaf $on_parent]
+  }
+}
+
 # constraints again on the built tree, so the port delays count from the mean register arrival
 set ::clock_tree_built 1
 source flow/common/read_sdc.tcl
