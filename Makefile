@@ -230,6 +230,10 @@ $(FINAL)/pvpu_part.png: $(FINAL)/pvpu_part.def flow/part/picture.tcl
 	@DEF_FILE=$(FINAL)/pvpu_part.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/part/picture.tcl $(call logged,$(@D)/picture.log)
 
+# the README's picture of the grade's routed partition, cut to 64 colours
+runs/pvpu_part$(GS)_routed.png: $(FINAL)/pvpu_part.png
+	convert $< -colors 64 PNG8:$@
+
 part-final: $(FINAL)/pvpu_part.gds $(addprefix $(FINAL)/timing_,$(addsuffix .txt,$(PART_MODES))) \
   $(FINAL)/pvpu_part.png
 part-views: $(FINAL)/pvpu_part.lef $(foreach corner,$(PART_CORNERS),$(FINAL)/pvpu_part_$(corner).lib)

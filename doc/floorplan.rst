@@ -238,7 +238,7 @@ Ports                                                       Dir   Outside (ps)  
 ``up_rdata``, ``up_sum``, ``up_exp``                        out   500              288.8
 =========================================================== ===== ================ ====================
 
-The scan ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are not registered and take 40% of the period outside, 325.5 ps in ``func`` and 4 ns in ``shift``. The 500 ps outside cover the strip register's clock-to-output or setup and the wire between the strip and the partition's pin. In the flat timing of top-final-2 on extracted parasitics (flat-timing-1) the paths from the strips into ``u_part2`` and ``u_part3`` had +144.7 and +271.4 ps of slack at SS, where top-place-1 had estimated +480 and +481 ps on the partitions' trial views. The flat timing of the final layout (flat-timing-4) meets every path but does not list these.
+The scan ports (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are not registered and take 40% of the period outside, 325.5 ps in ``func`` and 4 ns in ``shift``. In the 1351.68 MHz grade the scan outputs take 490 ps from release 3.1 on (specification, Grades). The 500 ps outside cover the strip register's clock-to-output or setup and the wire between the strip and the partition's pin. In the flat timing of top-final-2 on extracted parasitics (flat-timing-1) the paths from the strips into ``u_part2`` and ``u_part3`` had +144.7 and +271.4 ps of slack at SS, where top-place-1 had estimated +480 and +481 ps on the partitions' trial views. The flat timing of the final layout (flat-timing-4) meets every path but does not list these.
 
 Window link
 ^^^^^^^^^^^

@@ -258,10 +258,10 @@ Partition ports                              Dir   Outside, 1228.8 MHz  Outside,
 ``win_in``                                   in    578.8                500
 ``win_out``                                  out   358.8                300
 ``scan_en``, ``test_mode``, ``scan_in``      in    325.5 (40%)          295.9 (40%)
-``scan_out``                                 out   325.5                295.9
+``scan_out``                                 out   325.5                490 (295.9 in 3.0)
 ============================================ ===== ==================== ====================
 
-In ``shift`` every partition port takes 40% of the 10 ns period.
+In ``shift`` every partition port takes 40% of the 10 ns period. From release 3.1 on, a scan output of the 1351.68 MHz grade's partition must leave by 250 ps after its mean arrival, so that the top's lockup latch, which opens half a cycle after its clock, can take the bit (r31-lockup-1). The budget concerns the partition's own sign-off and the top's latches. The cluster's ports keep their budgets.
 
 Reset
 -----

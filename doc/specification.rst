@@ -305,11 +305,11 @@ Ports                                        Dir   1228.8 MHz (ps) 1351.68 MHz (
 ``up_rdata``, ``up_sum``, ``up_exp``         out   500             440
 ``win_in``                                   in    578.8           500
 ``win_out``                                  out   358.8           300
-``scan_en``, ``test_mode``, ``scan_in``,     in,   325.5           295.9
-``scan_out``                                 out
+``scan_en``, ``test_mode``, ``scan_in``      in    325.5           295.9
+``scan_out``                                 out   325.5           490
 ============================================ ===== =============== ===============
 
-The scan ports take 40% of the period in both grades. The 1351.68 MHz grade's split follows release 2.0's layout timed at 739.8 ps (r30-gap-1): the strips' side of the broadcast and read-out paths took about 300 ps of the cycle, the window link's other partition about 200 ps, and ``win_wrap`` about 490 ps to reach ``u_part0``.
+The scan inputs take 40% of the period in both grades, and so do the scan outputs in the 1228.8 MHz grade. From release 3.1 on, a scan output of the 1351.68 MHz grade must leave by 250 ps after the partition's mean arrival (490 ps outside), since the top's lockup latch opens half a cycle after its clock and the hop to it takes about 75 ps (r31-lockup-1). The 1351.68 MHz grade's split follows release 2.0's layout timed at 739.8 ps (r30-gap-1): the strips' side of the broadcast and read-out paths took about 300 ps of the cycle, the window link's other partition about 200 ps, and ``win_wrap`` about 490 ps to reach ``u_part0``.
 
 Resets
 ------

@@ -210,8 +210,8 @@ $(TOP_FINAL)/pvpu_top.png: $(TOP_FINAL)/pvpu_top.def flow/top/picture_final.tcl
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture_final.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
-# the README's picture, cut to 64 colours
-runs/pvpu_top_routed.png: $(TOP_FINAL)/pvpu_top.png
+# the README's picture of the grade's routed top, cut to 64 colours
+runs/pvpu_top$(GS)_routed.png: $(TOP_FINAL)/pvpu_top.png
 	convert $< -resize 640x -colors 64 PNG8:$@
 
 # the flow's hold at FF against sign-off's at the 50 worst endpoints of the last whole sign-off run

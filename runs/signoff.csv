@@ -19,18 +19,18 @@ pvpu_part_1352,bench_cycles,17845
 pvpu_part_1352,bench_cycles_per_output,10
 pvpu_part_1352,bench_workload_end_ns,12771
 pvpu_part_1352,bench_workload_start_ns,9904
-pvpu_part_1352,cell_area_um2,3461.28
+pvpu_part_1352,cell_area_um2,3456.48
 pvpu_part_1352,core_area_um2,8058.66
 pvpu_part_1352,die_area_um2,8092.95
 pvpu_part_1352,excepted_endpoints,0
 pvpu_part_1352,exceptions,4
-pvpu_part_1352,hold_slack_ns,0.001872
+pvpu_part_1352,hold_slack_ns,0.005038
 pvpu_part_1352,period_ns,0.7398
-pvpu_part_1352,power_mw,22.8375
-pvpu_part_1352,setup_slack_ns,0.02637
+pvpu_part_1352,power_mw,22.4518
+pvpu_part_1352,setup_slack_ns,0.011085
 pvpu_part_1352,synth_cells,20874
 pvpu_part_1352,timed_endpoints,13922
-pvpu_part_1352,wire_length_um,124152
+pvpu_part_1352,wire_length_um,123793
 pvpu_top,bench_cycles,16606
 pvpu_top,bench_cycles_per_output,10
 pvpu_top,bench_workload_end_ns,13058
@@ -52,16 +52,16 @@ pvpu_top_1352,bench_cycles,17845
 pvpu_top_1352,bench_cycles_per_output,10
 pvpu_top_1352,bench_workload_end_ns,12771
 pvpu_top_1352,bench_workload_start_ns,9904
-pvpu_top_1352,cell_area_um2,3682.21
+pvpu_top_1352,cell_area_um2,3622.52
 pvpu_top_1352,core_area_um2,83580.7
 pvpu_top_1352,die_area_um2,83580.7
 pvpu_top_1352,excepted_endpoints,660
 pvpu_top_1352,exceptions,12
-pvpu_top_1352,hold_slack_ns,0.008058
+pvpu_top_1352,hold_slack_ns,0.004461
 pvpu_top_1352,max_delays_ns,0.7398
 pvpu_top_1352,period_ns,0.7398
-pvpu_top_1352,power_mw,105.712
+pvpu_top_1352,power_mw,103.686
 pvpu_top_1352,setup_slack_ns,0
 pvpu_top_1352,synth_cells,12118
 pvpu_top_1352,timed_endpoints,26345
-pvpu_top_1352,wire_length_um,380809
+pvpu_top_1352,wire_length_um,378494
