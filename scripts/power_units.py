@@ -14,10 +14,10 @@ from power_data import (ClockNetwork, Failure, Layout, Netlist, clock_roots, is_
 # fixed figures that sign-off adds per macro instance (power.macro_mw of the limits)
 MACRO_MW = {"fakeregfile_128x64": 2.0, "fakeram7_256x32": 1.2}
 
-GENERIC = re.compile(r"^(_\d+_|rebuffer\d+|hold\d+|remap\d+|load_slew\d+|wire\d+|split\d+|max_length\d+|"
-                     r"input\d+|output\d+)$")
+GENERIC = re.compile(r"^(_\d+_|rebuffer\d+|hold\d+|remap\d+|load_slew\d+|slew_split\d+|wire\d+|split\d+|"
+                     r"max_length\d+|input\d+|output\d+)$")
 NUMBER = re.compile(r"^-?[\d.]+$")
-REPAIR = re.compile(r"^(rebuffer|hold|load_slew|wire|max_length|split|input|output)\d+$")
+REPAIR = re.compile(r"^(rebuffer|hold|load_slew|slew_split|wire|max_length|split|input|output)\d+$")
 
 # units that never take logic by connectivity
 PASSIVE = {"clock tree", "clock gates", "spares", "fill and tap", "partitions", "repair buffers"}
@@ -431,7 +431,7 @@ def notes(result):
                      "register-file interface.")
     else:
         lines.append("Registers go to their unit by the module in their name. Buffers that timing repair "
-                     "added at the top level (``rebuffer``, ``hold``, ``load_slew``, ``input``, ``output`` and similar) "
+                     "added at the top level (``rebuffer``, ``hold``, ``load_slew``, ``slew_split``, ``input``, ``output`` and similar) "
                      "form the "
                      "repair buffers, and the search below passes through them. Tie cells named after a partition "
                      "hold its unused window input and count as the window wrap.")
