@@ -281,17 +281,17 @@ The cluster is built in two speed grades from the same RTL, with the same ports,
 Figure                        1228.8 MHz         1351.68 MHz
 ============================= ================== ==================
 ``clk`` period in ``func``    813.8 ps           739.8 ps
-Release                       2.0                3.0
+Release                       2.0                3.1 (3.0 before)
 Threshold flavours            LVT, RVT           LVT, RVT, SLVT
 Partition power, FIR window   at most 43.45 mW   at most 23.84 mW
 Cluster power, FIR window     at most 188.88 mW  at most 110.65 mW
-Partition power, signed off   21.09 mW           22.84 mW
-Cluster power, signed off     97.42 mW           105.71 mW
-SLVT share of cells,          0%, 0%, 0%         3.8%, 3.1%, 3.5%
+Partition power, signed off   21.09 mW           22.45 mW
+Cluster power, signed off     97.42 mW           103.69 mW
+SLVT share of cells,          0%, 0%, 0%         2.8%, 1.6%, 2.4%
 partition, top, cluster
 ============================= ================== ==================
 
-The signed-off figures are those of release-5 and of the grade's sign-off in r30-part-signoff-1 and r30-top-signoff-1, and the shares count every cell of a level, fill and taps included (``make stats``).
+The signed-off figures are those of release-5 and, for the 1351.68 MHz grade, of release 3.1 in release-11, and the shares count every cell of a level, fill and taps included (``make stats`` on the final layouts). Release 3.0 drew 22.84 and 105.71 mW with shares of 3.8%, 3.1% and 3.5% (r30-part-signoff-1, r30-top-signoff-1).
 
 The power limits of the 1351.68 MHz grade allow 10% more energy per cycle than release 2.0, outside the fixed figures of the macros (8.0 mW for a partition, 34.4 mW for the cluster).
 

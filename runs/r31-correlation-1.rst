@@ -171,4 +171,4 @@ What failed or went unchecked
 * ``shift`` mode was not run flat on the fixed extraction in this study, only in the release run.
 * Sign-off's figures are read from its last tables of release 3.0, not run again.
 * The 1228.8 MHz grade's 15 endpoints in the ``AO22x1`` arc, and the flow's two-corner reading of hold through ``FAx1`` and ``XNOR2x1``, are listed, not fixed.
-* The scripts that split each path into its terms were kept in the run folder and are not part of the flow.
+* The scripts that split each path into its terms stayed in a working build, which was not kept, and are not part of the flow.

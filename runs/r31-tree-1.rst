@@ -174,5 +174,5 @@ What failed or went unchecked
 * The proposed build has 1,309 hold buffers against the aim of 1,187. The working tree already has 1,315. On one placement, three trees of similar skew ended with 1,183, 1,309 and 1,367, and the count does not follow the tree's depth or size. In the proposed build 301 chains of hold buffers end at scan inputs and 265 at data inputs, and most buffers come from the repair at the clock tree stage (867 to 1,051 in the three builds). The tree's settings therefore do not control the count. Its levers lie in the repair, whose 10 ps margin sits on many scan and port paths of about that slack, and in the hold cell, which is ``BUFx2`` alone because the ``HB1xp67`` to ``HB4xp67`` hold cells fall under the don't-use pattern ``*xp*``. Neither was changed here.
 * The 40 um tree meets the hold-buffer aim but misses the power aim by 0.005 mW (2.515 mW).
 * Only the slack, clocks, electrical and power checks of sign-off were run, on the partition alone. The flow's power estimate at the clock tree stage was not run.
-* The 1351.68 MHz top was not rebuilt against the new views, and flat timing was not run. The top's own ``cts.tcl`` reads its constraints before the estimate after its tree too, and it was not examined.
+* The 1351.68 MHz top was not rebuilt against the new views in this study, and flat timing was not run. Release-11 later did both (r31-top-tree-1). The top's own ``cts.tcl`` reads its constraints before the estimate after its tree too, and it was not examined.
 * The tree's depth depends on the placement. On attempt 2's placement the same clusters of 40 um gave 210 buffers, and on this one 234.

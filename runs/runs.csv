@@ -65,3 +65,13 @@ r30-top-1352-3,pvpu_top_1352,final timing,0.0,0.0,0.0081,0,0,,the flow's check f
 r30-top-signoff-1,pvpu_top_1352,sign-off,0.0,0.0,0.008058,0,0,3682.2,SIGNOFF PASS with SLVT coefficient-macro clock gates and port buffers put back; edge-triggered classes +32.4 ps or more and a lockup latch borrowing in func; 105.71 mW over the FIR window against 110.65
 release-6,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.008058,,0,,ef229ee: SIGNOFF PASS under --release at all four levels; the own checks of both grades stopped at once on an empty top folder in their prerequisites (fixed in 6e0f92d)
 release-7,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.008058,,0,,release 3.0 at 6e0f92d and release 2.0 rebuilt byte for byte: SIGNOFF PASS under --release at all four levels with the power goals met (22.84 and 105.71 mW against 23.84 and 110.65); own checks of both grades and both hand-offs pass; 17:00 to 18:24
+r31-correlation-1,pvpu_part_1352 flat,flat timing,0.0214,0.0,0.0089,,,,flat extraction given the platform's resistances: 4470 register endpoints at SS and 5027 at FF within 0.01 ps of the partition alone (was up to 13 ps under); recovery margin 25 to 7 ps
+r31-tree-1,pvpu_part_1352,sign-off,0.011085,0.0,0.005038,0,0,3456.5,SIGNOFF PASS; tree without the data paths on 50 um leaves and budgets on wires: 6 levels and 189.5 ps at SS against 8 and 204.5; clock-tree unit 2.394 mW against 2.776; 1309 hold buffers against 1187
+release-8,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.005431,,0,,a5d6a62: 1228.8 MHz PASS at both levels byte for byte; 1351.68 MHz partition FAIL on record only (signoff.csv held release 3.0's figures); top FAIL electrical (4 pins up to 367 ps on the recovery stage's new slew buffers) and levels
+r31-lockup-strip-1,pvpu_top_1352,final timing,0.0,0.0,0.0070,0,0,,trial of the lockup latches inside the strip regions: hop 124 to 106 ps but 81.6 ps of clock slew at scan_lockup_2_5 and a 54.0 ps borrow; not taken
+r31-recover-2,pvpu_top_1352,sign-off electrical,0.0,0.0,,0,0,,test_mode free during threshold recovery and no slew repair: one test_mode net across strip 2 at 416 ps (limit 320)
+r31-recover-3,pvpu_top_1352,sign-off slack electrical clocks,0.0,0.0,0.004461,0,0,,that net split by one buffer inside strip 2: electrical slack and clocks pass; router clean in one call
+r31-record-1352,pvpu_part_1352+pvpu_top_1352,sign-off,0.0,0.0,0.004461,0,0,3622.5,SIGNOFF PASS at both levels with --record on e264210: 22.45 and 103.69 mW against 23.84 and 110.65; lockup borrow 30.0 ps at scan_lockup_3_3
+release-9,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.004461,,0,,358caa1: SIGNOFF PASS under --release at all four levels; the 1351.68 MHz grade's own checks stopped at the power report on the new slew_split buffer (fixed in 5554ec4) so its whole-run power and hold gap did not run
+release-10,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.004461,,0,,5554ec4: every step passed with the same DEFs as release-9; the 1351.68 MHz hand-off still named release 3.0 in its MANIFEST (fixed in 96a5606)
+release-11,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.004461,,0,,release 3.1 at 96a5606 and release 2.0 rebuilt byte for byte: SIGNOFF PASS under --release at all four levels with the power goals met (22.45 and 103.69 mW against 23.84 and 110.65); own checks of both grades and both hand-offs pass; 01:26 to 02:30
