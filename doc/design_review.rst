@@ -5,6 +5,8 @@ The plan was checked before design work by working concrete cases through it, fi
 
 Release 2.0 changes that RTL, and each change is a case of its own. Cases F1 and F2 bring the rounding and the saturation that releases 1.0 and 1.1 made by ECO into the RTL, the model and the test cases. Cases G1 to G6 add clock gates where the power of release 1.1 over the FIR window (base11-power-1) showed clocks running while nothing changed. Gates on the strips' sample, read-out and sum copies were tried as well and left out, because the top's router then left 1,096 violations over ``u_part2`` (r20-build-1). A gate's enable covers every cycle in which its registers or macro take a new value, and each row says why. The testbench is unchanged. Its test cases are generated again by the model, which rounds and saturates as the RTL does, so every result word of every run is checked against the new rule. The runs that cover cases F and G passed in the sign-off of release 2.0 (r20-part-signoff-1, r20-top-signoff-2 and release-5).
 
+Release 4.0 is a derivative of release 2.0 in a rectangular outline of 295.38 x 185.76 um (``pvpu_top_rect``). It keeps the RTL, the synthesized top, the constraints at 1228.8 MHz and release 2.0's partition, and changes only the top's outline, floorplan and pins. Its plan was read against the requirements, the released design's records, the RTL and the proposed locked limits, and cases D1 to D4 are the faults found, each shown with its failing case. The plan was fixed before the layout work.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 32 15
@@ -149,3 +151,23 @@ Release 2.0 changes that RTL, and each change is a case of its own. Cases F1 and
      - minor
      - Each strip delays the dump bit of its ``bc_uop`` in nine registers of its own (``dump_step``), whose last stage, ``sum_taken``, is high in the cycle after the strip's ``up_sum`` can take a new sum: the partition changes its sum only at the seventh edge after a dump reaches it, and the strip copies it at the eighth. The compress stage opens with ``sum_taken`` of any strip and the sum stage one cycle later, from a register without reset. Both enables are high in every cycle in which their stage takes a new value. The delay registers have no reset, so where a core reset stops a dump inside the partition the stages open anyway and load the value already held.
      - bench runs test=mixed_scale, test=lane_mask, test=back_to_back and test=random (SUM operations), and test=reset_core; the sign-off equivalence of the top; the four-state run
+   * - D1
+     - The first power goal of the rectangle was release 2.0's 97.42 mW over the FIR window, but sign-off gives release 2.0 97.4228 mW (release-11), so the released top itself missed it by 2.8 uW. Only the top's own 7.1 mW outside the partitions and macros can change, and a ``clk`` trunk from a north pin past a 42 um coefficient macro is at least 28 um longer than the L's entry at the inner corner (about 3 uW). The goal left no margin.
+     - serious
+     - The goal is 97.69 mW, release 2.0's figure plus 2% of the top's own 13.06 mW, with that reason beside it in the rectangle's locked limits (``signoff/pvpu_top_rect.limits.toml``).
+     - the ``goals`` check in the sign-off of ``pvpu_top_rect`` (``power_mw`` over the FIR window, at most 97.69 mW)
+   * - D2
+     - The plan measured the new lockup latches against a borrow of 67.0 ps in release 2.0. That figure belongs to the layouts before release 2.0 (top-setup-zero). Release 2.0 borrows at no latch, and its latches' worst setup at SS is +51.8 ps in flat timing (r20-build-1, release-7-compare). A rectangle whose latch borrowed 60 ps would have read better than its baseline while the top's setup at sign-off fell from +40.6 to 0 ps.
+     - serious
+     - The baseline is no borrow and +51.8 ps at the latches. Any borrow in the rectangle is a regression and is listed with its path. The lockup record of release 3.1 (r31-lockup-1) no longer gives release 2.0 a borrow.
+     - the table of release 4.0 against release 2.0, with the latches' setup and largest borrow; the setup timing at SS in ``func`` in the sign-off of ``pvpu_top_rect``
+   * - D3
+     - The plan sent the samples into ``u_part0``'s window and the broadcast. In the RTL only ``win_wrap`` feeds ``u_part0``'s window, and samples pass from the sample FIFO through the sequencer (``hub_wdata``) to all four strips. A hub placed toward ``u_part0`` on the plan's reading puts its single-cycle path to the strip of ``u_part3`` at about 220 um, against 114 um to the farthest strip in the L.
+     - serious
+     - The data flow is stated as the RTL has it, and the hub is placed near the centre of the band unless a placement record shows a better place.
+     - the placement and global-route records of the derivative (rect-place-1, rect-groute-1), with the worst setup path of each path class, the hub's paths to the strips among them
+   * - D4
+     - The plan took the strip's 12 um cap from the notch. The cap is the limit on channels between partitions, and in the L it bound the strip only because program control lay across it. The rectangle's band holds a 42 um coefficient macro, 3.5 times the cap, so without a stated reason the derivative would read as breaking the limit.
+     - minor
+     - The band lies inside the cluster's outline and holds the top's logic and macros, as the L's upper west quadrant does, so it is the top's own area and not a channel. The rectangle's floorplan check holds the channels between partitions to 12 um.
+     - the floorplan check of the rectangle on its placement, and on a failing input with a channel wider than 12 um, where it must fail

@@ -86,5 +86,5 @@ What failed or went unchecked
 -----------------------------
 
 * The borrow in the 1351.68 MHz grade remains at two hops, 30.0 and 14.6 ps at sign-off, and is larger than release 3.0's. It is a scan shift path, and in ``func`` ``scan_en`` is 0, so it carries no functional data. Sign-off times it as a timing arc, and it meets with the borrow. A fix would give the scan inputs a budget of half a cycle plus the latch in the partition, and choose each latch's clock, from more than two nets, on the routed wires rather than the estimate. That was not tried here.
-* The 1228.8 MHz grade keeps its budget and its borrow (67.0 ps at ``scan_lockup_3_4`` in release 2.0, top-setup-zero), since its layout stays as released.
+* The 1228.8 MHz grade keeps its budget, since its layout stays as released. No lockup latch borrows in release 2.0 (r20-build-1), and the latches' worst setup at SS is +51.8 ps in its flat timing and +54.0 ps at sign-off (release-7-compare, where the latches set the class "other" of the top). The 67.0 ps borrow at ``scan_lockup_3_4`` (top-setup-zero) belongs to the layouts before release 2.0.
 * Shift at FF with the hold margins is timed by sign-off in ``shift`` at FF (hold +4.5 ps over the whole top). The project's scan check, which runs on the placed netlists in ``make signoff``, was also run on the final netlists of both levels (``make GRADE=1352 top-scan`` with ``TOP_SCAN_NETLIST`` and ``PART_SCAN_NETLIST`` set to them): all 9 chains of the top, through the four partitions and the 32 latches, shifted 18,095 flip-flops with no wrong or unknown bit. It is a simulation without delays, so it shows the order of the chains and not their timing.

@@ -66,7 +66,13 @@ static drop, partition, top                 0.232, 0.988%        0.178, 0.931%
 wire length, partition, top                 124,152, 380,809 um  123,793, 378,494 um
 =========================================== ==================== ====================
 
-Release 3.0's insertion in the partition's view and the top's mean insertion at FF are the flow's figures (r31-tree-1, and the final clock reports of both rebuilds). Clock cells from port to register count the deepest path. Sign-off's clock skew figure of the top rose from 29.5 to 63.0 ps while port skew stays within its 37.0 ps limit. The pins behind that figure were not read out. The top's registers alone spread over 29.9 ps at SS in the flow's report, and the lockup latches hang on nets 47 ps before the register mean (r31-lockup-1), so the figure is likely to span them. Power by kind and by unit, over the window and the whole run, and the flat timing of both releases are in the comparison file.
+Release 3.0's insertion in the partition's view and the top's mean insertion at FF are the flow's figures (r31-tree-1, and the final clock reports of both rebuilds). Clock cells from port to register count the deepest path. Power by kind and by unit, over the window and the whole run, and the flat timing of both releases are in the comparison file. Sign-off's clock skew figure of the top rose from 29.5 to 63.0 ps while port skew stays within its 37.0 ps limit. The figure is not a launch and capture pair. It is the spread of ``clk`` arrivals over the top's own 5,807 register and latch clock pins, and sign-off's clock items name only the pins of port skew and slew. Its two ends were read from the arrivals that sign-off's timing table lists for every clock pin, in a run of the ``clocks`` check alone on this build (r31-skew-read-1, ``timing/func/SS/sta.tsv``), which gives the same ``clock_skew_ns`` of 0.06296 ns::
+
+   sink    clk    scan_lockup_1_5/CLK                     0.231005
+   sink    clk    u_strip3.up_rdata[101]$_DFF_P_/CLK      0.293965
+   sink    clk    u_strip3.up_rdata[71]$_DFF_P_/CLK       0.293965
+
+At SS, in ``func`` and ``shift`` alike, the earliest pin is the lockup latch ``scan_lockup_1_5`` at 231.0 ps, one of the six latches at chain entries of ``u_part1`` that arrive between 231.0 and 231.2 ps. The latest are the two read-out registers of strip 3 at 294.0 ps, 13.8 ps after the mean of 280.1 ps. The edge-triggered registers alone spread over 33.3 ps (260.7 to 294.0 ps), so the rise comes from the latches, each of which hangs on its leaf net or on that leaf's parent one buffer earlier (r31-lockup-1). At TT and FF the spread is 55.1 and 51.6 ps, from the same latch to ``u_strip2.bc_coef[4]``.
 
 The partition's tree meets its aims of power (2.394 mW against 2.51 mW), depth (6 levels, as in release 2.0) and skew, and its mean insertion at SS is 2.4 ps over release 2.0's 187.1 ps (r31-tree-1). The margins, leakage and shares are those of r31-recovery-1. The top's hold buffers and the partitions' balance at FF miss their aims (r31-top-tree-1), the partition's hold buffers rose to 1,309, and a lockup latch still borrows, now 30.0 ps (r31-lockup-1). These stay listed in the README. They are not sign-off misses.
 

@@ -75,3 +75,4 @@ r31-record-1352,pvpu_part_1352+pvpu_top_1352,sign-off,0.0,0.0,0.004461,0,0,3622.
 release-9,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.004461,,0,,358caa1: SIGNOFF PASS under --release at all four levels; the 1351.68 MHz grade's own checks stopped at the power report on the new slew_split buffer (fixed in 5554ec4) so its whole-run power and hold gap did not run
 release-10,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.004461,,0,,5554ec4: every step passed with the same DEFs as release-9; the 1351.68 MHz hand-off still named release 3.0 in its MANIFEST (fixed in 96a5606)
 release-11,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.004461,,0,,release 3.1 at 96a5606 and release 2.0 rebuilt byte for byte: SIGNOFF PASS under --release at all four levels with the power goals met (22.45 and 103.69 mW against 23.84 and 110.65); own checks of both grades and both hand-offs pass; 01:26 to 02:30
+r31-skew-read-1,pvpu_top_1352,sign-off clocks,,,,,,,release-11's top (build copied) with --only clocks: 16 of 16 items pass and clock_skew_ns 0.06296 as in release-11; it is the spread of clk arrivals over the top's own clock pins at SS from scan_lockup_1_5 at 231.0 ps to u_strip3.up_rdata[71] and [101] at 294.0 ps; registers alone 33.3 ps
