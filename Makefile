@@ -35,6 +35,19 @@ TOP_LOCKUP_CLOCK_EARLY := 1
 else
 $(error GRADE is 1228 or 1352)
 endif
+# outline of the top: L, the released cluster at either grade, or rect, the rectangular derivative of
+# release 4.0 at 1228.8 MHz around the same partition. The top's folders, sign-off configuration and
+# checks of the derivative carry the suffix _rect; the partition is the 1228.8 MHz grade's own.
+OUTLINE ?= L
+ifeq ($(OUTLINE),L)
+TS := $(GS)
+TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pin_rows.tcl
+else ifeq ($(OUTLINE)$(GRADE),rect1228)
+TS := _rect
+TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan_rect.tcl flow/top/pin_rows.tcl
+else
+$(error OUTLINE is L, or rect with GRADE 1228)
+endif
 SYNTH_VT_LIST := LVT RVT
 VT_LEF := $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(VT_LIST))))
 
@@ -65,7 +78,7 @@ BUILD := build
 
 # the last whole sign-off run of each level of the grade
 PART_SIGNOFF ?= $(BUILD)/signoff/pvpu_part$(GS)
-TOP_SIGNOFF ?= $(BUILD)/signoff/pvpu_top$(GS)
+TOP_SIGNOFF ?= $(BUILD)/signoff/pvpu_top$(TS)
 
 # a stage reruns when the content of its inputs changes, not their dates
 FORCE:
@@ -83,7 +96,7 @@ started = @echo "$(1) started $$(date +%T)"
 # partition
 PART := $(BUILD)/pvpu_part$(GS)
 # the top's folder, named here since the included checks name it in their prerequisites
-TOP := $(BUILD)/pvpu_top$(GS)
+TOP := $(BUILD)/pvpu_top$(TS)
 PART_RTL := $(addprefix rtl/,pvpu_pkg.sv pvpu_part.sv pvpu_part_rf.sv pvpu_rf_macro.sv pvpu_lane.sv \
   pvpu_cmac.sv pvpu_booth_csa.sv pvpu_scaler.sv pvpu_adder_tree.sv pvpu_clock_gate.sv)
 PART_SDC := flow/sdc/pvpu_grade_$(GRADE).sdc $(filter-out $(if $(GS),,%_1352.sdc),$(wildcard flow/sdc/pvpu_part*.sdc))

@@ -1,6 +1,7 @@
-# every level of both grades from the checkout to GDS, the sign-off command on each level, the project's
-# own checks and the hand-offs. Each step runs even when one before it fails, and the target fails at the
-# end if any did. Releases 1.0 and 1.1 are rebuilt from their own commits (README)
+# every level of both grades and of the rectangular derivative from the checkout to GDS, the sign-off
+# command on each level, the project's own checks and the hand-offs. Each step runs even when one before
+# it fails, and the target fails at the end if any did. Releases 1.0 and 1.1 are rebuilt from their own
+# commits (README)
 SIGNOFF_LOG := $(BUILD)/signoff-all.log
 # the name of this run, given to the files of the hand-off
 RELEASE_RUN ?= make-signoff
@@ -21,12 +22,23 @@ signoff_grade = \
   step $(MAKE) GRADE=$(1) checks-negative top-floorplan-negative ir-split-negative handoff-negative; \
   step $(MAKE) GRADE=$(1) handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN)
 
+# the rectangular derivative of release 4.0, around the 1228.8 MHz grade's partition, judged by the
+# release bars unless signoff/pending lists its top
+SIGNOFF_FLAGS_RECT = $(if $(shell grep -s '^pvpu_top_rect' signoff/pending),,--release)
+signoff_rect = \
+  step $(MAKE) OUTLINE=rect top-final top-gds; \
+  step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_RECT) $(SIGNOFF_FLAGS) signoff/pvpu_top_rect.toml; \
+  step $(MAKE) OUTLINE=rect checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
+  step $(MAKE) OUTLINE=rect checks-negative top-floorplan-negative ir-split-negative handoff-negative; \
+  step $(MAKE) OUTLINE=rect handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN)
+
 signoff:
 	@status=0; \
 	step() { echo "== $$*" | tee -a $(SIGNOFF_LOG); "$$@" || { echo "== failed: $$*" | tee -a $(SIGNOFF_LOG); status=1; }; }; \
 	: > $(SIGNOFF_LOG); \
 	$(call signoff_grade,1228,); \
 	$(call signoff_grade,1352,_1352); \
+	$(signoff_rect); \
 	step $(MAKE) abstract-negative; \
 	grep "^== failed" $(SIGNOFF_LOG) || echo "== every step passed" | tee -a $(SIGNOFF_LOG); \
 	exit $$status

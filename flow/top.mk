@@ -10,25 +10,27 @@ TOP_PART_LEF := $(TOP)/pdn/pvpu_part.lef
 TOP_ENV = DESIGN_NAME=pvpu_top RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) SDC_FILE=flow/sdc/pvpu_top$(GS).sdc
 TOP_PNR_ENV = $(TOP_ENV) ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" ADDITIONAL_LIBS="$(TOP_MACRO_LIBS)"
 
-top-synth: $(TOP)/synth/pvpu_top.v
+# the grade's synthesized netlist, which the rectangular derivative shares with the L
+TOP_SYNTH := $(BUILD)/pvpu_top$(GS)/synth
+top-synth: $(TOP_SYNTH)/pvpu_top.v
 top-floorplan: $(TOP)/floorplan/pvpu_top.odb
 top-pdn: $(TOP)/pdn/pvpu_top.odb
 top-place: $(TOP)/place/pvpu_top.odb $(TOP)/place/pvpu_top.png
 .PHONY: top-synth top-floorplan top-pdn top-place
 
-$(TOP)/synth/inputs.sha256: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
-$(TOP)/synth/pvpu_top.v: $(TOP)/synth/inputs.sha256
+$(TOP_SYNTH)/inputs.sha256: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+$(TOP_SYNTH)/pvpu_top.v: $(TOP_SYNTH)/inputs.sha256
 	rm -rf $(@D)/stages
 	$(TOP_ENV) VERILOG_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=pvpu_part LIB_FILES="$(SYNTH_LIB_FILES)" \
 	  ADDITIONAL_LIBS="$(LIB_DIR)/fakeram7_256x32.lib" DONT_USE_CELLS="$(DONT_USE_CELLS) SDF*" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@tail -3 $(@D)/synth.log
 
-$(TOP)/floorplan/inputs.sha256: $(TOP)/synth/pvpu_top.v $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_SDC) \
-  flow/top/floorplan.tcl flow/top/pins.tcl flow/common/read_sdc.tcl flow/common/scan_swap.tcl
+$(TOP)/floorplan/inputs.sha256: $(TOP_SYNTH)/pvpu_top.v $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS) $(TOP_SDC) \
+  $(TOP_FLOORPLAN_SCRIPTS) flow/common/read_sdc.tcl flow/common/scan_swap.tcl
 $(TOP)/floorplan/pvpu_top.odb: $(TOP)/floorplan/inputs.sha256
-	$(TOP_PNR_ENV) NETLIST=$(TOP)/synth/pvpu_top.v \
-	  $(PNR_RUN) flow/top/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -40 $(@D)/floorplan.log; exit 1; }
+	$(TOP_PNR_ENV) NETLIST=$(TOP_SYNTH)/pvpu_top.v \
+	  $(PNR_RUN) $(firstword $(TOP_FLOORPLAN_SCRIPTS)) > $(@D)/floorplan.log 2>&1 || { tail -40 $(@D)/floorplan.log; exit 1; }
 	@cat $(@D)/floorplan.txt
 
 $(TOP)/pdn/inputs.sha256: $(TOP)/floorplan/pvpu_top.odb $(TOP_MACRO_LIBS) flow/top/pdn.tcl
@@ -54,7 +56,7 @@ $(TOP)/place/pvpu_top.png: $(TOP)/place/pvpu_top.odb flow/top/picture.tcl
 # sign-off's supply sources at the bumps, as the power grid lays them out. Both grades share the
 # grid, and the 1228.8 MHz grade's build writes them.
 ifeq ($(GRADE),1228)
-signoff/pvpu_top_bumps.toml: $(TOP)/pdn/pvpu_top.odb
+signoff/pvpu_top$(TS)_bumps.toml: $(TOP)/pdn/pvpu_top.odb
 	cp $(TOP)/pdn/bumps.toml $@
 endif
 
@@ -83,7 +85,8 @@ top-route: $(TOP)/route/pvpu_top.odb
 .PHONY: top-route
 
 $(TOP)/route/inputs.sha256: $(TOP)/cts/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
-  flow/top/route.tcl flow/top/built_sdc.tcl flow/top/port_buffers.tcl $(TOP_CORNER_SCRIPTS)
+  flow/top/route.tcl flow/top/notch_obstruction.tcl flow/top/built_sdc.tcl flow/top/port_buffers.tcl \
+  $(TOP_CORNER_SCRIPTS)
 $(TOP)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
 $(TOP)/route/pvpu_top.odb: $(TOP)/route/inputs.sha256
 	$(call started,pvpu_top routing)
@@ -154,7 +157,7 @@ $(TOP_PART_LEF): signoff/pvpu_part_sources.toml $(PART_ABSTRACT)/pvpu_part.lef f
 	$(PYTHON_EXE) flow/top/supply_pins.py $(PART_ABSTRACT)/pvpu_part.lef signoff/pvpu_part_sources.toml $@
 
 # supply sources of the partition's drop analysis: where the top's via stacks land on its straps
-ifeq ($(GRADE),1228)
+ifeq ($(GRADE)$(OUTLINE),1228L)
 signoff/pvpu_part_sources.toml: $(TOP)/pdn/pvpu_top.odb flow/top/landings.tcl
 	START_ODB=$< SOURCES_FILE=$@ $(PNR_RUN) flow/top/landings.tcl > $(TOP)/pdn/landings.log 2>&1 \
 	  || { tail -20 $(TOP)/pdn/landings.log; exit 1; }
@@ -162,7 +165,7 @@ signoff/pvpu_part_sources.toml: $(TOP)/pdn/pvpu_top.odb flow/top/landings.tcl
 endif
 
 # flat timing of both levels from their final netlists and extracted parasitics
-FLAT := $(BUILD)/flat$(GS)
+FLAT := $(BUILD)/flat$(TS)
 flat-timing: $(foreach mode,$(TOP_MODES),$(foreach corner,ss ff,$(FLAT)/flat_$(mode)_$(corner).pass))
 	@cat $(^:.pass=.txt)
 .PHONY: flat-timing flat-timing-check
@@ -211,11 +214,11 @@ $(TOP_FINAL)/pvpu_top.png: $(TOP_FINAL)/pvpu_top.def flow/top/picture_final.tcl
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
 # the README's picture of the grade's routed top, cut to 64 colours
-runs/pvpu_top$(GS)_routed.png: $(TOP_FINAL)/pvpu_top.png
+runs/pvpu_top$(TS)_routed.png: $(TOP_FINAL)/pvpu_top.png
 	convert $< -resize 640x -colors 64 PNG8:$@
 
 # the flow's hold at FF against sign-off's at the 50 worst endpoints of the last whole sign-off run
-HOLD_GAP := $(BUILD)/hold_gap$(GS)
+HOLD_GAP := $(BUILD)/hold_gap$(TS)
 hold-gap:
 	@mkdir -p $(HOLD_GAP)
 	python3 scripts/hold_gap.py endpoints --sta $(TOP_SIGNOFF)/timing/func/FF/sta.tsv > $(HOLD_GAP)/endpoints.txt
@@ -226,3 +229,18 @@ hold-gap:
 	python3 scripts/hold_gap.py compare --sta $(TOP_SIGNOFF)/timing/func/FF/sta.tsv \
 	  --flow $(HOLD_GAP)/flow.tsv | tee $(HOLD_GAP)/hold_gap.txt
 .PHONY: hold-gap
+
+# setup by path class at SS in the functional mode, at a stage of the top, read from its database
+# without changing it: CLASS_STAGE is place (ideal clocks), cts or groute (the clock tree stage's
+# database routed globally in the session)
+#   make top-classes CLASS_STAGE=groute
+TOP_CLASS_DB = $(TOP)/$(if $(filter groute,$(CLASS_STAGE)),cts,$(CLASS_STAGE))/pvpu_top.odb
+top-classes:
+	@mkdir -p $(TOP)/classes
+	@$(TOP_CORNER_ENV) STAGE=$(CLASS_STAGE) STAGE_DB=$(TOP_CLASS_DB) REPORTS_DIR=$(TOP)/classes \
+	  REPORT_FILE=$(TOP)/classes/$(CLASS_STAGE).txt \
+	  $(PNR_RUN) flow/top/classes.tcl $(call logged,$(TOP)/classes/$(CLASS_STAGE).log)
+	@grep -h "GRT-9011\|GRT-9038\] Overflow of\|^worst slack" $(TOP)/classes/$(CLASS_STAGE).log || true
+	@python3 scripts/timing_classes.py --summary --near 0 $(TOP)/classes/$(CLASS_STAGE).txt \
+	  | tee $(TOP)/classes/$(CLASS_STAGE)_classes.txt
+.PHONY: top-classes

@@ -322,6 +322,15 @@ def main():
         area = defaultdict(float, level.area)
         area["macro"] += area.pop("block", 0.0)
         passed &= report(prefix + name, level.cells, own_macros, area, level.core_area, args.slvt_cap)
+        if level.blocks and level.core_area is not None:
+            blocks = level.area["block"]
+            used = level.area["logic"] + level.area["tap"] + level.area["macro"]
+            outside = level.core_area - blocks
+            sound = 0 < used <= outside
+            passed &= sound
+            print(f"{prefix}{name} own utilization: {100 * used / outside:.1f}% ({used:.1f} um2 of its own cells, "
+                  f"taps and macros in the {outside:.1f} um2 of its core outside its {sum(level.blocks.values())} "
+                  f"blocks){'' if sound else ' MISSED, not between 0 and 100%'}")
 
     instanced = {block for level in levels.values() for block in level.blocks}
     roots = [name for name in levels if name not in instanced]

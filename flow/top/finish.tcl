@@ -7,12 +7,16 @@ read_db $::env(START_ODB)
 report_design_area
 
 # every gap in the rows is filled, decap first, in both thresholds, since a filler must match the
-# implant of the cells beside it; the empty rows of the upper quadrant take most of it
+# implant of the cells beside it; the empty rows of the upper quadrant take most of it, and the
+# rectangle's blockages over its lower band go first, so that fill reaches there too
 set fill_cells {}
 foreach vt $::env(CELL_VT) {
   foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${kind}_ASAP7_75t_$vt
   }
+}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 filler_placement $fill_cells
 global_connect
@@ -32,6 +36,8 @@ if {$markers > 0} {
 # route stage's obstructions, which the router's check above holds them to
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set notch_x [$die xMax]
+set notch_y [$die yMax]
 foreach point [[$block getDieAreaPolygon] getPoints] {
   lassign $point x y
   if {$x > [$die xMin] && $x < [$die xMax]} {

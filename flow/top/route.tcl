@@ -12,23 +12,7 @@ source flow/top/built_sdc.tcl
 # signals on M2 to M7, clock trunks on M5 to M7; over the partitions the abstract leaves M6 and M7
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-# notch
-# the program-control partition owns it, so every routing layer is closed there
-set block [ord::get_db_block]
-set die [$block getDieArea]
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die xMin] && $x < [$die xMax]} {
-    set notch_x $x
-  }
-  if {$y > [$die yMin] && $y < [$die yMax]} {
-    set notch_y $y
-  }
-}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    $notch_x $notch_y [$die xMax] [$die yMax]
-}
+source flow/top/notch_obstruction.tcl
 
 # no buffers against crosstalk, which no limit here asks for and which the repair would otherwise
 # put on every long wire over the partitions
