@@ -1,14 +1,15 @@
 # the hand-off to chip integration, each grade in a folder of its own. The final folders of the top
 # and of the partition are read, never rebuilt: their files are named in the recipes and hashed into
 # the stamp, and are no prerequisites here.
-HANDOFF := $(BUILD)/handoff$(GS)
+HANDOFF := $(BUILD)/handoff$(TS)
 HANDOFF_TOP ?= $(TOP)/final
 HANDOFF_PART ?= $(PART)/final
 HANDOFF_TOP_RUN ?= make-signoff
 HANDOFF_PART_RUN ?= make-signoff
 HANDOFF_ABOUT_1228 := release 2.0, 1228.8 MHz, the base layout with the rounding and saturation of release 1.1 and the power recovery
 HANDOFF_ABOUT_1352 := release 3.1, the 1351.68 MHz grade of release 2.0's design, with the clock trees, scan-output budget and recovery of release 3.1
-HANDOFF_ABOUT := $(HANDOFF_ABOUT_$(GRADE))
+HANDOFF_ABOUT_rect := release 4.0, the rectangular derivative of release 2.0's cluster at 1228.8 MHz, release 2.0's partition in a top of 295.38 x 185.76 um with its own floorplan and pins
+HANDOFF_ABOUT := $(if $(filter rect,$(OUTLINE)),$(HANDOFF_ABOUT_rect),$(HANDOFF_ABOUT_$(GRADE)))
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
@@ -29,11 +30,19 @@ handoff: $(HANDOFF)/MANIFEST $(HANDOFF)/check.txt $(HANDOFF)/abstract.txt
 .PHONY: handoff handoff-negative abstract-negative
 
 # A missing input stops the hand-off. Release 2.0 is handed off from this checkout only while its
-# final DEFs equal those of release-5, the clean build of its commit e3cd241, byte for byte.
+# final DEFs equal those of release-5, the clean build of its commit e3cd241, byte for byte. The
+# rectangle's top is new, but its partition must still be release 2.0's.
+ifeq ($(OUTLINE),rect)
+HANDOFF_DEF_GUARD = awk '$$2 == "$(PART)/final/pvpu_part.def"' doc/abstract/release_2.0_defs.sha256 | sha256sum --quiet -c - \
+  || { echo "handoff: the partition's final DEF differs from release 2.0's"; exit 1; }
+else
+HANDOFF_DEF_GUARD = $(if $(GS),true,sha256sum --quiet -c doc/abstract/release_2.0_defs.sha256) \
+  || { echo "handoff: the final DEFs differ from release 2.0's: write its hand-off from a clone of e3cd241"; exit 1; }
+endif
+
 $(HANDOFF)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@$(if $(GS),true,sha256sum --quiet -c doc/abstract/release_2.0_defs.sha256) \
-	  || { echo "handoff: the final DEFs differ from release 2.0's: write its hand-off from a clone of e3cd241"; exit 1; }
+	@$(HANDOFF_DEF_GUARD)
 	@for file in $(HANDOFF_TOP_INPUTS) $(HANDOFF_PART_INPUTS) $(HANDOFF_MACRO_LIB) $(HANDOFF_SCRIPTS); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	@{ sha256sum $(HANDOFF_TOP_INPUTS) $(HANDOFF_PART_INPUTS) $(HANDOFF_MACRO_LIB) $(HANDOFF_SCRIPTS); \
@@ -103,17 +112,32 @@ handoff-negative: $(addprefix $(HANDOFF)/,pvpu_top.v pvpu_top.lef $(foreach corn
 	  -- $(CHECK_VIEWS) --work $(HANDOFF)/negative/check
 
 # the cluster's abstract keeps release 1.1's size, notch, pins and supply landings, so the SoC's
-# floorplan holds. The partition's abstract is compared for information only: its differences are
-# listed and do not stop the hand-off, but a file that cannot be read does.
+# floorplan holds, and the rectangle's keeps release 4.0's. The partition's abstract is compared for
+# information only: its differences are listed and do not stop the hand-off, but a file that cannot
+# be read does.
+HANDOFF_TOP_REFERENCE := doc/abstract/$(if $(filter rect,$(OUTLINE)),pvpu_top_rect_4.0,pvpu_top_1.1).json
+
 $(HANDOFF)/abstract.txt: $(HANDOFF)/pvpu_top.lef $(HANDOFF)/pvpu_part.lef scripts/check_abstract.py \
-  doc/abstract/pvpu_top_1.1.json doc/abstract/pvpu_part_1.1.json
-	@python3 scripts/check_abstract.py doc/abstract/pvpu_top_1.1.json $(HANDOFF)/pvpu_top.lef > $@.new \
+  $(HANDOFF_TOP_REFERENCE) doc/abstract/pvpu_part_1.1.json
+	@python3 scripts/check_abstract.py $(HANDOFF_TOP_REFERENCE) $(HANDOFF)/pvpu_top.lef > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@status=0; python3 scripts/check_abstract.py doc/abstract/pvpu_part_1.1.json $(HANDOFF)/pvpu_part.lef \
 	  > $(@D)/abstract_part.txt || status=$$?; test $$status -le 1 || { cat $(@D)/abstract_part.txt; exit 1; }
 	@mv $@.new $@
 	@cat $@; tail -1 $(@D)/abstract_part.txt
 
-# the abstract check is seen to fail on a moved pin and a changed size
+# The rectangle's reference, written by this target from its first hand-off and then committed. It
+# is no prerequisite of the check, which must never compare an abstract with itself.
+abstract-reference: $(HANDOFF)/pvpu_top.lef
+	@test "$(OUTLINE)" = rect || { echo "abstract-reference: the L keeps release 1.1's reference"; exit 1; }
+	python3 scripts/abstract_ref.py $< -o $(HANDOFF_TOP_REFERENCE) \
+	  --source "the pvpu_top LEF of the release 4.0 hand-off, $< (make OUTLINE=rect abstract-reference)"
+.PHONY: abstract-reference
+
+# the abstract check is seen to fail on a moved pin and a changed size, on the fixture and, for the
+# rectangle, on its own hand-off's abstract against its reference
 abstract-negative:
 	ABSTRACT_OUT=$(BUILD)/abstract/test tests/abstract/run.sh
+ifeq ($(OUTLINE),rect)
+	tests/abstract/handoff.sh $(HANDOFF_TOP_REFERENCE) $(HANDOFF)/pvpu_top.lef $(BUILD)/abstract/test_rect
+endif

@@ -29,8 +29,10 @@ signoff_rect = \
   step $(MAKE) OUTLINE=rect top-final top-gds; \
   step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_RECT) $(SIGNOFF_FLAGS) signoff/pvpu_top_rect.toml; \
   step $(MAKE) OUTLINE=rect checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
-  step $(MAKE) OUTLINE=rect checks-negative top-floorplan-negative ir-split-negative handoff-negative; \
-  step $(MAKE) OUTLINE=rect handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN)
+  step $(MAKE) OUTLINE=rect checks-negative top-floorplan-negative top-scan-negative top-landings-negative \
+    ir-split-negative handoff-negative; \
+  step $(MAKE) OUTLINE=rect handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
+  step $(MAKE) OUTLINE=rect abstract-negative
 
 signoff:
 	@status=0; \

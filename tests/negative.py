@@ -47,6 +47,16 @@ def cut_scan_link(copy):
         handle.write(text[:start] + statement + text[end:])
 
 
+def lost_lockup(copy):
+    # the lockup latch before u_part2 on chain 3 leaves the chain file
+    lines = open(copy).read().split("\n")
+    if "3 scan_lockup_2_3" not in lines:
+        raise FaultError(f"{copy}: no line '3 scan_lockup_2_3'")
+    lines.remove("3 scan_lockup_2_3")
+    with open(copy, "w") as handle:
+        handle.write("\n".join(lines))
+
+
 def slvt_share(copy):
     # four of every ten logic cells become SLVT, above the 32% cap
     lines = open(copy).read().split("\n")
@@ -77,6 +87,83 @@ def wide_channel(copy):
         handle.write(text[:match.start()] + match.group(1) + str(x) + match.group(3) + text[match.end():])
 
 
+def def_units(text, copy):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, flags=re.M)
+    if not units:
+        raise FaultError(f"{copy}: no UNITS")
+    return int(units.group(1))
+
+
+def die_box(text, copy):
+    match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$", text, flags=re.M)
+    if not match:
+        raise FaultError(f"{copy}: no rectangular DIEAREA of two points")
+    return match, [int(value) for value in match.groups()]
+
+
+def raised_die(copy):
+    # the die's north edge rises by two 2.16 um steps, past the area goal
+    text = open(copy).read()
+    match, (x1, y1, x2, y2) = die_box(text, copy)
+    y2 += round(2 * 2.16 * def_units(text, copy))
+    with open(copy, "w") as handle:
+        handle.write(text[:match.start()] + f"DIEAREA ( {x1} {y1} ) ( {x2} {y2} ) ;" + text[match.end():])
+
+
+def notched_die(copy):
+    # the die's upper east quarter is cut out, beside the coefficient macros
+    text = open(copy).read()
+    match, (x1, y1, x2, y2) = die_box(text, copy)
+    x = x1 + (x2 - x1) * 3 // 4
+    y = y1 + (y2 - y1) * 3 // 4
+    outline = f"DIEAREA ( {x1} {y1} ) ( {x2} {y1} ) ( {x2} {y} ) ( {x} {y} ) ( {x} {y2} ) ( {x1} {y2} ) ;"
+    with open(copy, "w") as handle:
+        handle.write(text[:match.start()] + outline + text[match.end():])
+
+
+def sunk_macro(copy):
+    # coefficient bank 1 moves 20 um south, down over u_part2
+    text = open(copy).read()
+    match = re.search(r"^(\s*- u_coef_store\.u_bank1\.u_ram fakeram7_256x32 \+ (?:FIXED|PLACED) \( \d+ )(\d+)( \))",
+                      text, flags=re.M)
+    if not match:
+        raise FaultError(f"{copy}: no placed u_coef_store.u_bank1.u_ram")
+    y = int(match.group(2)) - 20 * def_units(text, copy)
+    with open(copy, "w") as handle:
+        handle.write(text[:match.start()] + match.group(1) + str(y) + match.group(3) + text[match.end():])
+
+
+def stray_cell(copy):
+    # the first strip register of u_part1 moves into the middle of u_part1
+    text = open(copy).read()
+    part = re.search(r"^\s*- u_part1 pvpu_part \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text, flags=re.M)
+    cell = re.search(r"^(\s*- u_strip1\.\S+ SDFH\w+ \+ PLACED \( )(\d+) (\d+)( \))", text, flags=re.M)
+    if not part or not cell:
+        raise FaultError(f"{copy}: no placed u_part1 or strip register of u_part1")
+    units = def_units(text, copy)
+    x = int(part.group(1)) + 30 * units
+    y = int(part.group(2)) + 60 * units
+    print("negative: moved " + cell.group(1).split()[1])
+    with open(copy, "w") as handle:
+        handle.write(text[:cell.start()] + cell.group(1) + f"{x} {y}" + cell.group(4) + text[cell.end():])
+
+
+def moved_landing(copy):
+    # the fifth VDD landing on the partitions' straps moves one 0.54 um row north
+    text = open(copy).read()
+    line = re.search(r"^sources\.VDD = .*$", text, flags=re.M)
+    points = list(re.finditer(r'\["M5", ([0-9.]+), ([0-9.]+)\]', line.group(0))) if line else []
+    if len(points) < 5:
+        raise FaultError(f"{copy}: {len(points)} VDD landings")
+    point = points[4]
+    moved = f'["M5", {point.group(1)}, {float(point.group(2)) + 0.54:.3f}]'
+    print(f"negative: VDD landing {point.group(0)} moved to {moved}")
+    start = line.start() + point.start()
+    end = line.start() + point.end()
+    with open(copy, "w") as handle:
+        handle.write(text[:start] + moved + text[end:])
+
+
 def top_drop(copy):
     # the top's drop on VDD reads 2.5%, over its 2.0% share
     report = json.load(open(copy))
@@ -104,8 +191,16 @@ FAULTS = {
     "missing-reset": (missing_reset, "the register-file clear flag of the sequencer loses its reset", r"is unknown"),
     "late-coefficient": (late_coefficient, "one more coefficient register in every broadcast strip", r"after 5 edges"),
     "cut-scan-link": (cut_scan_link, "one scan flip-flop's scan input tied low", r"chain \d+: .*MISS"),
+    "lost-lockup": (lost_lockup, "the lockup latch before u_part2 on chain 3 left out of the chain file",
+                    r"^top-scan: MISS u_part2 chain 3 without a lockup latch"),
     "slvt-share": (slvt_share, "four of every ten logic cells swapped to SLVT", r"SLVT share: .*MISSED"),
     "wide-channel": (wide_channel, "u_part2 moved 3 um east", r"^MISS  channel u_part1 to u_part2"),
+    "raised-die": (raised_die, "the die's north edge raised by 4.32 um", r"^MISS  die .* um2, at most"),
+    "notched-die": (notched_die, "the die's upper east quarter cut out", r"^MISS  outline is a rectangle of 6 corners"),
+    "sunk-macro": (sunk_macro, "coefficient bank 1 moved 20 um south",
+                   r"^MISS  u_coef_store\.u_bank1\.u_ram at .*partitions under it: u_part2$"),
+    "stray-cell": (stray_cell, "a strip register moved into u_part1", r"^MISS  no cell of the top over a partition \(1 of"),
+    "moved-landing": (moved_landing, "one VDD landing moved 0.54 um north", r"^landings: MISS VDD"),
     "top-drop": (top_drop, "the top's VDD drop raised to 2.5%", r"^MISS  VDD pvpu_top"),
     "lost-top-pin": (lost_top_pin, "the top's abstract without the pin of op_data[40]",
                      r"^MISS  pin op_data\[40\]: a port of the netlist, not in the LEF"),

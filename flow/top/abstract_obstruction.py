@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Redraw the top abstract's obstructions as the die's L, with an access channel to each set-back pin.
+"""Redraw the top abstract's obstructions as the die's outline, with an access channel to each set-back pin.
 
 The abstract writer blocks every layer over the bounding box, the notch included, and the kit
-defines no OVERLAP layer, so each obstruction becomes the L itself. The pins on the notch's edges
+defines no OVERLAP layer, so each obstruction becomes the L itself. A rectangle keeps its bounding
+box, and its pins all stand on the edge, so it gets no channel. The pins on the notch's edges
 stand 0.096 um inside the outline, and an obstruction over that gap would leave them unreachable
 from the notch, so a channel from each such pin to the edge stays open on the pin's layer. The Pad
 layer holds nothing of the top and takes the SoC's bumps, so it is left free.

@@ -28,6 +28,7 @@ switch $stage {
     set_routing_layers -signal M2-M7 -clock M5-M7
     source flow/top/notch_obstruction.tcl
     set_signoff_parts -noise_cures 0
+    check_routability -report_file $::env(REPORTS_DIR)/groute_crowded.rpt
     global_route -congestion_report_file $::env(REPORTS_DIR)/groute_congestion.rpt -verbose
     estimate_parasitics -global_routing
     write_db $::env(REPORTS_DIR)/groute.odb

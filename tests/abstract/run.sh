@@ -55,5 +55,6 @@ expect not_understood 2 "$reference" "$out/not_understood.lef" "PIN statement no
 # the committed references must stay readable by the checker
 expect top_reference_read 1 doc/abstract/pvpu_top_1.1.json "$fixture" "FAIL"
 expect part_reference_read 1 doc/abstract/pvpu_part_1.1.json "$fixture" "FAIL"
+expect top_rect_reference_read 1 doc/abstract/pvpu_top_rect_4.0.json "$fixture" "FAIL"
 
 exit $failed
