@@ -8,7 +8,7 @@
 # the partition, POWER_TOP_DEF, POWER_TOP_SPEF and POWER_PART_VIEWS for the top, and POWER_SOURCE
 # for its rtl/, tb/ and tests/. POWER_ROOT moves the output.
 LEVEL ?= part
-POWER_ROOT ?= $(BUILD)/powerest$(GS)
+POWER_ROOT ?= $(BUILD)/powerest$(TS)
 POWER_STAGE ?= final
 POWER_RUN ?= $(POWER_STAGE)
 POWER_DEF ?= $(PART)/$(POWER_STAGE)/pvpu_part.def
@@ -150,10 +150,10 @@ $(POWER_TOP_DIR)/pvpu_top.saif: $(POWER_TOP_DIR)/bench.log
 	$(call started,power activity $(POWER_RUN) top)
 	$(call power_window_run,$(POWER_TOP_BENCH_FILES),pvpu_tb.dut)
 
-POWER_TOP_CONFIG = signoff/pvpu_top$(GS).toml
+POWER_TOP_CONFIG = signoff/pvpu_top$(TS).toml
 $(POWER_TOP_DIR)/power.txt $(POWER_TOP_DIR)/figures.txt &: $(POWER_TOP_DIR)/pvpu_top.saif \
   $(POWER_TOP_DIR)/read.sha256 flow/power/estimate.tcl flow/power/macro_mw.py flow/common/read_sdc.tcl \
-  $(TOP_SDC) $(POWER_TOP_CONFIG) signoff/pvpu_top$(GS).limits.toml
+  $(TOP_SDC) $(POWER_TOP_CONFIG) signoff/pvpu_top$(TS).limits.toml
 	$(call started,power estimate $(POWER_RUN) top)
 	@macros=$$(python3 flow/power/macro_mw.py $(POWER_TOP_CONFIG)); \
 	  LIB_FILES="$(TYPICAL_LIB_FILES) $(POWER_TOP_LIBS)" ADDITIONAL_LEFS="$(POWER_TOP_LEFS)" \
