@@ -2,12 +2,17 @@
 CI := $(BUILD)/ci$(GS)
 SIGNOFF := signoff
 
-ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks abstract-negative ci-1352
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks ci-1352
+ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks abstract-negative ci-1352 ci-rect
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks ci-1352 ci-rect
 
 # the 1351.68 MHz grade: its bench at its own clock, and its partition's flow through placement
 ci-1352:
 	$(MAKE) GRADE=1352 ci-bench ci-part ci-early
+
+# the rectangular derivative: early sign-off of its configuration on the synthesized top
+ci-rect: part-abstract top-synth
+	$(SIGNOFF) run signoff/pvpu_top_rect.toml --early $(TOP_SYNTH)/pvpu_top.v -D part_views=$(PART)/abstract \
+	  -D part_lef=$(PART)/abstract/pvpu_part.lef --out $(CI)/top-rect-early
 
 ci-model:
 	python3 model/pvpu_model.py --self-test > /dev/null
