@@ -201,6 +201,54 @@ east, south                               none                                  
 
 The west and corner pins start one grid step (2.16 um) above the notch floor. The sample and result pins stand at the south end of the quadrant's west edge. ``op_data[63:32]`` starts four grid steps (8.64 um) east of the corner, because every bus from the hub to the east strips bends in the strip's routing cells right at the corner and pins there would leave it no tracks to turn in.
 
+Rectangular derivative
+^^^^^^^^^^^^^^^^^^^^^^
+
+A second SoC floorplan places program control north of each cluster and gives the cluster a rectangle. Release 4.0 is that derivative at 1228.8 MHz (``pvpu_top_rect``, ``make OUTLINE=rect``). It keeps the RTL, the synthesized top, the constraints of each mode and release 2.0's partition, unchanged, and changes the top's outline, floorplan and pins (``flow/top/floorplan_rect.tcl``). The lower band is the L's: the four partitions in a row, unmirrored, at the same origins, the 10.368 um channels with the window link straight across each, ``win_wrap`` in the 8.1 um margin east of ``u_part3`` and the strips fenced above their partitions as in the L (1 um above the partitions to 140.94 um).
+
+Above the partitions a band holds the strips, the hub (operation register, sequencer, coefficient store and final reduction), both FIFOs, the APB registers and the spare blocks. In the L the strip lay between the partitions and program control, so it was a channel and the 12 um limit held it. In the rectangle the band lies inside the cluster's own outline and holds the top's logic and macros, as the L's upper west quadrant does, so it is the top's own area and not a channel. The 12 um limit holds the channels between the partitions only.
+
+The width is the L's, ``41.364 + 4W`` = 295.38 um. The band takes the strip of the L, then the coefficient macros one grid step (2.16 um) up and 1 um more rounded up to a row:
+
+.. math::
+
+   \text{height} = 2.16 + H + 11.88 + 1.08 + 42.0 + 1.2 = H + 58.32
+
+which is 185.76 um with ``H`` = 127.44 um, a band of 56.16 um and a die of 54,869.8 um2, under the 56,000 um2 of the derivative's limits and 66% of the L's bounding box. The west edge has to hold the 260 sample and result pins at the L's 0.192 um, 49.9 um of pins, which the band gives with 2.16 um below and 3.7 um above them. Its tracks are those of a 56 um band of the full width on M2 to M7, and of the strips on M4 as in the L, with M6 and M7 over the partitions.
+
+A smaller outline was tried (rect-compact-1): both macros on the strips' level, bank 0 above the mouth of the channel between ``u_part1`` and ``u_part2`` and bank 1 above the west end of ``u_part2``, whose strip then starts east of it. The west pins then bound the height, 181.44 um for 53,593.7 um2 (2.3% less). That layout routed with no violation and met timing, but took 2,822 hold buffers against 1,128 and lost about 20 ps of setup at SS, since the result FIFO spread on both sides of the macros and across more clock leaves (rect-compact-1). The derivative keeps the taller band.
+
+============================ ================== ================== ==============================================
+Region                       x (um)             y (um)             Contents
+============================ ================== ================== ==============================================
+lower band                   0 to 295.380       0 to 129.600       partitions, channels, ``win_wrap``, as in the L
+strips                       above each         130.600 to 140.940 broadcast and read-out stages
+                             partition
+coefficient macros           152.064, 172.800   142.560 to 184.560 bank 0 and bank 1, R0, pins west
+band                         0 to 295.380       129.600 to 185.760 hub, FIFOs, APB registers, spares
+============================ ================== ================== ==============================================
+
+The kit's view of the coefficient macro allows no mirrored or turned copy, so both banks face west. Bank 0 stands 4 um east of the band's centre and bank 1 12 um further east, with its own pins in the gap. The hub is placed in front of bank 0, near the band's centre, because its single-cycle paths reach all four strips: samples pass from the sample FIFO through the sequencer (``hub_wdata``) to every strip and on to ``bc_wdata``, coefficients from the coefficient store to every strip, operations from the north edge through the sequencer to the strips, and results from the four adder trees through the final reduction and the result FIFO to the west edge. ``u_part0``'s window is fed only by ``win_wrap`` at the east end. A hub at the band's west end would put the strip above ``u_part3`` about 220 um away. In the released layout the sequencer's and the final reduction's cells centre on x = 138 um and the coefficient store's on 148 um. The cells of the strips above ``u_part0`` and ``u_part3`` centre 96 and 107 um from the sequencer's in x, where the L's strip above ``u_part3`` is 124 um from its sequencer (rect-place-1). The FIFOs lie along the west edge beside their pins, and the APB registers under their north pins. No unit but the strips and ``win_wrap`` has a region.
+
+Every partition pin but the window's stands on the partitions' north edges, so no cell of the top belongs in the lower band's margins and channels. Soft placement blockages cover them during placement, the clock tree and routing (soft, since the tap cells stand in those rows), and the finishing stage removes them before fill. Without them the first placement put 41 of the hub's and the FIFOs' flip-flops there, down to the die's south edge, and the top took 2,928 hold buffers (rect-place-1).
+
+The pins stand on every fourth track as in the L:
+
+========================================= ========================================================================== ===== ====== ========================
+Edge                                      Ports                                                                      Pins  Layer  Span (um)
+========================================= ========================================================================== ===== ====== ========================
+west (x = 0)                              ``smp_valid``, ``smp_ready``, ``smp_data``, then ``res_valid``,            260   M4     y 131.76 to 182.03
+                                          ``res_ready``, ``res_data``
+north (y = 185.76)                        ``pclk``, ``presetn``, the APB ports, then ``scan_en``, ``test_mode``,     173   M5     x 123.26 to 156.83
+                                          ``scan_in``, ``scan_out``, then ``clk``, ``rst_n``, ``op_valid``,
+                                          ``op_ready``, ``op_data``
+east, south                               none                                                                       0
+========================================= ========================================================================== ===== ====== ========================
+
+Samples and results keep the west edge, as in the L, beside the FIFOs. The north edge faces program control, so the operation port and the APB port stand there, and the north pins are centred 12 um west of bank 0, on the hub. ``clk`` and ``rst_n`` stand between the scan pins and the operation port, at x = 143.77 um, so the tree starts above the hub's registers, and the operation word runs straight down to the operation register. ``scan_en`` and ``test_mode`` reach every partition and every flip-flop of the top, so they enter near the centre with the scan pins.
+
+The floorplan check of the rectangle (``make OUTLINE=rect top-floorplan``) holds its placement to a rectangle of four corners within the area limit, the partitions west to east at one height and unmirrored with margins of at least 2 um, channels of 10 to 12 um, every ``win_wrap`` cell in its margin of at least 8 um, both coefficient macros inside the band and over no partition, and no top cell over a partition. It fails on a die raised past the area limit, on a notched die, on a macro sunk into the partition row, on a cell placed over a partition and on a channel 3 um wider (``make OUTLINE=rect top-floorplan-negative``). The top's via stacks land on the partitions' straps at the points that the partition's own drop analysis takes (``make OUTLINE=rect top-landings``), since the partitions keep their origins and the M8 mesh its pitch.
+
 Routing layers
 --------------
 

@@ -22,6 +22,18 @@ A faster grade of the same design runs ``clk`` at 739.8 ps and is released as 3.
 
 The partition's own port budgets are re-split for the grade (see Partition port budgets). They concern the partition's sign-off only.
 
+The rectangular derivative
+--------------------------
+
+Release 4.0 is the cluster in a rectangle, for the SoC floorplan that places program control north of each cluster (chapter "Floorplan, clocks and budgets", section "Rectangular derivative"). It runs ``clk`` at 813.8 ps and keeps release 2.0's RTL, ports, constraints, port budgets, scan chains and partition, whose layout and views are release 2.0's. Its top is new, with its own outline, floorplan, pins and layout, and it is signed off as ``pvpu_top_rect`` (``signoff/pvpu_top_rect.toml``). What the SoC sees that differs from the L:
+
+* The outline is a rectangle of 295.38 x 185.76 um (54,869.8 um2) with no notch. The abstract's obstruction on every layer is the whole rectangle, and ``Pad`` stays free for the bumps.
+* Samples and results keep the west edge, at y = 131.76 to 182.03 um. Every other pin stands on the north edge, which faces program control: the APB port, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, then ``clk`` (x = 143.77 um) and ``rst_n``, then ``op_valid``, ``op_ready`` and ``op_data``, 173 pins from x = 123.26 to 156.83 um on M5. The east and south edges have none.
+* The supply mesh is the L's. Within the rectangle 24 ``VDD`` and 15 ``VSS`` bumps of the same pattern land on it. The top dropped 0.43% on ``VDD`` and 0.62% on ``VSS`` of its 2.0% share.
+* The clock tree starts at the north pin. Its model's tree paths at a 20 ps input edge are 273.8 to 332.9 ps at SS, 201.6 to 250.0 ps at TT and 160.1 to 203.8 ps at FF for ``clk``, and the mean arrival at the registers is 299.7, 217.6 and 170.9 ps (289.2, 206.9 and 160.3 ps in release 2.0). For ``pclk`` the model gives 75.1 to 81.8 ps at SS and 43.7 to 47.5 ps at FF, below the flow's mean arrival at the APB registers of 96.3 and 49.8 ps. That gap was not explained. ``pclk`` times only the APB ports, whose budgets are 5,000 ps.
+* Power over the FIR window is 96.86 mW for the cluster, against 97.42 mW for release 2.0 and the derivative's limit of 97.69 mW, and 58.36 mW over the whole workload run.
+* The hand-off is written by ``make OUTLINE=rect handoff`` into ``build/handoff_rect/``, with the same files as release 2.0's. Its partition files are release 2.0's, and the hand-off stops if the partition's final DEF differs from release 2.0's. Its abstract is compared with its own committed reference, ``doc/abstract/pvpu_top_rect_4.0.json`` (written by ``make OUTLINE=rect abstract-reference``), and a moved pin or a changed size stops it.
+
 Hand-off
 --------
 

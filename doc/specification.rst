@@ -311,6 +311,26 @@ Ports                                        Dir   1228.8 MHz (ps) 1351.68 MHz (
 
 The scan inputs take 40% of the period in both grades, and so do the scan outputs in the 1228.8 MHz grade. From release 3.1 on, a scan output of the 1351.68 MHz grade must leave by 250 ps after the partition's mean arrival (490 ps outside), since the top's lockup latch opens half a cycle after its clock and the hop to it takes about 75 ps (r31-lockup-1). The 1351.68 MHz grade's split follows release 2.0's layout timed at 739.8 ps (r30-gap-1): the strips' side of the broadcast and read-out paths took about 300 ps of the cycle, the window link's other partition about 200 ps, and ``win_wrap`` about 490 ps to reach ``u_part0``.
 
+Derivatives
+-----------
+
+The cluster is also built as a rectangle, for an SoC floorplan that places program control north of each cluster, at 1228.8 MHz around release 2.0's partition (release 4.0, ``pvpu_top_rect``). It has the same RTL, ports, constraints and port budgets as the L and differs in the top's outline, floorplan and pins (chapter "Floorplan, clocks and budgets", section "Rectangular derivative"; integration notes, "The rectangular derivative").
+
+============================= ======================= ========================
+Figure                        L, release 2.0          Rectangle, release 4.0
+============================= ======================= ========================
+outline                       L, notch for program    rectangle
+                              control
+bounding box                  295.38 x 282.96 um      295.38 x 185.76 um
+die area                      62,686 um2 (the L)      54,869.8 um2
+die area limit                83,581 um2 (box)        at most 56,000 um2
+cluster power limit, FIR      at most 188.88 mW       at most 97.69 mW
+window
+cluster power, signed off     97.42 mW                96.86 mW
+============================= ======================= ========================
+
+The rectangle's area limit is two thirds of the L's bounding box. Its power limit is release 2.0's 97.42 mW plus 2% of the top's own 13.06 mW, since the partitions and the coefficient macros are the same and a ``clk`` trunk from a north pin is longer than the L's entry at the inner corner.
+
 Resets
 ------
 

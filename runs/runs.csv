@@ -76,3 +76,9 @@ release-9,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.004461,,
 release-10,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.004461,,0,,5554ec4: every step passed with the same DEFs as release-9; the 1351.68 MHz hand-off still named release 3.0 in its MANIFEST (fixed in 96a5606)
 release-11,pvpu_top+pvpu_part both grades,make signoff (clean),0.0,0.0,0.004461,,0,,release 3.1 at 96a5606 and release 2.0 rebuilt byte for byte: SIGNOFF PASS under --release at all four levels with the power goals met (22.45 and 103.69 mW against 23.84 and 110.65); own checks of both grades and both hand-offs pass; 01:26 to 02:30
 r31-skew-read-1,pvpu_top_1352,sign-off clocks,,,,,,,release-11's top (build copied) with --only clocks: 16 of 16 items pass and clock_skew_ns 0.06296 as in release-11; it is the spread of clk arrivals over the top's own clock pins at SS from scan_lockup_1_5 at 231.0 ps to u_strip3.up_rdata[71] and [101] at 294.0 ps; registers alone 33.3 ps
+rect-place-1,pvpu_top_rect,placement,0.0,0.0,0.0086,,,54869.8,first floorplan of the rectangle (band of 56.16 um; macros east of the centre); placed at SS +6.3 ps with ideal clocks; 41 hub and FIFO flip-flops placed below the band; led to soft blockages over the lower band's margins and channels
+rect-1,pvpu_top_rect,sign-off,0.0,0.0,0.009091,0,0,54869.8,layout of rect-place-1 to GDS: every check passed but the record; 97.05 mW; drop 1.90% (VSS at the clock root); 2928 hold buffers; setup +62.8 ps
+rect-2,pvpu_top_rect,sign-off,0.0,0.0,0.008099,0,0,54869.8,with the lower band's blockages: every check passed but the record; 96.86 mW; drop 0.62%; 1128 hold buffers; setup +65.1 ps; no latch borrows; the released layout
+rect-groute-1,pvpu_top_rect,global route,,,,0,,54869.8,global routes of rect-1 and rect-2 beside release 2.0's from the clock tree stage: no final overflow; tightest 118% and 115% against 135%; hub to farthest strip +33.5 and +16.1 ps against +75.2 ps
+rect-tree-1,pvpu_top_rect,sign-off,0.0,0.0,0.008099,,,54869.8,clock and lockup latches of rect-2 against release 2.0: insertion 299.7/170.9 ps (289.2/160.3); spread 20.5/14.9 ps (23.9/17.3); 1128 hold buffers (1259); latches +65.2 and +65.1 ps with no borrow (+54.0 and +40.6)
+rect-compact-1,pvpu_top_rect,sign-off,0.0,0.0,0.007899,0,0,53593.7,smaller rectangle (181.44 um tall; macros on the strips' level): all checks but the record; 96.81 mW; setup +44.2 ps; 2822 hold buffers; 12% more wire; not taken
