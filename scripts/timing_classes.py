@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Setup slack by path class, from sign-off's endpoint table or a report_checks summary."""
+"""Setup or hold slack by path class, from sign-off's endpoint table or a report_checks summary."""
 import argparse
 import re
 import sys
@@ -50,11 +50,11 @@ def classify(endpoint, startpoint, mode):
     return 'other'
 
 
-def read_signoff(path):
-    # slack	max	setup	0	SLACK	ENDPOINT	STARTPOINT
+def read_signoff(path, check='max'):
+    # slack	max	setup	0	SLACK	ENDPOINT	STARTPOINT (min for hold)
     for line in open(path):
         fields = line.rstrip('\n').split('\t')
-        if fields[:2] != ['slack', 'max']:
+        if fields[:2] != ['slack', check]:
             continue
         if len(fields) < 7:
             sys.exit(f'timing_classes: {path}: unparsed line: {line.strip()}')
@@ -86,8 +86,11 @@ def main():
     parser.add_argument('--summary', action='store_true', help='the report is a report_checks summary in ps')
     parser.add_argument('--mode', default='func')
     parser.add_argument('--near', type=float, default=0.0, help='count endpoints under this slack, ps')
+    parser.add_argument('--hold', action='store_true', help='hold slack of a sign-off table, in place of setup')
     args = parser.parse_args()
-    rows = read_summary(args.report) if args.summary else read_signoff(args.report)
+    if args.hold and args.summary:
+        sys.exit('timing_classes: --hold reads a sign-off table only')
+    rows = read_summary(args.report) if args.summary else read_signoff(args.report, 'min' if args.hold else 'max')
     table = {}
     count = 0
     for slack, end, start in rows:
