@@ -17,7 +17,7 @@ partitions' registers from the top's mean, FF   +12.5 to +14.4   +7.7 to +8.3 ps
 coefficient macros from the mean, SS            +22.3, +23.2 ps  +14.4, +20.6 ps
 coefficient macros from the mean, FF            +6.7, +7.8 ps    +7.0, +11.0 ps
 sign-off clock skew                             22.3 ps          23.9 ps
-sign-off port skew (limit 37.0 ps)              11.4 ps          10.8 ps
+sign-off port skew (limit 40.7 ps)              11.4 ps          10.8 ps
 sign-off clock latency                          301.5 ps         287.4 ps
 sign-off clock slew                             41.8 ps          46.1 ps
 clock tree cells                                311              295

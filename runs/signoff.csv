@@ -65,3 +65,20 @@ pvpu_top_1352,setup_slack_ns,0
 pvpu_top_1352,synth_cells,12118
 pvpu_top_1352,timed_endpoints,26345
 pvpu_top_1352,wire_length_um,378494
+pvpu_top_rect,bench_cycles,16606
+pvpu_top_rect,bench_cycles_per_output,10
+pvpu_top_rect,bench_workload_end_ns,13058
+pvpu_top_rect,bench_workload_start_ns,9904
+pvpu_top_rect,cell_area_um2,3504.59
+pvpu_top_rect,core_area_um2,54869.8
+pvpu_top_rect,die_area_um2,54869.8
+pvpu_top_rect,excepted_endpoints,660
+pvpu_top_rect,exceptions,12
+pvpu_top_rect,hold_slack_ns,0.008099
+pvpu_top_rect,max_delays_ns,0.8138
+pvpu_top_rect,period_ns,0.8138
+pvpu_top_rect,power_mw,96.8564
+pvpu_top_rect,setup_slack_ns,0.065066
+pvpu_top_rect,synth_cells,12061
+pvpu_top_rect,timed_endpoints,26345
+pvpu_top_rect,wire_length_um,275755
