@@ -3,9 +3,9 @@ Pathein-VPU integration notes
 
 The cluster is integrated as one hardened block, ``pvpu_top``, which contains the four partitions ``u_part0`` to ``u_part3`` and the top's own logic. The SoC places one cluster beside each DSP core, with the core's program-control partition in the cluster's notch. The ports, registers and their behaviour are given in the Pathein-VPU interface document, and the floorplan and budgets in the chapter "Floorplan, clocks and budgets".
 
-The cluster is handed off as release 2.0 at 1228.8 MHz, a new base layout of both levels, and as release 3.1, its 1351.68 MHz grade (see The 1351.68 MHz grade). Its RTL rounds half to even and saturates symmetrically, the two changes that releases 1.0 and 1.1 made after sign-off as ECOs of the partition ("ECOs of the partition"), and adds clock gates on the macros and on the registers that hold their values between operations (specification, Scan and clock gating). The cluster keeps the outline, pins and supply pins of release 1.1 (see Abstract). Releases 1.0 and 1.1 are rebuilt from commits fc849b9 and 0390b68, where ``make signoff`` builds every level of the release, signs it off and writes its hand-off (release-3 and release-4).
+The cluster is handed off as release 2.0 at 1228.8 MHz, a new base layout of both levels, as release 3.1, its 1351.68 MHz grade (see The 1351.68 MHz grade), and as release 4.0, a derivative at 1228.8 MHz in a rectangle for an SoC floorplan with program control north of the cluster (see The rectangular derivative). Its RTL rounds half to even and saturates symmetrically, the two changes that releases 1.0 and 1.1 made after sign-off as ECOs of the partition ("ECOs of the partition"), and adds clock gates on the macros and on the registers that hold their values between operations (specification, Scan and clock gating). The cluster keeps the outline, pins and supply pins of release 1.1 (see Abstract). Releases 1.0 and 1.1 are rebuilt from commits fc849b9 and 0390b68, where ``make signoff`` builds every level of the release, signs it off and writes its hand-off (release-3 and release-4).
 
-Release 2.0 is signed off in r20-part-signoff-1 (the partition) and r20-top-signoff-2 (the top) and rebuilt by ``make signoff`` in release-5 and, byte for byte, in release-7. Release 3.0 is signed off in release-7 at all of its levels, and release 3.1, which replaces it, in release-11. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
+Release 2.0 is signed off in r20-part-signoff-1 (the partition) and r20-top-signoff-2 (the top) and rebuilt by ``make signoff`` in release-5 and, byte for byte, in release-7. Release 3.0 is signed off in release-7 at all of its levels, release 3.1, which replaces it, in release-11, and release 4.0 in release-12. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
 
 The top's worst setup slack at SS is +40.6 ps, from ``scan_lockup_2_5`` into ``u_part2/scan_in[5]``, and its worst hold slack at FF is +7.5 ps, from ``smp_data[127]`` into the sample FIFO (r20-top-signoff-2, ``func``). No scan lockup latch borrows time. The partition has +15.2 ps of setup at SS and +7.9 ps of hold at FF (r20-part-signoff-1). In flat timing of both levels the worst setup slack at SS is +20.6 ps, at ``u_part2/g_lane[2].u_lane/u_cmac/p_re[25]``, and the worst hold slack at FF is +8.1 ps (``make flat-timing`` on release 2.0 in release-11). Release 2.0's own records give +20.0 ps, since the flat script then extracted the partition without the platform's layer and via resistances, which made flat setup pessimistic by up to 18 ps on single paths (r31-correlation-1). The correction is in the flat script only, so release 2.0's layouts, constraints, sign-off and hand-off do not change, and its hold figure stays +8.1 ps.
 
