@@ -1,0 +1,170 @@
+Pathein-VPU releases
+====================
+
+The cluster is released as three designs around one partition: the L at 1228.8 MHz, the same L at 1351.68 MHz (the faster grade, eleven times the NR sample rate), and a rectangle at 1228.8 MHz for an SoC floorplan with program control north of each cluster. A release is a commit on which one ``make signoff`` from a fresh clone with an empty build folder gave ``SIGNOFF PASS`` under the release bars at every level. Each release is known by the run that signed it off, and the run's record is in ``runs/``.
+
+======== ========= ================================================================== ===========
+Release  Commit    Design                                                             Record
+======== ========= ================================================================== ===========
+4.0      6166bc8   the rectangular derivative at 1228.8 MHz: release 2.0's partition  release-12
+                   and RTL in a 295.38 x 185.76 um top, its own floorplan and pins
+3.1      96a5606   release 3.0 with a shallower partition tree, a 490 ps scan-output  release-11
+                   budget, SLVT lockup latches, threshold recovery at the top and
+                   the flat extraction's resistances corrected
+3.0      6e0f92d   the 1351.68 MHz grade of release 2.0: the same RTL, ports, outline release-7
+                   and abstract, SLVT swaps in the layout, port budgets re-split
+2.0      e3cd241   new base layout: rounding and saturation in the RTL, clock gates   release-5
+                   on the macros' clocks and on registers that hold, spare blocks
+                   over both levels, free tracks at the pin channels' mouths
+1.1      0390b68   release 1.0's partition with the saturation ECO in metal only      release-4
+1.0      fc849b9   the frozen partition with the rounding ECO                         release-3
+======== ========= ================================================================== ===========
+
+The released designs are release 2.0 of the L at 1228.8 MHz, release 3.1 of the 1351.68 MHz grade and release 4.0 of the rectangle. Their hand-offs are written by ``make handoff`` into ``build/handoff``, by ``make GRADE=1352 handoff`` into ``build/handoff_1352`` and by ``make OUTLINE=rect handoff`` into ``build/handoff_rect``.
+
+Building a release
+------------------
+
+``make signoff`` at the head builds and signs off both grades and the rectangle. The 1228.8 MHz grade built from it gives release-5's final DEFs byte for byte (release-7, release-11 and release-12), and the 1351.68 MHz grade gives release 3.1's (``doc/abstract/release_3.1_defs.sha256``, release-12). Release 2.0's hand-off is therefore written from the head as long as its DEFs equal ``doc/abstract/release_2.0_defs.sha256``. Otherwise it must be written from a clone of e3cd241.
+
+Releases 1.0 and 1.1 are rebuilt from their own commits, where the ECO patches, flows and configurations live (see Releases 1.0 and 1.1).
+
+Release 2.0
+-----------
+
+Release 2.0 is commit e3cd241, a new base layout of both levels whose aim is power, with release 1.1's function in its RTL. One ``make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release RELEASE_RUN=release-5`` from a fresh clone with an empty build folder (release-5) built both levels to GDS and gave ``SIGNOFF PASS`` under the release bars for ``pvpu_part`` and ``pvpu_top``, with the power goals met. The project's own checks passed in the same run, and ``make handoff`` wrote the hand-off of release 2.0, whose abstract keeps release 1.1's size, notch, pins and supply landings. Release-7 rebuilt it from the head, byte for byte.
+
+.. figure:: ../runs/pvpu_part_routed.png
+   :width: 200
+
+   Release 2.0's routed partition (r20-part-signoff-1, whose final DEF release-5 rebuilt byte for byte).
+
+Power over the FIR window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's power and drop in its own records (40.01 mW a partition, 175.78 mW the cluster) were averaged over the whole ``workload`` run of the testbench, whose FIR is 23% of the run, and were diluted by idle time and configuration writes. From release 2.0 on, both levels judge power and drop over the FIR (from ``workload_start_ns`` to ``workload_end_ns``), and the goals of release 2.0 are 90% of release 1.1's figures over that window.
+
+============================== ============== ============== ============== ============== ================
+Level, mW                      1.1, FIR       2.0, FIR       goal           1.1, whole     2.0, whole
+============================== ============== ============== ============== ============== ================
+partition                      48.28          21.09          43.45          40.01          12.31
+top, with four partitions      209.87         97.42          188.88         175.78         58.67
+============================== ============== ============== ============== ============== ================
+
+The breakdown of release 1.1 (base11-power-1) showed that 55% of a partition's power over the FIR was the register-file macros' clock-pin energy at every edge, while the macros were read in 6.5% of the cycles and written in 0.6%. Release 2.0 runs each macro clock pin behind a gate opened by its port's enable, the coefficient macros behind gates opened by their chip enables, and the partition's sample, read-out and adder-tree registers and the final reduction behind gates opened by the micro-op bits that change them (design review, cases G1 to G6). The logic alone, without the macros, falls by 12.7% in the partition. Each change, its estimate by the flow's own power estimate and its signed-off saving are in r20-power-1. Gates on the strips were tried and left out, because the top did not route with them (r20-build-1). The static drop over the FIR stays within its shares in both releases, so release 1.1 has no finding there.
+
+.. figure:: ../runs/pvpu_part_power_1.1.png
+   :width: 300
+
+   Power density of release 1.1's partition over the FIR window (base11-power-1).
+
+.. figure:: ../runs/pvpu_part_power_2.0.png
+   :width: 300
+
+   Power density of release 2.0's partition over the FIR window (release-5).
+
+The 1351.68 MHz grade
+---------------------
+
+Release 3.0 is commit 6e0f92d, the 1351.68 MHz grade of release 2.0's design. It is built from the same RTL and stage scripts, and was signed off at all four levels in release-7 from a fresh clone of commit 6e0f92d.
+
+Release 3.1 is commit 96a5606, the grade's released design and the default of ``make handoff GRADE=1352``. It keeps release 3.0's RTL, ports, outline, abstract, macro places, pin sides, top floorplan and spare plan, and changes the grade's clock trees, scan-output budget, lockup latches and recovery after routing (r31-correlation-1, r31-tree-1, r31-top-tree-1, r31-lockup-1, r31-recovery-1). One ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-11`` from a fresh clone of 96a5606 with an empty build folder (release-11) built both grades to GDS and gave ``SIGNOFF PASS`` under the release bars at all four levels (``pvpu_part``, ``pvpu_top``, ``pvpu_part_1352``, ``pvpu_top_1352``). Every power goal was met, the project's own checks of both grades passed and both hand-offs were written. ``signoff/pending`` is empty. The 1228.8 MHz grade built from that clone gave release-5's final DEFs byte for byte, so release 2.0 stays the released design of that grade and the default of ``make handoff``. Release 3.0 stays buildable from 6e0f92d.
+
+=========================================== ============================ ============================
+Figure                                      1228.8 MHz (release 2.0)     1351.68 MHz (release 3.1)
+=========================================== ============================ ============================
+``clk`` period                              813.8 ps                     739.8 ps
+sign-off configurations                     ``signoff/pvpu_part.toml``,  ``signoff/pvpu_part_1352.toml``,
+                                            ``signoff/pvpu_top.toml``    ``signoff/pvpu_top_1352.toml``
+build folders                               ``build/pvpu_part``,         ``build/pvpu_part_1352``,
+                                            ``build/pvpu_top``           ``build/pvpu_top_1352``
+make                                        ``make ...``                 ``make GRADE=1352 ...``
+power goal, partition and cluster           43.45 mW, 188.88 mW          23.84 mW, 110.65 mW
+=========================================== ============================ ============================
+
+The grades share the RTL, the bench and the stage scripts. Each has its own constraints (``flow/sdc/pvpu_grade_*.sdc`` with the clock and the partition's port budgets), design files, sign-off configurations, locked limits, build folders and hand-off. The 1351.68 MHz grade's layout may use SLVT cells, which timing repair swaps in on failing paths. A stage after routing swaps back the SLVT cells whose slack allows it, in the partition and, from release 3.1 on, at the top. The grade's partition builds its clock tree without the data paths on 50 um leaves (r31-tree-1), and its scan outputs take 490 ps outside (r31-lockup-1).
+
+Release 2.0's layouts timed at 739.8 ps missed by 58.8 ps in the partition, spread evenly over the multiply-accumulate pipeline (r30-gap-1). Vt alone closed it, with the partition's port budgets re-split from that run and no change of RTL (r30-closure-1).
+
+Release 3.1 draws 22.45 mW a partition and 103.69 mW the cluster over its FIR window (2,867 ns at 739.8 ps), against its goals of 23.84 and 110.65 mW, and 12.41 and 59.53 mW over the whole run (release-11). Outside the fixed macro figures that is 10.69 pJ a cycle in the partition and 51.26 pJ in the cluster, 0.4% above and 0.1% below release 2.0, where the goals allow 10% (release-11-compare). Release 3.0 drew 22.84 and 105.71 mW (r30-closure-1).
+
+.. figure:: ../runs/pvpu_top_1352_routed.png
+   :width: 400
+
+   Release 3.1's routed top (r31-record-1352).
+
+.. figure:: ../runs/pvpu_part_1352_routed.png
+   :width: 200
+
+   Release 3.1's routed partition (r31-record-1352).
+
+.. figure:: ../runs/pvpu_part_power_1352.png
+   :width: 300
+
+   Power density of release 3.1's partition over the FIR window (release-11).
+
+Open items of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These items are not sign-off misses.
+
+* In ``func`` two lockup latches at chain entries of ``u_part3`` borrow time, 30.0 and 14.6 ps at sign-off (37.3 ps flat), against 11.5 and 8.1 ps in release 3.0, so sign-off's setup figure of the top is 0. The latches of ``u_part2`` and ``u_part3`` stand 23 to 28 um east of their scan inputs, outside the strips' regions, and the hop to them takes up to 122 ps where the new budget allows 75 (r31-lockup-1). The path is a scan chain, which shifts at 10 ns. Every edge-triggered path meets, the worst at +3.8 ps flat.
+* The aims of r31-top-tree-1 are missed after three attempts each. The top has 2,243 hold buffers against release 2.0's 1,259, the partitions' registers arrive 8 to 21 ps after the top's mean at FF, and the partition has 1,309 hold buffers against release 3.0's 1,187. Sign-off's clock skew figure of the top rose from 29.5 to 63.0 ps, while port skew stays within its limit (17.8 ps). The figure is the spread of ``clk`` arrivals over the top's own clock pins at SS, from the lockup latch ``scan_lockup_1_5`` at 231.0 ps to the strip registers ``u_strip3.up_rdata[71]`` and ``u_strip3.up_rdata[101]`` at 294.0 ps (r31-skew-read-1). The edge-triggered registers alone spread over 33.3 ps.
+
+The rectangular derivative
+--------------------------
+
+Release 4.0 is commit 6166bc8, the rectangular derivative of release 2.0 at 1228.8 MHz, signed off as ``pvpu_top_rect``. It keeps release 2.0's RTL, partition, constraints, port budgets, scan chains and spare plan, and has its own top outline, floorplan, pins and layout. One ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-12`` from a fresh clone of 6166bc8 with an empty build folder (release-12) built all three builds to GDS and gave ``SIGNOFF PASS`` under the release bars at all five levels (``pvpu_part``, ``pvpu_top``, ``pvpu_part_1352``, ``pvpu_top_1352``, ``pvpu_top_rect``). Every goal was met, the project's own checks of all three builds passed and the three hand-offs were written. The L's final DEFs equal release-5's at 1228.8 MHz and, at 1351.68 MHz, those of a rebuild of 96a5606 on the same day (release-11's files were not kept), byte for byte, so releases 2.0 and 3.1 stay the released designs of the L.
+
+Release 4.0 puts release 2.0's four partitions in a row under a band of 56.16 um that holds the strips, the hub, the FIFOs, the APB registers, the coefficient macros and the spare blocks. Samples and results enter and leave on the west edge, and decoded operations, APB, ``clk``, the resets and the scan and test pins on the north edge, facing program control. The hub stands near the band's centre, so that the farthest strip is about 107 um from the sequencer. The chapter "Floorplan, clocks and budgets" (section "Rectangular derivative") derives the outline and gives the reason for each place, and the integration notes list what the SoC sees that differs from the L. The records of its floorplan, clock tree and latches are rect-place-1, rect-groute-1, rect-tree-1 and rect-compact-1.
+
+The figures below are from release-12, against release 2.0's top from the same run.
+
+=========================================== ================== ==================== ====================
+Figure                                      Goal or limit      L, release 2.0       rectangle, 4.0
+=========================================== ================== ==================== ====================
+bounding box                                                   295.38 x 282.96 um   295.38 x 185.76 um
+die area                                    at most 56,000 um2 62,686 um2           54,869.8 um2
+power over the FIR window, cluster          at most 97.69 mW   97.42 mW             96.86 mW
+power over the whole run, cluster                              58.67 mW             58.36 mW
+top setup at SS, hold at FF                 met, 5% OCV        +40.6, +7.5 ps       +65.1, +8.1 ps
+flat timing, setup SS, hold FF              met                +20.6, +8.1 ps       +20.6, +8.4 ps
+lockup latches, worst setup, borrow         no borrow          +54.0 ps, none       +65.1 ps, none
+top clock skew, port skew at SS             port: 40.7 ps      23.9, 10.8 ps        22.3, 11.4 ps
+top mean insertion at SS                                       287.4 ps             301.5 ps
+hold buffers, repair buffers at the top                        1,259, 6,526         1,128, 5,625
+top wire length                                                375,448 um           275,755 um
+top static IR drop, VDD and VSS             2.0% share of 3%   0.58%, 0.85%         0.43%, 0.62%
+=========================================== ================== ==================== ====================
+
+The rectangle is 12% smaller than the L's own area and 34% smaller than its bounding box. Its power goal is release 2.0's figure plus 2% of the top's own 13.06 mW. A smaller rectangle of 181.44 um height (53,593.7 um2) also signed off, with 2,822 hold buffers and +44.2 ps of setup, and was not taken (rect-compact-1).
+
+.. figure:: ../runs/pvpu_top_rect_routed.png
+   :width: 400
+
+   Release 4.0's routed top, the layout signed off in release-12.
+
+The early sign-off of the rectangle's configuration was added to CI for this release. Before that step, CI took 5.4 minutes on an idle machine at commit 358caa1.
+
+Open items of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These items are not sign-off misses.
+
+* The partitions' registers arrive 12.5 to 14.4 ps after the top's registers' mean at FF and 1.3 to 7.2 ps after it at SS, where release 2.0's arrive 7.7 to 8.3 ps after it at FF and 3.2 to 4.3 ps before it at SS, since the trunk from the north pin is longer. Hold repair covers it with fewer buffers than release 2.0's, and no attempt was made to pull the partitions earlier (rect-tree-1).
+* The Liberty views of the hand-off give ``pclk`` paths of 75.1 to 81.8 ps at SS, against a mean insertion of 96.3 ps in the flow's own clock report. The cause was not found (integration notes, "The rectangular derivative").
+* No congestion map was drawn, because the router draws none and OpenROAD's heat map came out empty offscreen. The global route was judged by the router's overflow figures (rect-groute-1).
+* The smaller rectangle of rect-compact-1 (53,593.7 um2) signed off outside the release configuration, with more than twice the hold buffers, and got no own checks or hand-off. The released outline is 295.38 x 185.76 um.
+
+Releases 1.0 and 1.1
+--------------------
+
+Releases 1.0 and 1.1 carry the rounding and saturation ECOs of the frozen partition (ECO document, "ECOs of the partition"). They are rebuilt from their own commits, where their ECO patches, flows and configurations live, and release 2.0 is rebuilt from e3cd241 in the same way when it cannot be written from the head. The locked limits have since grown by the two limits files of the 1351.68 MHz grade, so a clone of an older commit fails the lock check of every sign-off run until they are copied in. They are taken from the head of this repository, whose copies the lock check holds equal to the locked files, for example::
+
+   git clone REPOSITORY release-1.1 && cd release-1.1 && git checkout 0390b68
+   git checkout origin/HEAD -- 'signoff/*.limits.toml' tb/pvpu_tb.sv tb/models
+   signoff lock
+   ln -s /path/to/an/empty/cache build
+   make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release RELEASE_RUN=release-1.1
+
+``signoff lock`` must end in ``LOCK PASS`` before the build starts. On clones of fc849b9, 0390b68 and e3cd241 it ended in ``LOCK FAIL`` before the copy and in ``LOCK PASS`` after it (r30-review-1). Only the lock was run in those clones. Releases 1.0 and 1.1 were not rebuilt from their commits in this work, and release 2.0 was rebuilt only through the head.
