@@ -1,4 +1,4 @@
-include = ["signoff/pvpu_top.limits.toml", "signoff/pvpu_top_bumps.toml"]
+include = ["signoff/pvpu_top.limits.toml", "signoff/pvpu_top_bumps.toml", "signoff/pvpu_top_power.toml"]
 design = "design.json"
 
 # the partition's views, and the copy of its abstract with its supply pins at the top's landings;
@@ -17,16 +17,6 @@ synth = "build/pvpu_top/synth/pvpu_top.v"
 def = "build/pvpu_top/final/pvpu_top.def"
 gds = "build/pvpu_top/final/pvpu_top.gds"
 
-# power and drop are judged over the FIR itself, between the figures that the bench's workload run
-# prints, so that idle time and configuration writes do not dilute them
-[power]
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
-# release 2.0: at least 10% under release 1.1's 209.87 mW over the same window (base11-power-1)
-[[goal]]
-figure = "power_mw"
-max = 188.88
 
 [[macro]]
 name = "pvpu_part"

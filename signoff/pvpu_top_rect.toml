@@ -1,5 +1,3 @@
-# the rectangular derivative of release 4.0: the L's design and constraints at 1228.8 MHz, release 2.0's
-# partition, and a top of its own outline, floorplan and pins
 include = ["signoff/pvpu_top_rect.limits.toml", "signoff/pvpu_top_rect_bumps.toml"]
 design = "design.json"
 
