@@ -1,7 +1,4 @@
 #!/bin/sh
-# tools/eco_difference.sh WORK TOP RELEASED_SYNTH PATCHED_SYNTH BOX_LIB...
-# Settings from the environment: LIB_FILES, THREADS. Writes WORK/difference.txt, one line a register:
-# "changed NAME" where its next state differs, "added NAME" or "removed NAME" where it has no partner.
 set -eu
 work=$1
 top=$2

@@ -1,6 +1,4 @@
 #!/bin/sh
-# tools/equiv.sh WORK TOP NETLIST STAGES RTL...
-# Settings from the environment: LIB_FILES, ADDITIONAL_LIBS, EQUIV_REMOVE_PORTS, EQUIV_CONSTANTS, THREADS.
 set -eu
 work=$1
 top=$2

@@ -1,14 +1,7 @@
-# Power over the workload's FIR window from a stage's layout (flow/power): the bench runs with the
-# stage's netlist, the simulator writes the pin activity over the window, and report_power reads it
-# on that layout, in a folder of the grade.
-#   make power-estimate POWER_STAGE=place             pvpu_part, its netlist in all four partitions
-#   make power-estimate LEVEL=top POWER_STAGE=place   the top's own cells, the partitions' RTL in the
-#                                                     boxes, and the cluster with four partitions
-# POWER_STAGE is place, cts or final. Another layout takes POWER_RUN, POWER_DEF and POWER_SPEF for
-# the partition, POWER_TOP_DEF, POWER_TOP_SPEF and POWER_PART_VIEWS for the top, and POWER_SOURCE
-# for its rtl/, tb/ and tests/. POWER_ROOT moves the output.
+# power over the FIR window
 LEVEL ?= part
 POWER_ROOT ?= $(BUILD)/powerest$(TS)
+# place, cts or final
 POWER_STAGE ?= final
 POWER_RUN ?= $(POWER_STAGE)
 POWER_DEF ?= $(PART)/$(POWER_STAGE)/pvpu_part.def
