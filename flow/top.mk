@@ -1,5 +1,4 @@
-# top level: synthesis with the partition as a box, then floorplan, power grid and placement on
-# the partition's abstract
+# top level
 TOP_RTL := rtl/pvpu_pkg.sv $(filter-out rtl/pvpu_pkg.sv,$(sort $(wildcard rtl/pvpu_*.sv)))
 TOP_SDC := flow/sdc/pvpu_grade_$(GRADE).sdc $(filter-out %_views.sdc %_views_1352.sdc $(if $(GS),,%_1352.sdc),$(wildcard flow/sdc/pvpu_top*.sdc))
 PART_ABSTRACT ?= $(PART)/final

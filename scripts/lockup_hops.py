@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Setup of every lockup latch's two hops, from sign-off's endpoint tables of the top.
-
-A latch that borrows shows a setup slack of 0 into its D pin. The table gives no amount, so the largest
-borrow is read from the setup report beside it (setup.rpt, "actual time borrow").
-"""
+"""Setup of each lockup latch's two hops."""
 import argparse
 import re
 import sys
@@ -43,6 +39,8 @@ def read_hops(path):
     return hops
 
 
+# A latch that borrows shows a setup slack of 0 into its D pin. The table gives no amount, so the
+# largest borrow is read from the setup report beside it.
 def largest_borrow(path):
     report = path.rsplit("/", 1)[0] + "/setup.rpt" if "/" in path else "setup.rpt"
     try:

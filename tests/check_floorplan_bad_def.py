@@ -5,7 +5,7 @@ import subprocess
 import sys
 import tempfile
 
-# usage: check_floorplan_bad_def.py PLACED_DEF CHECK_SCRIPT CHECK_ARGUMENTS...
+# the placed DEF, then the check script and its arguments
 placed = sys.argv[1]
 check = [sys.executable, *sys.argv[2:]]
 

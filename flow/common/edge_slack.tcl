@@ -1,7 +1,3 @@
-# Setup at the edge-triggered registers, macros and partitions, and at the ports. A path into a lockup
-# latch that borrows time reads zero slack, and the borrowed time is passed on to the path that starts
-# at the latch, which is timed with the rest. The latches' own figures are their worst slack and their
-# largest borrow.
 proc edge_slack {} {
   set latch_pins {}
   foreach pin [all_registers -level_sensitive -data_pins] {
@@ -20,6 +16,9 @@ proc edge_slack {} {
       continue
     }
     incr parsed
+
+    # a path into a lockup latch that borrows time reads zero slack, and the borrowed time is passed
+    # on to the path that starts at the latch, which is timed with the rest
     if {[dict exists $latch_pins $pin]} {
       if {$latch_slack eq "" || $slack < $latch_slack} {
         set latch_slack $slack

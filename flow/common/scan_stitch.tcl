@@ -1,6 +1,4 @@
-# Chains by location: the scan flip-flops are cut into strips of equal count from west to east, and
-# each chain runs down the west half of its strip and back up the east half, so that both of its ends
-# lie at the north edge, where the scan ports are.
+# chains by location
 set block [ord::get_db_block]
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -25,6 +23,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
   set strip [lrange $scan_flops $first $last]
+
+  # down the west half of the strip and back up the east half, so that both ends of the chain lie at
+  # the north edge, where the scan ports are
   set half [expr {[llength $strip] / 2}]
   set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
   set up [lsort -integer -index 2 [lrange $strip $half end]]

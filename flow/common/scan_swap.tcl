@@ -1,4 +1,4 @@
-# every flip-flop becomes the scan flip-flop of the same drive and threshold
+# scan flip-flops
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped 0

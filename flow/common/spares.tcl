@@ -1,5 +1,6 @@
-# Spare blocks for metal-only changes. A block of 15 takes one flip-flop and eleven kinds of gate and
-# gives its tie cell 30 inputs, in the order below. Larger blocks start the list again.
+# spare kinds
+# a block of 15 takes one flip-flop and eleven kinds of gate, in this order, and gives its tie cell
+# 30 inputs
 set spare_kinds {SDFHx1 NAND2x2 NOR2x2 INVx2 AOI21x1 OAI21x1 AO21x2 OA21x2 AND2x2 OR2x2 BUFx2 XOR2x2
   NAND2x2 NOR2x2 INVx2 AOI21x1 OAI21x1}
 

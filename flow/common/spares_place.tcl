@@ -1,5 +1,4 @@
-# spare blocks of the partition: a grid below the macros, one beside each lane's result registers in
-# its pin channel and a row above the macros
+# spare blocks of the partition
 source flow/common/spares.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,8 +1,3 @@
-# Threshold recovery on a routed database: each SLVT cell goes back to LVT, then RVT, where its
-# output keeps the setup margin at SS and the hold margin at FF. The flavours share their layout,
-# so the routing stands.
-# Clock buffers and the cells of paths to and from the ports keep their threshold: the first set the
-# skew, and the second share their slack with the level above, which was built on these delays.
 proc vt_recover {setup_margin hold_margin} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -23,6 +18,9 @@ proc vt_recover {setup_margin hold_margin} {
         set clock_driver 1
       }
     }
+
+    # Clock buffers and the cells of paths to and from the ports keep their threshold. The first set
+    # the skew, and the second share their slack with the level above, which was built on these delays.
     if {$clock_driver || [dict exists $port_cells [$inst getName]]} {
       incr held
       continue
@@ -50,6 +48,8 @@ proc vt_recover {setup_margin hold_margin} {
     set fast [[$inst getMaster] getName]
     set net_pins [get_pins -of_objects [get_nets -of_objects $pin]]
     set done ""
+
+    # only a flavour of the same width is taken, so the routing stands
     foreach vt {R L} {
       set slower [$db findMaster [regsub {_SL$} $fast "_$vt"]]
       if {$slower eq "NULL" || [$slower getWidth] != [[$inst getMaster] getWidth]} {

@@ -2,7 +2,7 @@ source flow/part/settings.tcl
 source flow/part/route_settings.tcl
 set stage $::env(STAGE)
 
-# setup at SS on a stage's database, the worst path to each endpoint, for scripts/timing_classes.py
+# the stage's database at SS
 define_corners ss
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner ss $lib

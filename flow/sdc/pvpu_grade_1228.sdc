@@ -1,5 +1,4 @@
-# The 1228.8 MHz grade: the core clock and the partition's port budgets, in ps. Every functional
-# constraint of both levels reads its clock from here; the default grade when no other is named.
+# 1228.8 MHz grade, in ps
 set clk_period 813.8
 
 # partition ports, outside shares from the mean clock arrival: the strip registers take 500 ps of

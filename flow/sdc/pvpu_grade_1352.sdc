@@ -1,5 +1,4 @@
-# The 1351.68 MHz grade: the core clock and the partition's port budgets, in ps, read through the
-# grade's wrappers (flow/sdc/*_1352.sdc)
+# 1351.68 MHz grade, in ps
 set clk_period 739.8
 
 # partition ports, outside shares from the mean clock arrival. The strips' side of the broadcast and

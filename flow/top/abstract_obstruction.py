@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Redraw the top abstract's obstructions as the die's outline, with an access channel to each set-back pin.
-
-The abstract writer blocks every layer over the bounding box, the notch included, and the kit
-defines no OVERLAP layer, so each obstruction becomes the L itself. A rectangle keeps its bounding
-box, and its pins all stand on the edge, so it gets no channel. The pins on the notch's edges
-stand 0.096 um inside the outline, and an obstruction over that gap would leave them unreachable
-from the notch, so a channel from each such pin to the edge stays open on the pin's layer. The Pad
-layer holds nothing of the top and takes the SoC's bumps, so it is left free.
-"""
+"""Obstructions of the top's abstract as its outline."""
 
 import argparse
 import re
@@ -99,12 +91,18 @@ def main():
         raise SystemExit(f"abstract_obstruction: no obstruction section in {arguments.lef}")
     layers = re.findall(r"^\s+LAYER (\S+) ;$", text[start:end], flags=re.M)
 
+    # The pins on the notch's edges stand 0.096 um inside the outline, and an obstruction over that gap
+    # would leave them unreachable from the notch, so a channel from each such pin to the edge stays
+    # open on the pin's layer. A rectangle's pins all stand on the edge and get none.
     channels = {}
     for name, layer, box in pin_shapes(text):
         channel = access_channel(box, outline)
         if channel is not None:
             channels.setdefault(layer, []).append(channel)
 
+    # The abstract writer blocks every layer over the bounding box, the notch included, and the kit
+    # defines no OVERLAP layer, so each obstruction is drawn again as the outline. The Pad layer holds
+    # nothing of the top and takes the SoC's bumps, so it is left free.
     obstruction = "\n  OBS"
     for layer in layers:
         if layer == "Pad":

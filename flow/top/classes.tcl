@@ -1,8 +1,6 @@
 set stage $::env(STAGE)
 
-# setup at SS on a stage's database in the functional mode, the worst path to each endpoint, for
-# scripts/timing_classes.py. The global-route stage routes the clock tree stage's database again in
-# this session, so the routing stage's own database is never needed for it.
+# the stage's database
 source flow/top/corners.tcl
 read_db $::env(STAGE_DB)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -25,6 +23,8 @@ switch $stage {
     estimate_parasitics -placement
   }
   groute {
+    # the clock tree stage's database is routed again in this session, so the routing stage's own
+    # database is never needed here
     set_routing_layers -signal M2-M7 -clock M5-M7
     source flow/top/notch_obstruction.tcl
     set_signoff_parts -noise_cures 0

@@ -1,4 +1,4 @@
-# slow and fast corners, each with its own view of the partition
+# slow and fast corners
 define_corners ss ff
 foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner ss $lib

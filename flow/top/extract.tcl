@@ -1,4 +1,4 @@
-# parasitics of a routed level from its DEF, with the kit's extraction rules
+# routed level from its DEF
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(MACRO_LEFS)] {
   read_lef $lef

@@ -1,7 +1,3 @@
-# Floorplan of the rectangular derivative (release 4.0): the L's lower band of partitions as it is,
-# under a band that holds the strips, the hub, the FIFOs, the APB registers, the coefficient macros
-# and the spare blocks. The reasons for each place are in the floorplan chapter of the specification
-# (Top, "Rectangular derivative").
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 

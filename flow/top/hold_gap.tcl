@@ -1,4 +1,3 @@
-# the flow's hold slack at FF, on its own extraction, at the endpoints that sign-off lists
 set corner ff
 define_corners $corner
 foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
@@ -13,6 +12,7 @@ set ::clock_tree_built 1
 source flow/common/read_sdc.tcl
 set_propagated_clock [all_clocks]
 
+# sign-off's endpoints
 set input [open $::env(ENDPOINTS_FILE)]
 set output [open $::env(GAP_FILE) w]
 foreach name [split [string trim [read $input]] \n] {

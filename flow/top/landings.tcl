@@ -1,5 +1,3 @@
-# the points where the top's via stacks land on each partition's M5 straps, relative to the
-# partition's origin, which the partition's own drop analysis takes as its supply sources
 read_db $::env(START_ODB)
 set block [ord::get_db_block]
 
@@ -21,6 +19,7 @@ if {![llength $partitions]} {
   error "no partition in the design"
 }
 
+# via stacks on the M5 straps, from each partition's origin
 foreach net {VDD VSS} {
   foreach inst $partitions {
     set outline [$inst getBBox]

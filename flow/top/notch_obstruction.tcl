@@ -1,5 +1,4 @@
 # notch
-# the program-control partition owns it, so every routing layer is closed there; a rectangle has none
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set notch_x [$die xMax]
@@ -13,6 +12,9 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
     set notch_y $y
   }
 }
+
+# the program-control partition owns the notch, so every routing layer is closed there. A rectangle
+# has none.
 if {$notch_x < [$die xMax]} {
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \

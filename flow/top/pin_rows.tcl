@@ -1,5 +1,4 @@
-# pins on tracks, M4 for the vertical edges and M5 for the horizontal ones, four tracks apart; both
-# outlines place their pins in rows by these
+# pins on every fourth track
 set pin_pitch [expr {192 * $um / 1000}]
 set pin_depth [expr {84 * $um / 1000}]
 set track_offset [expr {12 * $um / 1000}]

@@ -1,5 +1,3 @@
-# Every data port keeps a buffer between it and the logic, which timing repair can take out when
-# it removes buffers. A port that lost it gets a new one.
 proc restore_port_buffers {buffer_cell} {
   set block [ord::get_db_block]
   set restored {}
@@ -14,6 +12,9 @@ proc restore_port_buffers {buffer_cell} {
         set bare 1
       }
     }
+
+    # timing repair can take out the buffer between a port and the logic when it removes buffers, so
+    # a port that lost it gets a new one
     if {$bare} {
       insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer
       lappend restored [$bterm getName]

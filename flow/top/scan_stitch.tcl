@@ -1,6 +1,3 @@
-# chains 0 to 7 on clk: scan_in[i], the top's own flip-flops going south, a lockup latch and chain i
-# of u_part0 to u_part3 in turn, then the top's flip-flops going north to scan_out[i].
-# chain 8 on pclk holds the apb flip-flops alone
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -148,6 +145,7 @@ foreach inst [leaders $clk_flops clk] {
 set columns [runs [by_location $upper 0 increasing] 8]
 set strips [runs [by_location $band 0 increasing] 8]
 
+# chains 0 to 7 on clk
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
   lassign [runs [lindex $columns $chain] 2] west east

@@ -1,5 +1,3 @@
-# Spare blocks of the top, beside the sequencer, the final reduction and each FIFO. Their size is
-# taken before the first placement, whose repair adds buffers that the spares' share does not count.
 source flow/common/spares.tcl
 set spare_share 0.02
 set spare_groups {
@@ -10,6 +8,8 @@ set spare_groups {
 }
 set spare_blocks_per_group 4
 
+# the size is taken before the first placement, whose repair adds buffers that the spares' share
+# does not count
 set block [ord::get_db_block]
 set logic_cells 0
 foreach inst [$block getInsts] {

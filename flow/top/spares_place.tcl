@@ -1,5 +1,3 @@
-# The registers of each group are cut into strips of equal count along the longer side of their
-# spread, and each strip gets a block at its median place after the first placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set targets {}
@@ -15,6 +13,8 @@ dict for {group pattern} $spare_groups {
   }
   set xs [lsort -integer [lmap point $points {lindex $point 0}]]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+
+  # strips of equal count along the longer side, a block at each strip's median
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set points [lsort -integer -index $axis $points]
   for {set k 0} {$k < $spare_blocks_per_group} {incr k} {

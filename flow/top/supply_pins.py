@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the partition's abstract with its supply pins at the top's via stack landings.
-
-The abstract gives each M5 strap as one pin shape along the whole partition, and the top's drop
-analysis sinks a block's current at the middle of each pin shape. The top was then judged on the
-strap between a landing and the partition's middle, which is part of the partition's own share of
-the drop. With one pin shape at each landing the current spreads over the landings, and the top is
-judged up to them. The straps stay under the abstract's M5 obstruction.
-"""
+"""The partition's abstract with its supply pins at the top's landings."""
 
 import re
 import sys
@@ -31,6 +24,11 @@ def main():
     with open(sources_path, "rb") as sources_file:
         landings = tomllib.load(sources_file)["power"]["sources"]
 
+    # The abstract gives each M5 strap as one pin shape along the whole partition, and the top's drop
+    # analysis sinks a block's current at the middle of each pin shape. The top was then judged on the
+    # strap between a landing and the partition's middle, which is part of the partition's own share
+    # of the drop. With one pin shape at each landing the current spreads over the landings, and the
+    # top is judged up to them. The straps stay under the abstract's M5 obstruction.
     for net in ("VDD", "VSS"):
         start = text.find(f"  PIN {net}\n")
         end = text.find(f"  END {net}\n", start)

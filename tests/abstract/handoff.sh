@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-# usage: handoff.sh REFERENCE LEF OUT, for a handed-off abstract and its committed reference
 cd "$(dirname "$0")/../.."
 reference=$1
 lef=$2

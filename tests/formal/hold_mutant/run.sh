@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# the proofs of the hold mutant, then the same proof on a copy with a bit of the read data inverted,
-# which must fail; OUT is the build folder, relative to the checkout
 set -euo pipefail
+
+# the build folder, relative to the checkout
 out=$1
 cd "$(dirname "$0")"
 root=../../..
@@ -23,6 +23,7 @@ for run in bench_test bench_notest cover_bench_test; do
   grep "DONE (PASS" "$root/$out/$run.log"
 done
 
+# the same proof on a copy with a bit of the read data inverted must fail
 copy negative_copy 's/resp_rdata <= result_rdata;/resp_rdata <= result_rdata ^ 32'"'"'h1;/' "result_rdata ^ 32'h1;"
 if sby -f -d "$root/$out/negative" negative.sby > "$root/$out/negative.log" 2>&1; then
   echo "mutant-proof: the proof passed with a bit of the read data inverted"
