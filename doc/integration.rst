@@ -30,7 +30,8 @@ Release 4.0 is the cluster in a rectangle, for the SoC floorplan that places pro
 * The outline is a rectangle of 295.38 x 185.76 um (54,869.8 um2) with no notch. The abstract's obstruction on every layer is the whole rectangle, and ``Pad`` stays free for the bumps.
 * Samples and results keep the west edge, at y = 131.76 to 182.03 um. Every other pin stands on the north edge, which faces program control: the APB port, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, then ``clk`` (x = 143.77 um) and ``rst_n``, then ``op_valid``, ``op_ready`` and ``op_data``, 173 pins from x = 123.26 to 156.83 um on M5. The east and south edges have none.
 * The supply mesh is the L's. Within the rectangle 24 ``VDD`` and 15 ``VSS`` bumps of the same pattern land on it. The top dropped 0.43% on ``VDD`` and 0.62% on ``VSS`` of its 2.0% share.
-* The clock tree starts at the north pin. Its model's tree paths at a 20 ps input edge are 273.8 to 332.9 ps at SS, 201.6 to 250.0 ps at TT and 160.1 to 203.8 ps at FF for ``clk``, and the mean arrival at the registers is 299.7, 217.6 and 170.9 ps (289.2, 206.9 and 160.3 ps in release 2.0). For ``pclk`` the model gives 75.1 to 81.8 ps at SS and 43.7 to 47.5 ps at FF, below the flow's mean arrival at the APB registers of 96.3 and 49.8 ps. That gap was not explained. ``pclk`` times only the APB ports, whose budgets are 5,000 ps.
+* The clock tree starts at the north pin. Its model's tree paths at a 20 ps input edge are 273.8 to 332.9 ps at SS, 201.6 to 250.0 ps at TT and 160.1 to 203.8 ps at FF for ``clk``, and the mean arrival at the registers is 299.7, 217.6 and 170.9 ps (289.2, 206.9 and 160.3 ps in release 2.0).
+* The SoC balances ``pclk`` to the model's tree path at the edge that its own tree gives at the pin. At a 20 ps edge the model gives 75.1 to 81.8 ps at SS and 43.7 to 47.5 ps at FF (release-12). These are the earliest and the latest arrival at the 124 ``pclk`` registers without OCV. The clock report's 96.3 and 49.8 ps (release-12) are the mean arrival at the same registers, counted from the input of the ``BUFx2_ASAP7_75t_R`` that the sign-off constraints put on every input as a stand-in for the SoC's last clock buffer. The pin stands 14.7 um west and 8.8 um north of the tree's first buffer (``clkbuf_0_pclk``) and loads its driver with 3.85 fF at SS, 2.73 fF of it wire, against 0.67 fF in the L. At SS the stand-in gives it a 34.3 ps edge, at which the model reads 80.7 to 87.3 ps, and adds 12.2 ps of its own delay. At FF it gives a 15.8 ps edge (42.5 to 46.3 ps) and adds 5.3 ps. In the L its 11.3 ps edge and 2.0 ps of delay add about what a 20 ps edge does, so the two figures agree there (rect-pclk-1). The APB budgets count from a register of the cluster (``u_handshake_apb.req_wdata[24]$_DFFE_PP_/CLK``) and do not depend on the edge at the pin. ``pclk`` times only the APB ports, whose budgets are 5,000 ps.
 * Power over the FIR window is 96.86 mW for the cluster, against 97.42 mW for release 2.0 and the derivative's limit of 97.69 mW, and 58.36 mW over the whole workload run.
 * The hand-off is written by ``make OUTLINE=rect handoff`` into ``build/handoff_rect/``, with the same files as release 2.0's. Its partition files are release 2.0's, and the hand-off stops if the partition's final DEF differs from release 2.0's. Its abstract is compared with its own committed reference, ``doc/abstract/pvpu_top_rect_4.0.json`` (written by ``make OUTLINE=rect abstract-reference``), and a moved pin or a changed size stops it.
 

@@ -83,3 +83,4 @@ rect-groute-1,pvpu_top_rect,global route,,,,0,,54869.8,global routes of rect-1 a
 rect-tree-1,pvpu_top_rect,sign-off,0.0,0.0,0.008099,,,54869.8,clock and lockup latches of rect-2 against release 2.0: insertion 299.7/170.9 ps (289.2/160.3); spread 20.5/14.9 ps (23.9/17.3); 1128 hold buffers (1259); latches +65.2 and +65.1 ps with no borrow (+54.0 and +40.6)
 rect-compact-1,pvpu_top_rect,sign-off,0.0,0.0,0.007899,0,0,53593.7,smaller rectangle (181.44 um tall; macros on the strips' level): all checks but the record; 96.81 mW; setup +44.2 ps; 2822 hold buffers; 12% more wire; not taken
 release-12,pvpu_top+pvpu_part+pvpu_top_rect both grades,make signoff (clean),0.0,0.0,0.007468,,0,,release 4.0 at 6166bc8 with releases 2.0 and 3.1 rebuilt byte for byte: SIGNOFF PASS under --release at all five levels with every goal met (rectangle 96.856 mW against 97.69 and 54869.8 um2 against 56000); own checks of three builds and three hand-offs pass; 05:38 to 08:49
+rect-pclk-1,pvpu_top_rect,hand-off views,,,,,,54869.8,pclk tree paths of the release 4.0 models against the clock report: the same 124 registers; the report counts from the constraints' BUFx2 driver (12.2 ps and a 34.3 ps edge into the pin's 3.85 fF at SS); the models are right and unchanged
