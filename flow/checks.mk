@@ -16,9 +16,15 @@ CHECK_RTL = rtl/pvpu_pkg.sv $(filter-out rtl/pvpu_pkg.sv,$(sort $(wildcard rtl/p
 CHECK_MODELS = $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard tb/models/*.v))
 
 # four-state reset run of the top and of the partition alone, from an unknown start
+# The top's run expects the ID of the model beside the sources under test: $(2) is that model's
+# folder and $(3) the design files, both the checkout's unless given (an ECO passes its patched copy).
+model_id = $$(python3 -c 'import sys; sys.path[:0] = sys.argv[1:]; import pvpu_model; print(pvpu_model.ID_VALUE)' $(1))
 fourstate_top = python3 scripts/sim_check.py --name fourstate-top --log $(1) \
   --figure core_cycles_checked --figure apb_cycles_checked --figure result_words_checked --figure apb_reads_checked \
-  -- $(SIM_RUN) --top pvpu_top_fourstate_tb $(call sim_param,CLK_PERIOD,$(CLK_PERIOD_NS)) $(CHECK_RTL) $(CHECK_MODELS) tests/fourstate/pvpu_top_fourstate_tb.sv
+  --figure id_expected \
+  -- $(SIM_RUN) --top pvpu_top_fourstate_tb $(call sim_param,CLK_PERIOD,$(CLK_PERIOD_NS)) \
+  $(call sim_param,EXPECTED_ID,$(call model_id,$(or $(2),model))) $(or $(3),$(CHECK_RTL) $(CHECK_MODELS)) \
+  tests/fourstate/pvpu_top_fourstate_tb.sv
 fourstate_part = python3 scripts/sim_check.py --name fourstate-part --log $(1) \
   --figure window_cycles_checked --figure dump_cycles_checked --figure readout_cycles_checked \
   -- $(SIM_RUN) --top pvpu_part_fourstate_tb $(call sim_param,CLK_PERIOD,$(CLK_PERIOD_NS)) $(PART_RTL) rtl/macros/fakeregfile_128x64.sv \

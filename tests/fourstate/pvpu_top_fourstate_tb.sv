@@ -4,6 +4,8 @@ module pvpu_top_fourstate_tb;
   import pvpu_pkg::*;
 
   parameter real CLK_PERIOD = 0.8138;
+  // set by each level's check from the model of the sources under test; unset, the run fails
+  parameter logic [31:0] EXPECTED_ID = 32'hxxxx_xxxx;
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_PHASE = 1.37;
 
@@ -154,6 +156,7 @@ module pvpu_top_fourstate_tb;
 
   // the registers must start unknown, or the run proves nothing
   initial begin
+    if ($isunknown(EXPECTED_ID)) fail("EXPECTED_ID is not set");
     #(CLK_PERIOD / 4.0);
     if (!$isunknown({smp_ready, op_ready, res_valid, pready, pslverr})) fail("the run did not start from unknown registers");
   end
@@ -255,7 +258,7 @@ module pvpu_top_fourstate_tb;
   task automatic short_transfer(input logic [11:0] shadow, input int expected_words);
     logic [31:0] value;
     apb_read(ID_ADDRESS, value);
-    if (value !== 32'h5056_0001) fail($sformatf("ID reads %h", value));
+    if (value !== EXPECTED_ID) fail($sformatf("ID reads %h, %h expected", value, EXPECTED_ID));
     apb_read(STATUS_ADDRESS, value);
     for (int k = 0; k < 4; k++) begin
       apb_write(shadow + 12'(4 * k), {8'(k), 12'(300 - 70 * k), 12'(100 + 90 * k)});
@@ -270,6 +273,7 @@ module pvpu_top_fourstate_tb;
     wait_results(expected_words);
     apb_read(BEXP_ADDRESS, value);
     apb_read(ERROR_ADDRESS, value);
+    if (value !== 32'h0) fail($sformatf("ERROR reads %h after legal operations and shadow writes", value));
   endtask
 
   initial begin
@@ -298,6 +302,7 @@ module pvpu_top_fourstate_tb;
     begin
       logic [31:0] value;
       apb_read(ID_ADDRESS, value);
+      if (value !== EXPECTED_ID) fail($sformatf("ID reads %h after the APB reset, %h expected", value, EXPECTED_ID));
       apb_read(STATUS_ADDRESS, value);
       apb_read(CTRL_ADDRESS, value);
     end
@@ -307,6 +312,7 @@ module pvpu_top_fourstate_tb;
     $display("FIGURE apb_cycles_checked %0d", apb_cycles_checked);
     $display("FIGURE result_words_checked %0d", result_words);
     $display("FIGURE apb_reads_checked %0d", apb_reads);
+    $display("FIGURE id_expected %h", EXPECTED_ID);
     if (errors == 0) begin
       $display("CHECK PASS");
     end else begin
