@@ -2,8 +2,8 @@
 CI := $(BUILD)/ci$(GS)
 SIGNOFF := signoff
 
-ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks abstract-negative ci-1352 ci-rect
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks ci-1352 ci-rect
+ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks abstract-negative ci-1352 ci-rect ci-eco
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks ci-1352 ci-rect ci-eco
 
 # the 1351.68 MHz grade: its bench at its own clock, and its partition's flow through placement
 ci-1352:
@@ -33,3 +33,9 @@ ci-early: part-place part-abstract top-synth
 	$(SIGNOFF) run signoff/pvpu_top$(GS).toml --early $(TOP)/synth/pvpu_top.v -D part_views=$(PART)/abstract -D part_lef=$(PART)/abstract/pvpu_part.lef --out $(CI)/top-early
 
 ci-checks: checks checks-negative
+
+# the patched design of releases 2.1 and 4.1: its model and cases, the testbench with coverage and
+# mutants through the ECO configuration, and the four-state reset run of the patched RTL
+ci-eco: eco-cases
+	$(SIGNOFF) run signoff/pvpu_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/eco-bench
+	$(call fourstate_top,$(CI)/eco-fourstate/rtl.log,$(ECO_SRC)/model,$(ECO_RTL) $(ECO_MODELS))

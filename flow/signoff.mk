@@ -1,7 +1,4 @@
-# every level of both grades and of the rectangular derivative from the checkout to GDS, the sign-off
-# command on each level, the project's own checks and the hand-offs. Each step runs even when one before
-# it fails, and the target fails at the end if any did. Releases 1.0 and 1.1 are rebuilt from their own
-# commits (README)
+# sign-off of every level
 SIGNOFF_LOG := $(BUILD)/signoff-all.log
 # the name of this run, given to the files of the hand-off
 RELEASE_RUN ?= make-signoff
@@ -19,8 +16,20 @@ signoff_grade = \
   step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_$(1)) $(SIGNOFF_FLAGS) signoff/pvpu_part$(2).toml; \
   step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_$(1)) $(SIGNOFF_FLAGS) signoff/pvpu_top$(2).toml; \
   step $(MAKE) GRADE=$(1) checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
-  step $(MAKE) GRADE=$(1) checks-negative top-floorplan-negative ir-split-negative handoff-negative; \
-  step $(MAKE) GRADE=$(1) handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN)
+  step $(MAKE) GRADE=$(1) checks-negative top-floorplan-negative ir-split-negative; \
+  step $(MAKE) GRADE=$(1) handoff handoff-negative $(if $(2),,HANDOFF_RELEASE=2.0) \
+    HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN)
+
+# the metal-only ECO of an outline's released top at 1228.8 MHz (releases 2.1 and 4.1), after its base
+# top has been built and signed off
+signoff_eco = \
+  step $(MAKE) OUTLINE=$(1) eco-final eco-nets; \
+  step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_ECO) $(SIGNOFF_FLAGS) signoff/pvpu_top$(2)_eco.toml; \
+  step $(MAKE) OUTLINE=$(1) eco-checks eco-checks-negative eco-bench-negative \
+    ECO_BENCH_NETLIST=$(BUILD)/pvpu_top$(2)_eco/final/pvpu_top.v; \
+  step $(MAKE) OUTLINE=$(1) handoff handoff-negative HANDOFF_RELEASE=$(3) HANDOFF_TOP_RUN=$(RELEASE_RUN) \
+    HANDOFF_PART_RUN=$(RELEASE_RUN)
+SIGNOFF_FLAGS_ECO = $(if $(shell grep -s '^pvpu_top[a-z_]*_eco' signoff/pending),,--release)
 
 # the rectangular derivative of release 4.0, around the 1228.8 MHz grade's partition, judged by the
 # release bars unless signoff/pending lists its top
@@ -31,16 +40,19 @@ signoff_rect = \
   step $(MAKE) OUTLINE=rect checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
   step $(MAKE) OUTLINE=rect checks-negative top-floorplan-negative top-scan-negative top-landings-negative \
     ir-split-negative handoff-negative; \
-  step $(MAKE) OUTLINE=rect handoff HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
-  step $(MAKE) OUTLINE=rect abstract-negative
+  step $(MAKE) OUTLINE=rect handoff HANDOFF_RELEASE=4.0 HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
+  step $(MAKE) OUTLINE=rect abstract-negative HANDOFF_RELEASE=4.0
 
+# Each step runs even when one before it fails, and the target fails at the end if any did.
 signoff:
 	@status=0; \
 	step() { echo "== $$*" | tee -a $(SIGNOFF_LOG); "$$@" || { echo "== failed: $$*" | tee -a $(SIGNOFF_LOG); status=1; }; }; \
 	: > $(SIGNOFF_LOG); \
 	$(call signoff_grade,1228,); \
+	$(call signoff_eco,L,,2.1); \
 	$(call signoff_grade,1352,_1352); \
 	$(signoff_rect); \
+	$(call signoff_eco,rect,_rect,4.1); \
 	step $(MAKE) abstract-negative; \
 	grep "^== failed" $(SIGNOFF_LOG) || echo "== every step passed" | tee -a $(SIGNOFF_LOG); \
 	exit $$status

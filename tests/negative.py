@@ -187,6 +187,33 @@ def lost_top_pin(copy):
         handle.write(text[:match.start()] + text[match.end():])
 
 
+def swapped_spare_pins(copy):
+    # the first AO21 that the patch takes gets its A1 and B inputs swapped
+    lines = open(copy).read().split("\n")
+    spares = [line.split()[1] for line in lines if line.startswith("spare ") and "_AO21x" in line]
+    if not spares:
+        raise FaultError(f"{copy}: the patch takes no AO21")
+    first = {line.split()[2]: index for index, line in enumerate(lines)
+             if line.startswith(f"connect {spares[0]} ") and line.split()[2] in ("A1", "B")}
+    if len(first) != 2:
+        raise FaultError(f"{copy}: {spares[0]} lacks A1 or B")
+    a1, b = lines[first["A1"]].split(), lines[first["B"]].split()
+    a1[3], b[3] = b[3], a1[3]
+    lines[first["A1"]], lines[first["B"]] = " ".join(a1), " ".join(b)
+    with open(copy, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def flag_without_reset(copy):
+    # the spare flip-flop of ERROR.COEF_ACTIVE takes its own value back, so no reset reaches it
+    text = open(copy).read()
+    data = re.findall(r"\.D\((eco_coef_next_\d+)\)", text)
+    state = re.findall(r"\.Y\((eco_coef_flag_\d+)\)", text)
+    if len(data) != 1 or len(state) != 1:
+        raise FaultError(f"{copy}: {len(data)} flag data nets and {len(state)} flag nets")
+    replace_once(copy, f".D({data[0]})", f".D({state[0]})")
+
+
 FAULTS = {
     "missing-reset": (missing_reset, "the register-file clear flag of the sequencer loses its reset", r"is unknown"),
     "late-coefficient": (late_coefficient, "one more coefficient register in every broadcast strip", r"after 5 edges"),
@@ -202,6 +229,10 @@ FAULTS = {
     "stray-cell": (stray_cell, "a strip register moved into u_part1", r"^MISS  no cell of the top over a partition \(1 of"),
     "moved-landing": (moved_landing, "one VDD landing moved 0.54 um north", r"^landings: MISS VDD"),
     "top-drop": (top_drop, "the top's VDD drop raised to 2.5%", r"^MISS  VDD pvpu_top"),
+    "swapped-spare-pins": (swapped_spare_pins, "the A1 and B inputs of an AO21 of the change swapped",
+                           r"differs from the patched RTL"),
+    "flag-without-reset": (flag_without_reset, "the flag of refused coefficient accesses without its reset",
+                           r"ERROR reads [0-9a-f]*[xX]"),
     "lost-top-pin": (lost_top_pin, "the top's abstract without the pin of op_data[40]",
                      r"^MISS  pin op_data\[40\]: a port of the netlist, not in the LEF"),
 }
