@@ -20,16 +20,17 @@ signoff_grade = \
   step $(MAKE) GRADE=$(1) handoff handoff-negative $(if $(2),,HANDOFF_RELEASE=2.0) \
     HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN)
 
-# the metal-only ECO of an outline's released top at 1228.8 MHz (releases 2.1 and 4.1), after its base
-# top has been built and signed off
+# the metal-only ECO of an outline's released top at 1228.8 MHz, after its base top has been built and
+# signed off, judged by the release bars unless signoff/pending lists that ECO top; the hand-off of the
+# release named by the third argument is written only where one is given
 signoff_eco = \
   step $(MAKE) OUTLINE=$(1) eco-final eco-nets; \
-  step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_ECO) $(SIGNOFF_FLAGS) signoff/pvpu_top$(2)_eco.toml; \
+  step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(if $(shell grep -s '^pvpu_top$(2)_eco' signoff/pending),,--release) \
+    $(SIGNOFF_FLAGS) signoff/pvpu_top$(2)_eco.toml; \
   step $(MAKE) OUTLINE=$(1) eco-checks eco-checks-negative eco-bench-negative \
     ECO_BENCH_NETLIST=$(BUILD)/pvpu_top$(2)_eco/final/pvpu_top.v; \
-  step $(MAKE) OUTLINE=$(1) handoff handoff-negative HANDOFF_RELEASE=$(3) HANDOFF_TOP_RUN=$(RELEASE_RUN) \
-    HANDOFF_PART_RUN=$(RELEASE_RUN)
-SIGNOFF_FLAGS_ECO = $(if $(shell grep -s '^pvpu_top[a-z_]*_eco' signoff/pending),,--release)
+  $(if $(3),step $(MAKE) OUTLINE=$(1) handoff handoff-negative HANDOFF_RELEASE=$(3) HANDOFF_TOP_RUN=$(RELEASE_RUN) \
+    HANDOFF_PART_RUN=$(RELEASE_RUN))
 
 # the rectangular derivative of release 4.0, around the 1228.8 MHz grade's partition, judged by the
 # release bars unless signoff/pending lists its top
@@ -49,7 +50,7 @@ signoff:
 	step() { echo "== $$*" | tee -a $(SIGNOFF_LOG); "$$@" || { echo "== failed: $$*" | tee -a $(SIGNOFF_LOG); status=1; }; }; \
 	: > $(SIGNOFF_LOG); \
 	$(call signoff_grade,1228,); \
-	$(call signoff_eco,L,,2.1); \
+	$(call signoff_eco,L,,); \
 	$(call signoff_grade,1352,_1352); \
 	$(signoff_rect); \
 	$(call signoff_eco,rect,_rect,4.1); \

@@ -159,7 +159,7 @@ ECO_GATES = $(ECO_NETLIST_COPY) $(ECO_CHECKS)/netlist/pvpu_part.v $(KIT_MODELS) 
   $(sort $(wildcard $(ECO_SRC)/rtl/macros/*.sv)) $(ECO_SRC)/rtl/pvpu_pkg.sv
 .PHONY: eco-plan-negative eco-checks eco-checks-negative eco-scan eco-fourstate eco-flat-timing eco-ir-split eco-stats
 
-eco-checks: eco-scan eco-fourstate eco-flat-timing eco-stats eco-ir-split
+eco-checks: eco-scan eco-fourstate eco-flat-timing eco-stats eco-ir-split eco-slew
 eco-checks-negative: eco-fourstate-negative eco-plan-negative
 
 # The kit has models of its RVT cells only, and every flavour of a cell has the same function, so the
@@ -229,3 +229,13 @@ runs/pvpu_top$(TS)_eco.png: $(ECO_TOP)/final/pvpu_top.gds flow/eco/picture.py
 	  --released-def $(ECO_RELEASED)/pvpu_top.def --spares $(ECO_TOP)/connect/spares.txt \
 	  --difference $(ECO)/difference/difference.txt --out $(ECO_TOP)/final/eco_area.png
 	convert $(ECO_TOP)/final/eco_area.png -colors 64 PNG8:$@
+
+# slew of each changed net at SS, the scan chain's link from the spare flip-flop among them
+eco-slew: $(ECO_TOP)/final/slew.txt
+.PHONY: eco-slew
+$(ECO_TOP)/final/slew.txt: $(ECO_TOP)/final/pvpu_top.spef flow/eco/nets.tcl
+	@$(MAKE) --no-print-directory eco-nets
+	@LIB_FILES="$(SLOW_LIB_FILES)" ADDITIONAL_LIBS="$(LIB_DIR)/fakeram7_256x32.lib $(PART_FINAL)/pvpu_part_ss.lib" \
+	  FINAL_ODB=$(ECO_TOP)/final/pvpu_top.odb SPEF_FILE=$< SDC_FILE=flow/sdc/pvpu_top_func$(GS).sdc \
+	  NETS_FILE=$(ECO_TOP)/final/nets.txt REPORT_FILE=$@ $(ECO_PNR_RUN) flow/eco/nets.tcl $(call logged,$(@D)/slew.log)
+	@cat $@
