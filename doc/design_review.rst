@@ -7,6 +7,8 @@ Release 2.0 changes that RTL, and each change is a case of its own. Cases F1 and
 
 Release 4.0 is a derivative of release 2.0 in a rectangular outline of 295.38 x 185.76 um (``pvpu_top_rect``). It keeps the RTL, the synthesized top, the constraints at 1228.8 MHz and release 2.0's partition, and changes only the top's outline, floorplan and pins. Its plan was read against the requirements, the released design's records, the RTL and the proposed locked limits, and cases D1 to D4 are the faults found, each shown with its failing case. The plan was fixed before the layout work.
 
+Releases 2.1 and 4.1 add the sticky flag ``ERROR.COEF_ACTIVE`` and the new ``ID`` as one metal-only change on the released tops of releases 2.0 and 4.0, with their spare cells alone. The plan of that change was read once before the work, against the requirements, the RTL of the core registers and the handshake, the project's own checks, the sign-off configurations and release-12's record. Cases E1 to E6 are the faults found, each shown with its failing case, and the plan was fixed before the work.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 32 15
@@ -171,3 +173,33 @@ Release 4.0 is a derivative of release 2.0 in a rectangular outline of 295.38 x 
      - minor
      - The band lies inside the cluster's outline and holds the top's logic and macros, as the L's upper west quadrant does, so it is the top's own area and not a channel. The rectangle's floorplan check holds the channels between partitions to 12 um.
      - the floorplan check of the rectangle on its placement, and on a failing input with a channel wider than 12 um, where it must fail
+   * - E1
+     - The four-state reset bench ran on the RTL only and expected ``ID`` = ``0x5056_0001``, so both ECO runs would fail on the new ``ID``. The reset-less spare flip-flop that holds the flag exists only in the ECO's netlist, which no four-state run read, and sign-off's gate-level runs are two-state, so an ``ERROR[1]`` that comes up unknown would pass.
+     - serious
+     - The expected ``ID`` is a parameter of the four-state bench, which each level's check sets from the model of the sources under test. A four-state run of each ECO's final top netlist reads ``ERROR`` after power-up and after a core reset alone, and it fails on a netlist whose flag has no reset. The flag's clear takes the synchronized core reset after the ``test_mode`` select, the net that ``u_core_regs`` uses.
+     - ``make eco-fourstate`` and ``make eco-fourstate-negative`` (fault ``flag-without-reset``) of each ECO top
+   * - E2
+     - A clean run of seven levels takes at least 4 h 57 min (release-12's five levels took 3 h 11 min, and the two ECO tops with their sign-off and own checks add about 1 h 45 min), after a rebuild of the base, the ECO's own attempts and two record runs. That is more than one working session holds, with no room for a failed first run.
+     - serious
+     - Each ECO top is signed off alone under ``--release`` with its record row first. The clean run starts early in a session of its own, and the documents are written while it runs.
+     - the ECO records (eco-rect-signoff-1, eco-l-signoff-1) and the clean run's record
+   * - E3
+     - A set and a clear of ``ERROR[1]`` cannot meet, because both come through the one handshake request, which carries one address for each access. A "set wins" rule and a case for it could never be exercised.
+     - minor
+     - The specification and the table of outcomes say that the two cannot meet, and no such case is asked.
+     - the interface's table of outcomes (row on a refused access of the active bank and a write of 1 to ``ERROR[1]``)
+   * - E4
+     - Release 4.0's rectangle had no committed DEF checksum (release-12 recorded only ``db011b2a``), so the ECO's start and the rule that base DEFs equal their references could not be tied to the released layout.
+     - serious
+     - 6166bc8's rectangle was rebuilt from a fresh clone at eight threads, its checksum starts with those digits, and ``doc/abstract/release_4.0_defs.sha256`` holds it. The match to release-12 rests on that prefix. The 4.0 hand-off and the 4.1 start are held to it.
+     - ``doc/abstract/release_4.0_defs.sha256``, the ECO plan's guard and the hand-off's guard
+   * - E5
+     - The L's FIR window and power goal of 188.88 mW stood in ``signoff/pvpu_top.toml``, not in its locked limits, so an ECO configuration that only included the locked file would judge no power goal and read power over the whole run.
+     - serious
+     - The window and the goal stand in ``signoff/pvpu_top_power.toml``, which the L's base and ECO configurations both include. The rectangle's stand in its locked limits, which both of its configurations include.
+     - the ``power`` and ``goals`` checks in the sign-off of ``pvpu_top_eco`` and ``pvpu_top_rect_eco``
+   * - E6
+     - ``SDFHx1`` has only ``QN``, which is also the scan link to the next ``SI``. At SS its rise slew passes 320 ps near 22 fF (about 110 um of wire), so a long direct branch to the read logic would break the slew limit on the chain net too.
+     - serious
+     - The flip-flop holds the flag and its ``QN`` feeds the spare ``INVx2`` of the same block, which drives the read and data logic. The chain net stays within its block, and its wire is recorded.
+     - the ``slew`` check in the sign-off of both ECO tops; the ECO records (wire of the chain net)

@@ -1,5 +1,88 @@
+Engineering change orders
+=========================
+
+Releases 2.1 and 4.1 change the released tops of releases 2.0 and 4.0 in metal only, with their spare cells. Releases 1.0 and 1.1 changed the frozen partition by ECO, and their history follows in "ECOs of the partition".
+
+ERROR.COEF_ACTIVE on the released tops
+--------------------------------------
+
+A refused APB access of the active coefficient bank sets the sticky flag ``ERROR[1]`` (``COEF_ACTIVE``), and ``ID`` reads ``0x5056_0002`` (specification, Coefficient store; interface, APB). The change is made on both released tops by the same patches and scripts. The partition is release 2.0's and does not change, and ``rtl/`` keeps release 2.0's function.
+
+Patches
+^^^^^^^
+
+========================================= ==============================================================================
+Patch                                     Change
+========================================= ==============================================================================
+``eco/coef_active_flag.patch``            ``rtl/pvpu_core_regs.sv``: the flag, its set term (an access of the active
+                                          bank while the core is out of reset), its clear by bit 1 of a write of
+                                          ``ERROR``, its reset and its read in bit 1 of ``ERROR``;
+                                          ``rtl/pvpu_apb.sv``: ``ID`` = ``0x5056_0002``
+``eco/coef_active_model.patch``           ``model/pvpu_model.py``: the flag and the new ``ID``, with self-tests;
+                                          ``model/gen_cases.py``: the new cases in the existing runs
+========================================= ==============================================================================
+
+Make copies ``rtl``, ``model`` and ``tb`` into ``build/eco/src``, applies the patches in name order with no fuzz, and stops if a hunk needs an offset or fails. The testbench is not changed.
+
+The change
+^^^^^^^^^^
+
+The ECO is planned from the synthesized difference of the two RTLs, never from coordinates. Both RTLs are synthesized by the top's own script, and the equivalence checker, with registers paired by name, names the registers whose next state differs: ``u_apb.prdata[0]``, ``u_apb.prdata[1]``, ``u_handshake_core.resp_rdata[1]`` and the new ``u_core_regs.coef_flag``. ``flow/eco/plan.py`` then works on the released top's final netlist:
+
+* For each register it takes the support of the old and the new next-state function and enumerates every pattern of it, at most 2^26, so both functions are exact. Every net of the released top whose function lies within that support is a candidate literal.
+* The new register goes on the spare ``SDFHx1`` nearest the registers that it reads and that read it. Its next state is ``set | (flag & keep)``, with both terms found as products of literals, and the cleared state comes through ``D`` from the synchronized core reset after the ``test_mode`` select, since the spare has no reset pin. The flip-flop keeps its place on its chain, with ``SI`` and ``SE`` as they were. Its ``QN`` is also the chain's link, so it drives only the spare ``INVx2`` of the same block, which gives the flag to the logic.
+* For each changed register, every input pin of its cone that no other register reads is tried as the site of one more gate (an OR with a product of literals, or an AND with one's inverse). The site is chosen by the released design's setup slack at that pin, less the new gate and the detour of its wires, from a timing run of the released top at SS.
+* Each gate takes the nearest free spare of a kind that gives its function. An ``OAI21`` with both OR inputs on one net serves as a ``NAND2`` and an ``AOI21`` as a ``NOR2``, as the spare plan intends.
+* Before the patch is written, the patched netlist is compared with the patched RTL's synthesis over every pattern of each changed register's support, and the plan stops on any difference. This comparison fails as it must on a patch with two inputs of an ``AO21`` swapped (``make eco-plan-negative``).
+
+``flow/eco/connect.tcl`` makes the connections on the released database: the spares leave their ties, the new nets join them, and the changed pins move. No cell is added, removed, resized or moved. ``flow/eco/route.tcl`` then routes, in a session of its own from the DEF, only the nets whose pins changed. Every other net, the clock nets included, is held as special wiring, so the router can not move it. The new wires stay on M2 to M5. A net that lost a pin is routed anew, since its old stub would short. The routed nets are spliced into the patched DEF, the released fill stays, and the final database, netlist and parasitics are written (``flow/eco/finish.tcl``). ``flow/eco/count.py`` compares the final DEF with the released one.
+
+Make targets
+^^^^^^^^^^^^
+
+Each target takes ``OUTLINE=rect`` for the rectangle, and works in ``build/pvpu_top_eco`` or ``build/pvpu_top_rect_eco``. The released top is read, never rebuilt, and the plan stops unless its final DEF equals its release's checksum.
+
+=========================== =============================================================================
+Target                      Result
+=========================== =============================================================================
+``eco-src``, ``eco-cases``  the patched copy in ``build/eco/src``, its model's self-test and its cases
+``eco-synth``               the patched top, synthesized by the top's own script and settings
+``eco-plan``                the difference, the released top's slack at SS and the patch of connections
+``eco-route``               the connections on the released database and the changed nets routed
+``eco-final``               the final database, DEF, netlist, parasitics, GDS and the count against the
+                            released layout
+``eco-nets``                the changed nets against ``eco/release_2.1_nets.txt`` or
+                            ``eco/release_4.1_nets.txt``, and no other net moved
+``eco-checks``              scan shift, four-state runs of the patched RTL and of the final netlist, flat
+                            timing, cells and utilization, the drop split, the changed nets' slews
+``eco-checks-negative``     the four-state check on a netlist without the flag's reset, and the plan's
+                            comparison on a patch with two pins swapped, each of which must fail
+``eco-bench-negative``      the new cases on the released RTL and netlist, which must fail for the new
+                            reasons alone, and on the patched RTL and the ECO's netlist
+                            (``ECO_BENCH_NETLIST``), which must pass
+=========================== =============================================================================
+
+Results
+^^^^^^^
+
+============================================ =============================== ===============================
+Item                                         Release 4.1 (rectangle)         L (release 2.1, not released)
+============================================ =============================== ===============================
+cells added, removed, resized, moved         0, 0, 0, 0                      0, 0, 0, 0
+spares taken, of 240                         16 (``sequencer2`` 12,          15 (``sequencer2`` 11,
+                                             ``reduction1`` 4)               ``results3`` 3, ``reduction2`` 1)
+nets new, released nets rerouted, moved      15, 14, 0                       14, 16, 0
+layers changed                               M2 to M7, V1 to V6              M2 to M5, V1 to V4
+flat setup at SS, hold at FF                 +20.6 ps, +7.7 ps               -5.9 ps, +7.2 ps
+worst new path at SS                         +55.3 ps (``req_addr[2]`` to    -5.9 ps (``active`` to
+                                             ``resp_rdata[1]``)              ``resp_rdata[1]``)
+record                                       eco-rect-1, eco-rect-signoff-1  eco-l-1
+============================================ =============================== ===============================
+
+The L's change does not close: its spare blocks stand 63 um or more from the handshake and core registers, and the branches from the decode nets slow the path to ``resp_rdata[1]`` (eco-l-1). Release 2.0 stays the L's released design, and a change of the L that touches these registers needs spare gates beside them in a new base layout.
+
 ECOs of the partition
-=====================
+---------------------
 
 Release 1.0 made the scaler of every lane round its results half to even, and release 1.1 made it saturate them symmetrically. Both changes were made after sign-off, as engineering change orders on the partition, whose RTL, scripts and database stayed as they were signed off. Neither change alters the outline, the pins or the floorplan of the top. Release 2.0 has the same function in its RTL (specification, Block floating point), so this document keeps the ECOs as the history of releases 1.0 and 1.1.
 
@@ -8,7 +91,7 @@ The ECO flows, patches and sign-off configurations live at commit fc849b9 for re
 The rounding change was made twice from the same patch. The released one, in release 1.0, is the second (``make eco2``), which adds one gate on the path into each changed register and routes only the nets that it creates or touches. The first one (``make eco``) copied the synthesized logic cones into the partition and routed every signal net again. It has configurations of its own and is rebuilt at both commits by ``make eco eco-top``, outside ``make signoff``. The saturation is a metal-only change of release 1.0's partition (``make eco3``, commit 0390b68).
 
 Rounding rule
--------------
+^^^^^^^^^^^^^
 
 The scaler shifts the 40-bit dump register left by the block exponent ``e`` and keeps the top 16 bits. With ``n = acc * 2^e`` taken in 40 bits, the fields of ``n`` are:
 
@@ -42,7 +125,7 @@ where rne rounds to the nearest integer and an exact half to the even one. The s
 Half up and half to even differ only at an exact half over an even ``upper``, where half up sets bit 0. Only bit 0 of each result changes, so exactly 8 registers of the partition take a new next state: ``result[0]`` and ``result[16]`` of each lane's scaler.
 
 Patch
------
+^^^^^
 
 ``eco/round_half_even.patch`` changes, against the frozen sources:
 
@@ -53,7 +136,7 @@ Patch
 The frozen files are never edited. At both commits, make copies them into ``build/eco/src``, applies the patch there with ``patch -p1`` and no fuzz, and stops if a hunk needs an offset or fails.
 
 Make targets of release 1.0
----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The targets of the rounding ECOs are in ``flow/eco.mk``, ``flow/eco2.mk`` and ``flow/eco_top.mk`` at commits fc849b9 and 0390b68.
 
@@ -92,7 +175,7 @@ Target                 Result in ``build/eco2`` and ``build/eco2_top``
 Every stage runs on 4 threads. The frozen partition in ``build/pvpu_part`` is read and hashed into the stamps, and is never a make prerequisite, so no ECO target can rebuild it.
 
 Released ECO: one gate on bit 0
--------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Half up and half to even differ only where half up sets bit 0 over an even ``upper``. The new next state of bit 0 is therefore the frozen one ANDed with a side term,
 
@@ -130,7 +213,7 @@ tie cells                       a ``TIELOx1`` for every 64 input pins of the spa
 Only the spare inverters are used. Every spare stands in one cluster a lane at y 77 to 84 um, the densest rows of the partition, and with the spare NAND2 and NOR2 gates as well the router left 95 markers after six calls. The exponent copies drive the whole decode of a lane, which a spare ``INVx2`` was too weak for.
 
 Results of the released ECO
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From eco2-part-1 and its sign-off, eco2-part-signoff-1:
 
@@ -152,7 +235,7 @@ static drop, VDD and VSS                        0.354%, 0.397%
 The final netlist is equivalent to the patched RTL, the abstract is identical to the frozen one, scan shift passes through the eight chains, and flat timing of both levels is met in both modes at SS and FF (``make eco2-flat-timing``). The top, reassembled on this partition by ``make eco2-top``, is signed off with ``signoff/pvpu_top_eco2.toml`` (eco2-top-signoff-1). The clean ``make signoff`` of release 1.0 (release-3) rebuilt the ECO from the checkout to the same DEF, byte for byte, and both configurations passed again under the release bars.
 
 Open items of the released ECO
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``[frozen]`` holds no layers. The new branches and the moved nets use every routing layer, M2 to M5.
 * 204 frozen nets moved, all in the rows of the scalers, where new cells' pins lay under their wires.
@@ -161,7 +244,7 @@ Open items of the released ECO
 * The DRC deck covers only the windows that sign-off draws.
 
 First ECO: the synthesized cones
---------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 This ECO was signed off (eco-part-signoff-1, eco-top-signoff-3) and then replaced by the second one, for the reasons under its open items below.
 
@@ -188,7 +271,7 @@ That database still missed setup at SS by 75.1 ps on its extracted wires, on pat
 The antenna step of the partition flow is not repeated, because the kit has no antenna rules.
 
 Results of the first ECO
-^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch and its cells, from the make run of ``eco-route`` and ``eco-final`` (stages route, repair and droute in ``build/eco``):
 
@@ -232,24 +315,24 @@ model self-test of the patched copy              pass, 151 blocks
 The flow's own report of the final database (``timing_func.txt``) gives func SS setup -75.5 ps, TNS -3,425 ps, and FF hold +8.2 ps. The route stage alone, before the second repair round, gave -35.0 ps at SS on its extracted wires.
 
 After the SLVT swap
-^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~
 
 The tables above describe the database before the SLVT swap (eco-part-1). After it (eco-part-2), the ECO's whole sign-off passes (eco-part-signoff-1): setup +15.5 ps at SS, hold +5.4 ps at FF, no frozen cell moved, 466 cells added, 368 removed and 650 resized, 721 of them SLVT (3.04% of the logic cells). The final netlist is equivalent to the patched RTL, the abstract is identical to the frozen one, and flat timing of both levels with the ECO partition is met in both modes at SS and FF (``make eco-flat-timing``). The top, reassembled on the ECO partition by ``make eco-top``, passes ``signoff/pvpu_top_eco.toml`` in eco-top-signoff-3. The top's layout is byte for byte the signed-off one, so that configuration has no ``[frozen]`` table, which sign-off refuses for a start that is the final layout itself.
 
 Open items of the first ECO
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The changed nets could not be routed among the frozen wires at the south ends of the pin channels, where the frozen layout was 116% full at global route already. Every signal net was therefore routed again, so the frozen wires are not kept, and the [frozen] table keeps no layers.
 
 The spare gates are gone. A later change must place new cells, as this one did.
 
 Symmetric saturation of release 1.1
------------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The scaler writes a result of -32768 as -32767, in I and Q of every enabled lane, so that a consumer can negate or conjugate any result without overflow. The change is made on the partition of release 1.0, rounding ECO included, whose database stays as it was signed off.
 
 Saturation rule
-^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~
 
 Rounding half to even (see "Rounding rule" above) and the saturation of 32768 to 32767 are kept, so
 
@@ -274,14 +357,14 @@ SUM results are unscaled and do not change, and a disabled lane still writes zer
 A result of -32768 comes from a normalised value ``acc * 2^e`` from -2^39 to -2^39 + 2^23. It needs the lane's own count of redundant sign bits to equal the block exponent, so the lane either sets the exponent or ties with the lane that does. One tap of 1024 on a sample of -32768, for example, gives -2^25, a block exponent of 14 and the normalised value -2^39. Only bit 0 of a result can change, and only where bits 15:1 of the result read 100 0000 0000 0000.
 
 Place of the detection
-^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~
 
 The output register ``result`` of each scaler keeps its name and the rule of release 1.0. A new output of ``pvpu_scaler``, ``writeback``, carries the register to the register-file write data, with bit 0 of each half set where bits 15:1 of that half read 100 0000 0000 0000. No flip-flop is added or takes a new next state, and the result slot is still written at H + 16 (specification, loop timing).
 
 The detection sits behind the register because that is where the slack is. The paths from ``result`` to the write-data pins of the register-file macros have 392.6 to 429.0 ps of setup slack at SS in the final layout of release 1.0 (eco3-part-1, timed again by ``make eco3-paths``, a target added at commit 79bff5b after the release). The path into the D pin of bit 0, which already carries the gate of the rounding ECO, has +6.3 ps in the flow's timing of the partition and in flat timing of both levels, at lane 1's ``result[16]`` (eco2-part-1, release-3).
 
 Saturation patch
-^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~
 
 ``eco/symmetric_saturation.patch`` is applied after ``eco/round_half_even.patch`` to the same copy of the frozen sources, in ``build/eco3/src``, with ``patch -p1`` and no fuzz. make stops if a hunk of either patch needs an offset or fails. The patch changes:
 
@@ -291,7 +374,7 @@ Saturation patch
 * ``model/gen_cases.py``: the mixed-scale case gets the coefficient 1024 + 1j and four operations, and three existing blocks expect -32767 where they expected -32768 (below)
 
 Test cases and bench
-^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~
 
 The blocks below belong to the mixed-scale case (``mixed_scale``), except tag 0x89 of the lane-mask case (``lane_mask``).
 
@@ -341,7 +424,7 @@ mutants caught      30 of 30
 =================== ==========
 
 Make targets of release 1.1
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The targets of the saturation ECO are in ``flow/eco3.mk``, ``flow/eco3_bench.mk`` and ``flow/eco3_layout.mk`` at commit 0390b68. ``eco3-paths`` was added at commit 79bff5b, which builds the same layouts.
 
@@ -368,7 +451,7 @@ Target                    Result in ``build/eco3``
 ``eco3-bench-negative`` builds the test cases and the release 1.0 copy (``eco-src``) when they are out of date, but reads both final netlists as they stand.
 
 Layout
-^^^^^^
+~~~~~~
 
 The change is made in metal only on the final partition of release 1.0 (``build/eco2/final``). It takes spare gates that the partition already holds, each untied and connected by wiring alone, and no cell is added, removed, resized or moved, fill included. Each result half takes 14 spares in four levels, fed by the QN outputs of its result registers, which are ``~result``:
 

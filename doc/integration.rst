@@ -35,6 +35,13 @@ Release 4.0 is the cluster in a rectangle, for the SoC floorplan that places pro
 * Power over the FIR window is 96.86 mW for the cluster, against 97.42 mW for release 2.0 and the derivative's limit of 97.69 mW, and 58.36 mW over the whole workload run.
 * The hand-off is written by ``make OUTLINE=rect handoff`` into ``build/handoff_rect/``, with the same files as release 2.0's. Its partition files are release 2.0's, and the hand-off stops if the partition's final DEF differs from release 2.0's. Its abstract is compared with its own committed reference, ``doc/abstract/pvpu_top_rect_4.0.json`` (written by ``make OUTLINE=rect abstract-reference``), and a moved pin or a changed size stops it.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0's rectangle with the sticky flag ``ERROR.COEF_ACTIVE`` (``ERROR[1]``) and ``ID`` = ``0x5056_0002`` (specification, Coefficient store; interface, APB), made in metal only on release 4.0's top. Its outline, pins, supply pins, abstract, clock tree, partition and every cell, fill included, are release 4.0's, and only wires and vias on M2 to M7 change. The SoC therefore takes it in place of release 4.0 with the same floorplan, and a driver reads ``ERROR[1]`` only where ``ID`` is ``0x5056_0002``. The L (release 2.0) and the 1351.68 MHz grade (release 3.1) keep ``0x5056_0001`` and have no flag: the same change on the L missed its flat setup timing by 5.9 ps (engineering change orders, "ERROR.COEF_ACTIVE on the released tops"; eco-l-1).
+
+``make OUTLINE=rect handoff`` writes release 4.1 into ``build/handoff_rect/``, and ``make OUTLINE=rect handoff HANDOFF_RELEASE=4.0`` writes release 4.0 into ``build/handoff_rect_4.0/``. Release 4.1's hand-off holds, beside the views, an ``eco/`` folder with the two patches, the scripts that plan, connect, route and count the change, its make include, the difference script, its sign-off configuration and ``connections.txt``, the list of spares taken and pins joined, so that integration can repeat the change on its own copy of release 4.0. Its timing models, constraints and abstract are written from the ECO's final database. The clock tree is release 4.0's, so the ``pclk`` and ``clk`` figures of the rectangle above hold for it.
+
 Hand-off
 --------
 
@@ -81,7 +88,7 @@ The partition's abstract is compared in the same way with ``doc/abstract/pvpu_pa
 ECO scripts
 ^^^^^^^^^^^
 
-Release 2.0 carries no ECO, since its RTL already rounds and saturates as releases 1.0 and 1.1 did. The ECO scripts, patches and sign-off configurations of those releases stay at commits fc849b9 and 0390b68, and "ECOs of the partition" describes them with their make targets. A later change of release 2.0 in metal only uses the spare cells and free tracks below.
+Release 2.0 carries no ECO, since its RTL already rounds and saturates as releases 1.0 and 1.1 did. The ECO scripts, patches and sign-off configurations of those releases stay at commits fc849b9 and 0390b68, and "ECOs of the partition" describes them with their make targets. Release 4.1 is the first metal-only change of the tops since release 2.0, made on release 4.0's rectangle with the spare cells below.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -129,6 +136,8 @@ A change can now reach spares in these places:
 * at the top, beside the sequencer, the final reduction and both FIFOs
 
 The strips, ``win_wrap``, the coefficient store and the APB registers have no block of their own, so a change there must reach the nearest block at the top or rewire cells that are already there.
+
+Release 4.1 took 16 spares of the rectangle's top, 12 in ``sequencer2`` and 4 in ``reduction1``, the nearest blocks to ``u_core_regs`` and the handshake, 25 to 35 um from them: the ``SDFHx1`` of ``sequencer2`` for the flag, its ``INVx2`` as the only load of the flag's ``QN`` (which is also the chain's link), and 14 gates (eco-rect-1). The other 224 spares of the top and all 420 of each partition keep their ties. In the L the nearest block stands 63 um from those registers, and the same change loaded the decode path into ``u_handshake_core.resp_rdata[1]`` enough to miss flat setup (eco-l-1), so a later change of the L's APB or core registers needs spares beside them, which only a new base layout can place.
 
 The spare flip-flops are clocked by ``clk`` through the clock tree, and each is on one of the existing scan chains, because the cluster keeps its nine chain ports and the scan shift simulation requires every scan flip-flop on exactly one chain. A change that takes a spare flip-flop must keep its chain whole. The flip-flop stays in its chain with ``SI`` and ``SE`` as they are, and only ``D`` and its output are joined to the new logic, so the chain keeps its length and order. A chain reconnected around the flip-flop would leave a scan flip-flop on no chain, which the simulation fails. Where a change does alter a chain, the netlist and the chain order file of the placement (``scan_chains.txt``, which the simulation reads) are changed together, and each top chain runs through the same partition chain in all four partitions. Either way the change runs the scan shift simulation of the partition and of the top again (``make part-scan`` and ``make top-scan``).
 

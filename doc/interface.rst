@@ -91,7 +91,8 @@ The APB port follows AMBA APB (psel, penable, pready, pslverr). Addresses are by
 ============== ========== ======== ======== =====================================================
 Address        Name       Access   Domain   Fields
 ============== ========== ======== ======== =====================================================
-0x000          ID         RO       pclk     0x5056_0001
+0x000          ID         RO       pclk     0x5056_0002 in release 4.1,
+                                            0x5056_0001 in releases 2.0, 3.1 and 4.0
 0x004          STATUS     RO, W1C  pclk     [0] CORE_RESET: sticky, set by every core reset,
                                             also one in a common reset, write 1 to clear;
                                             [1] CORE_IN_RESET: the core's synchronized
@@ -104,14 +105,17 @@ Address        Name       Access   Domain   Fields
                                             result FIFO; [31:16] number of blocks written,
                                             modulo 65,536
 0x018          ERROR      RO, W1C  core     [0] OPCODE: an operation of an illegal kind was
-                                            dropped
+                                            dropped;
+                                            [1] COEF_ACTIVE (release 4.1): an APB
+                                            read or write of a word of the active
+                                            coefficient bank was refused
 0x800-0xBFC    COEF0      RW       core     word ``(paddr - 0x800) / 4`` of bank 0
 0xC00-0xFFC    COEF1      RW       core     word ``(paddr - 0xC00) / 4`` of bank 1
 ============== ========== ======== ======== =====================================================
 
 A coefficient word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}`` in ``pwdata[31:0]``. ``scale[7:4]`` is stored and read back as written, and the lanes ignore it.
 
-``CTRL``, ``BEXP`` and ``ERROR`` live on the core side, so a core reset clears them, and an APB reset keeps them. ``BEXP`` counts blocks written to the result FIFO since the last core reset, FIR and SUM alike, and reads 0 until the first. ``ID``, ``STATUS`` and ``SCRATCH`` live on the APB side, so an APB reset clears them and a core reset keeps them, except that it sets ``STATUS.CORE_RESET``. Writes to read-only fields are ignored. Reads of reserved bits return zero. Any other address ends with ``pslverr``, has no effect and reads zero.
+``CTRL``, ``BEXP`` and ``ERROR`` live on the core side, so a core reset clears them, and an APB reset keeps them. ``BEXP`` counts blocks written to the result FIFO since the last core reset, FIR and SUM alike, and reads 0 until the first. ``ID``, ``STATUS`` and ``SCRATCH`` live on the APB side, so an APB reset clears them and a core reset keeps them, except that it sets ``STATUS.CORE_RESET``. Writing 1 to a bit of ``ERROR`` clears that flag alone, and writing 0 leaves it. Writes to read-only fields are ignored. Reads of reserved bits return zero. Any other address ends with ``pslverr``, has no effect and reads zero.
 
 Outcomes where requests meet
 ----------------------------
@@ -119,14 +123,17 @@ Outcomes where requests meet
 ==================================================== ===============================================
 Case                                                 Outcome
 ==================================================== ===============================================
-APB read or write of a word of the active bank       ``pslverr``, no effect, reads zero
+APB read or write of a word of the active bank       ``pslverr``, no effect, reads zero; sets
+                                                     ``ERROR.COEF_ACTIVE`` (release 4.1)
 APB access of the shadow bank                        carried out, ``pslverr`` low
 swap request while an operation runs                 takes effect in the cycle in which the next
                                                      operation word is taken, so its step 0 reads
                                                      the new bank; ``CTRL.SWAP`` reads 1 until then
 swap request with no operation in progress           takes effect within a cycle of the request
 APB coefficient access and a swap in the same        the access is judged against the active bank
-core cycle                                           before the swap
+core cycle                                           before the swap, and so is ``ERROR.COEF_ACTIVE``
+refused access of the active bank and a write of 1   cannot meet: both come through the one
+to ``ERROR[1]``                                      handshake request, which carries one address
 core-side access while the core is in reset          ``pslverr``, no effect, reads zero
 access while the register file is being cleared      carried out normally
 register-file read and write of one group in one     the read returns the old data; the sequencer

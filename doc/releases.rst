@@ -20,7 +20,7 @@ Release  Commit    Design                                                       
 1.0      fc849b9   the frozen partition with the rounding ECO                         release-3
 ======== ========= ================================================================== ===========
 
-The released designs are release 2.0 of the L at 1228.8 MHz, release 3.1 of the 1351.68 MHz grade and release 4.0 of the rectangle. Their hand-offs are written by ``make handoff`` into ``build/handoff``, by ``make GRADE=1352 handoff`` into ``build/handoff_1352`` and by ``make OUTLINE=rect handoff`` into ``build/handoff_rect``.
+The released designs are release 2.0 of the L at 1228.8 MHz, release 3.1 of the 1351.68 MHz grade and release 4.0 of the rectangle. Their hand-offs are written by ``make handoff`` into ``build/handoff``, by ``make GRADE=1352 handoff`` into ``build/handoff_1352`` and by ``make OUTLINE=rect handoff HANDOFF_RELEASE=4.0`` into ``build/handoff_rect_4.0``. ``make OUTLINE=rect handoff`` writes release 4.1 into ``build/handoff_rect`` (see Release 4.1).
 
 Building a release
 ------------------
@@ -152,9 +152,31 @@ Open items of release 4.0
 These items are not sign-off misses.
 
 * The partitions' registers arrive 12.5 to 14.4 ps after the top's registers' mean at FF and 1.3 to 7.2 ps after it at SS, where release 2.0's arrive 7.7 to 8.3 ps after it at FF and 3.2 to 4.3 ps before it at SS, since the trunk from the north pin is longer. Hold repair covers it with fewer buffers than release 2.0's, and no attempt was made to pull the partitions earlier (rect-tree-1).
-* The Liberty views of the hand-off give ``pclk`` paths of 75.1 to 81.8 ps at SS, against a mean insertion of 96.3 ps in the flow's own clock report. The cause was not found (integration notes, "The rectangular derivative").
+* The Liberty views of the hand-off give ``pclk`` paths of 75.1 to 81.8 ps at SS, against a mean insertion of 96.3 ps in the flow's own clock report. Both cover the same 124 registers. The report counts from the sign-off constraints' ``BUFx2`` stand-in on the pin, whose 12.2 ps and whose 34.3 ps edge into the pin's 3.85 fF make the difference, so the models are right (rect-pclk-1; integration notes, "The rectangular derivative").
 * No congestion map was drawn, because the router draws none and OpenROAD's heat map came out empty offscreen. The global route was judged by the router's overflow figures (rect-groute-1).
 * The smaller rectangle of rect-compact-1 (53,593.7 um2) signed off outside the release configuration, with more than twice the hold buffers, and got no own checks or hand-off. The released outline is 295.38 x 185.76 um.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0's rectangle with the sticky flag ``ERROR.COEF_ACTIVE`` and ``ID`` ``0x5056_0002``, made in metal only on release 4.0's final top with its spare cells (engineering change orders, "ERROR.COEF_ACTIVE on the released tops"). The working build, whose release 4.0 DEFs equal ``doc/abstract/release_4.0_defs.sha256``, gave ``SIGNOFF PASS`` for ``pvpu_top_rect_eco`` under the release bars, with its record row written by a run of its own (eco-rect-signoff-1), and every own check of the ECO passed with its planted faults (eco-rect-1). The release is declared on one clean ``make signoff`` of seven levels from a fresh clone, which has not been run yet.
+
+=========================================== ============================ ============================
+Figure                                      Release 4.1                  Release 4.0
+=========================================== ============================ ============================
+cells added, removed, resized, moved        0, 0, 0, 0                   --
+spares taken, of the top's 240              16 (``sequencer2`` 12,       none
+                                            ``reduction1`` 4)
+nets new, released nets rerouted, moved     15, 14, 0                    --
+layers changed                              M2 to M7, V1 to V6           --
+top setup at SS, hold at FF (sign-off)      +65.0 ps, +8.1 ps            +65.1 ps, +8.1 ps
+flat setup at SS, hold at FF                +20.6 ps, +7.7 ps            +20.6 ps, +8.4 ps
+worst new path at SS (flat)                 +55.3 ps                     --
+drop, VDD and VSS                           0.434%, 0.625%               0.434%, 0.625%
+power over the FIR window                   96.857 mW (goal 97.69)       96.856 mW
+=========================================== ============================ ============================
+
+Release 4.0's figures are release-12's. The same change on the L, release 2.1, missed flat setup at SS by 5.9 ps after five plans, because the L's spare blocks stand 63 um or more from the core and APB registers, so the L stays release 2.0 (eco-l-1).
 
 Releases 1.0 and 1.1
 --------------------

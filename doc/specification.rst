@@ -253,6 +253,8 @@ Coefficient store
 
 The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 and bank 1. Each macro's clock passes a clock gate opened by its chip enable, so the active bank is clocked in the sequencer's reads and the shadow bank in APB accesses. Their words are undefined after power-up until software writes them, and a core reset keeps them. A word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}``, and ``scale[7:4]`` is reserved as zero. The sequencer reads only the active bank, one word in every step. APB reads and writes reach only the shadow bank; an access to a word of the active bank ends with ``pslverr`` and has no effect. A swap that software requests in ``CTRL`` takes effect at the next operation boundary: in the cycle in which the sequencer takes a new operation word, or in any cycle with no operation in progress. An operation is in progress from the cycle in which its word is taken until its last step is issued. An APB access is judged against the active bank of the core cycle in which it is carried out.
 
+From release 4.1 on, a refused access of the active bank also sets ``ERROR.COEF_ACTIVE`` (``ERROR[1]``) in the core cycle in which it is refused, judged against the same active bank, before any swap of that cycle. The flag is sticky until software writes 1 to ``ERROR[1]``. A refusal because the core is in reset or because the address is unmapped does not set it, nor does any access of the shadow bank. A set and a clear cannot meet, since both come through the one handshake request, which carries one address. Like the other core-side registers, the flag is cleared by a core reset and kept by an APB reset. ``ID`` reads ``0x5056_0002`` in that release, so that a driver reads ``ERROR[1]`` only where it exists. The 1351.68 MHz grade (release 3.1) keeps ``0x5056_0001`` and has no flag. The change is made in metal only on the released top of release 4.0 (engineering change orders, "ERROR.COEF_ACTIVE on the released tops"), so the RTL in ``rtl/`` stays that of release 2.0 and the patched RTL is built from ``eco/``. The same change on the L (release 2.1) misses its flat setup timing, so the L stays release 2.0, with ``ID`` ``0x5056_0001`` and no flag.
+
 FIFOs
 -----
 
