@@ -45,7 +45,7 @@ Mode and corner                          setup             hold
 ``shift`` at FF                          +447.4 ps         +7.7 ps
 ======================================= ================= =================
 
-The worst setup at SS is release 4.0's own path inside ``u_part0`` (+20.6 ps, as in release-12), and the worst hold at FF a strip's scan path that the change does not touch. The new paths at SS: ``req_addr[2]`` to ``resp_rdata[1]`` +55.3 ps against the one-period limit of crossings, ``active`` to ``resp_rdata[1]`` +78.4 ps, ``req_addr[2]`` to the flag's flip-flop +319.7 ps, and into ``prdata`` over 4.4 ns. At FF the first two have 447.4 and 397.3 ps of setup slack.
+The worst setup at SS is release 4.0's own path inside ``u_part0`` (+20.6 ps, as in release-12). The worst hold at FF, +7.7 ps, is on ``u_strip1.bc_wdata[70]`` to ``[71]``, a path that the change does not join. Release 4.0 in the same build has +8.4 ps of flat hold at FF (``func``) and +194.8 ps of setup, so that path lost at least 0.7 ps, which was not traced further; the extraction of the whole top is redone after the change. The new paths at SS: ``req_addr[2]`` to ``resp_rdata[1]`` +55.3 ps against the one-period limit of crossings, ``active`` to ``resp_rdata[1]`` +78.4 ps, ``req_addr[2]`` to the flag's flip-flop +319.7 ps, and into ``prdata`` over 4.4 ns. At FF the first two have 447.4 and 397.3 ps of setup slack.
 
 The first plan of this top put the ``AO21`` at ``resp_rdata[1]`` in ``reduction1``, 32 um from the register, because the flag's own logic had taken ``sequencer2``'s gates first; flat setup at SS was then -2.1 ps on ``req_addr[2]`` to ``resp_rdata[1]``. The plan now places the changed registers' gates first and chooses their sites by the released slack, and the flag's logic takes what is left.
 

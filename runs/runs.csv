@@ -84,3 +84,6 @@ rect-tree-1,pvpu_top_rect,sign-off,0.0,0.0,0.008099,,,54869.8,clock and lockup l
 rect-compact-1,pvpu_top_rect,sign-off,0.0,0.0,0.007899,0,0,53593.7,smaller rectangle (181.44 um tall; macros on the strips' level): all checks but the record; 96.81 mW; setup +44.2 ps; 2822 hold buffers; 12% more wire; not taken
 release-12,pvpu_top+pvpu_part+pvpu_top_rect both grades,make signoff (clean),0.0,0.0,0.007468,,0,,release 4.0 at 6166bc8 with releases 2.0 and 3.1 rebuilt byte for byte: SIGNOFF PASS under --release at all five levels with every goal met (rectangle 96.856 mW against 97.69 and 54869.8 um2 against 56000); own checks of three builds and three hand-offs pass; 05:38 to 08:49
 rect-pclk-1,pvpu_top_rect,hand-off views,,,,,,54869.8,pclk tree paths of the release 4.0 models against the clock report: the same 124 registers; the report counts from the constraints' BUFx2 driver (12.2 ps and a 34.3 ps edge into the pin's 3.85 fF at SS); the models are right and unchanged
+eco-rect-1,pvpu_top_rect_eco,metal-only ECO,0.0,0.0,0.0077,,0,54869.8,ERROR.COEF_ACTIVE and ID 0x5056_0002 on release 4.0's top: 16 spares (sequencer2 12 and reduction1 4); 0 cells added/removed/resized/moved; 15 new nets and 14 rerouted; flat setup +20.6 ps (new paths from +55.3) and hold at FF +7.7 ps; own checks and planted faults pass
+eco-l-1,pvpu_top_eco,metal-only ECO,-0.0059,-0.0059,0.0072,,0,,the same change on release 2.0's L: five plans; best flat setup at SS -5.9 ps at u_handshake_core.resp_rdata[1] (released +221.0); every spare block 63 um or more from the core and APB registers; not released
+eco-rect-signoff-1,pvpu_top_rect_eco,sign-off,0.0,0.0,0.008099,,0,54870,SIGNOFF PASS under --release in the working build with its record row; frozen base layers/ports/pins/pin order/outline/clock tree and M8 M9 Pad V7-V9 unchanged; 96.857 mW (goal 97.69); setup +65.0 ps; hold +8.1 ps
