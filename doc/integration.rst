@@ -40,7 +40,7 @@ Release 4.1
 
 Release 4.1 is release 4.0's rectangle with the sticky flag ``ERROR.COEF_ACTIVE`` (``ERROR[1]``) and ``ID`` = ``0x5056_0002`` (specification, Coefficient store; interface, APB), made in metal only on release 4.0's top. Its outline, pins, supply pins, abstract, clock tree, partition and every cell, fill included, are release 4.0's, and only wires and vias on M2 to M7 change. The SoC therefore takes it in place of release 4.0 with the same floorplan, and a driver reads ``ERROR[1]`` only where ``ID`` is ``0x5056_0002``. The L (release 2.0) and the 1351.68 MHz grade (release 3.1) keep ``0x5056_0001`` and have no flag: the same change on the L missed its flat setup timing by 5.9 ps (engineering change orders, "ERROR.COEF_ACTIVE on the released tops"; eco-l-1).
 
-``make OUTLINE=rect handoff`` writes release 4.1 into ``build/handoff_rect/``, and ``make OUTLINE=rect handoff HANDOFF_RELEASE=4.0`` writes release 4.0 into ``build/handoff_rect_4.0/``. Release 4.1's hand-off holds, beside the views, an ``eco/`` folder with the two patches, the scripts that plan, connect, route and count the change, its make include, the difference script, its sign-off configuration and ``connections.txt``, the list of spares taken and pins joined, so that integration can repeat the change on its own copy of release 4.0. Its timing models, constraints and abstract are written from the ECO's final database. The clock tree is release 4.0's, so the ``pclk`` and ``clk`` figures of the rectangle above hold for it.
+``make OUTLINE=rect handoff`` writes release 4.1 into ``build/handoff_rect/``, and ``make OUTLINE=rect handoff HANDOFF_RELEASE=4.0`` writes release 4.0 into ``build/handoff_rect_4.0/``. Release 4.1's hand-off holds, beside the views, an ``eco/`` folder with the two patches, the scripts that plan, connect, route and count the change, its make include, the difference script, its sign-off configuration and ``connections.txt``, the list of spares taken and pins joined, so that integration can repeat the change on its own copy of release 4.0. Its timing models, constraints and abstract are written from the ECO's final database, which is read back from the routed DEF and extracted again. Its clock tree is release 4.0's cell for cell, yet its models give ``clk`` tree paths of 279.3 to 336.4 ps and ``pclk`` paths of 75.9 to 83.0 ps at SS at a 20 ps edge, against release 4.0's 273.8 to 332.9 and 75.1 to 81.8 ps. The extracted load of the first ``pclk`` net differs by 0.3%, and the rest of the difference was not traced. Sign-off, which extracts both tops itself, gives their setup and hold within 0.1 ps of each other (eco-rect-signoff-1). The SoC balances release 4.1's clocks to its own models.
 
 Hand-off
 --------

@@ -67,7 +67,7 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_PART_COPIES)): $(HANDOFF)/inputs.sha256
 
 # the metal-only change beside the views, since integration repeats it on its own copy: the patches,
 # the scripts that plan, connect and route it, its sign-off configuration and the connections it made
-HANDOFF_ECO_FILES = $(sort $(wildcard eco/*.patch)) $(addprefix flow/eco/,plan.py logic.py slack.tcl connect.tcl route.tcl \
+HANDOFF_ECO_FILES = $(sort $(wildcard eco/*.patch)) $(addprefix flow/eco/,plan.py logic.py slack.tcl connect.tcl route.tcl nets.tcl \
   splice.py load.tcl finish.tcl count.py) flow/top_eco.mk tools/eco_difference.sh signoff/pvpu_top$(TS)_eco.toml
 $(HANDOFF)/eco/files.txt: $(HANDOFF)/inputs.sha256
 	@rm -rf $(@D) && mkdir -p $(@D)
