@@ -73,10 +73,11 @@ spares taken, of 240                         16 (``sequencer2`` 12,          15 
                                              ``reduction1`` 4)               ``results3`` 3, ``reduction2`` 1)
 nets new, released nets rerouted, moved      15, 14, 0                       14, 16, 0
 layers changed                               M2 to M7, V1 to V6              M2 to M5, V1 to V4
+sign-off setup at SS, hold at FF             +65.0 ps, +8.1 ps               +15.1 ps, +7.6 ps
 flat setup at SS, hold at FF                 +20.6 ps, +7.7 ps               -5.9 ps, +7.2 ps
 worst new path at SS                         +55.3 ps (``req_addr[2]`` to    -5.9 ps (``active`` to
                                              ``resp_rdata[1]``)              ``resp_rdata[1]``)
-record                                       eco-rect-1, eco-rect-signoff-1  eco-l-1
+record                                       eco-rect-1, eco-rect-signoff-1  eco-l-1, eco-l-signoff-1
 ============================================ =============================== ===============================
 
 The L's change does not close: its spare blocks stand 63 um or more from the handshake and core registers, and the branches from the decode nets slow the path to ``resp_rdata[1]`` (eco-l-1). Release 2.0 stays the L's released design, and a change of the L that touches these registers needs spare gates beside them in a new base layout.

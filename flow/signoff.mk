@@ -27,7 +27,7 @@ signoff_eco = \
   step $(MAKE) OUTLINE=$(1) eco-final eco-nets; \
   step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(if $(shell grep -s '^pvpu_top$(2)_eco' signoff/pending),,--release) \
     $(SIGNOFF_FLAGS) signoff/pvpu_top$(2)_eco.toml; \
-  step $(MAKE) OUTLINE=$(1) eco-checks eco-checks-negative eco-bench-negative \
+  step $(MAKE) -k OUTLINE=$(1) eco-checks eco-checks-negative eco-bench-negative \
     ECO_BENCH_NETLIST=$(BUILD)/pvpu_top$(2)_eco/final/pvpu_top.v; \
   $(if $(3),step $(MAKE) OUTLINE=$(1) handoff handoff-negative HANDOFF_RELEASE=$(3) HANDOFF_TOP_RUN=$(RELEASE_RUN) \
     HANDOFF_PART_RUN=$(RELEASE_RUN))
@@ -40,7 +40,7 @@ signoff_rect = \
   step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_RECT) $(SIGNOFF_FLAGS) signoff/pvpu_top_rect.toml; \
   step $(MAKE) OUTLINE=rect checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
   step $(MAKE) OUTLINE=rect checks-negative top-floorplan-negative top-scan-negative top-landings-negative \
-    ir-split-negative handoff-negative; \
+    ir-split-negative handoff-negative HANDOFF_RELEASE=4.0; \
   step $(MAKE) OUTLINE=rect handoff HANDOFF_RELEASE=4.0 HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
   step $(MAKE) OUTLINE=rect abstract-negative HANDOFF_RELEASE=4.0
 
