@@ -74,6 +74,13 @@ top_scan = python3 scripts/scan_shift.py --top pvpu_top --netlist $(1) --netlist
   --models $(KIT_MODELS) $(CHECK_MODELS) --clock clk --clock pclk $(SCAN_HOLDS) \
   $(TOP_SCAN_OPTIONS) --out $(2) -- $(SIM_RUN) --top scan_shift_tb
 
+# a lockup latch right before each of the 32 partition entries of the chain file; the shift then
+# proves each one a latch of the netlist on its chain
+lockup_check = awk '$$2 ~ /^scan_lockup_/ { latch[$$1] = 1; count++; next } \
+  NF == 4 && $$3 == "chain" && !latch[$$1] { print "top-scan: MISS " $$2 " chain " $$4 " without a lockup latch before it"; bad = 1 } \
+  { latch[$$1] = 0 } \
+  END { print "top-scan: " count + 0 " lockup latches, 32 expected"; exit (bad || count != 32) }' $(1)
+
 ifeq ($(OUTLINE),rect)
 # The rectangle's chains are shifted through the final netlists of both levels, fill, taps and decaps
 # included (the kit's empty.v models them). Like the hand-off, the check reads the final folders and
@@ -83,12 +90,6 @@ TOP_SCAN_NETLIST ?= $(TOP)/final/pvpu_top.v
 TOP_SCAN_PART_NETLIST ?= $(PART)/final/pvpu_part.v
 TOP_SCAN_OPTIONS := --timeout 1200
 
-# a lockup latch right before each of the 32 partition entries of the chain file; the shift then
-# proves each one a latch of the netlist on its chain
-lockup_check = awk '$$2 ~ /^scan_lockup_/ { latch[$$1] = 1; count++; next } \
-  NF == 4 && $$3 == "chain" && !latch[$$1] { print "top-scan: MISS " $$2 " chain " $$4 " without a lockup latch before it"; bad = 1 } \
-  { latch[$$1] = 0 } \
-  END { print "top-scan: " count + 0 " lockup latches, 32 expected"; exit (bad || count != 32) }' $(1)
 
 top-scan:
 	$(call lockup_check,$(TOP_SCAN_CHAINS))

@@ -29,4 +29,4 @@ Attempts
     serves                                                               plan)                them
 === ==================================================================== ==================== =================
 
-The flow keeps plan 2, which the rectangle also takes. Its other flat figures on the L are: ``func`` at FF +187.2 ps setup and +7.2 ps hold, ``shift`` at SS +86.6 ps and +22.6 ps, ``shift`` at FF +443.6 ps and +7.2 ps. The router left no marker, and the flag's ``QN`` net keeps its released wire. A change that closes here needs spare gates near ``u_handshake_core`` and ``u_core_regs``, which only a new base layout can place. Not run on the L: the ECO's sign-off beyond eco-l-signoff-1, its hand-off, and the scan shift and four-state runs of its netlist.
+The flow keeps plan 2, which the rectangle also takes. Its other flat figures on the L are: ``func`` at FF +187.2 ps setup and +7.2 ps hold, ``shift`` at SS +86.6 ps and +22.6 ps, ``shift`` at FF +443.6 ps and +7.2 ps. The router left no marker, and the flag's ``QN`` net keeps its released wire. A change that closes here needs spare gates near ``u_handshake_core`` and ``u_core_regs``, which only a new base layout can place. The ECO's own checks other than flat timing pass on the L: scan shift through the nine chains and 32 lockup latches (18,095 flip-flops, 0 wrong), the four-state runs of the patched RTL and of the final netlist, each planted fault, the new cases against release 2.0 and the ECO, and the 30 changed nets against ``eco/release_2.1_nets.txt``. The flag's ``QN`` net has a slew of 45.7 ps at SS, and the worst changed net 204.1 ps (``_08045_``). Its sign-off is eco-l-signoff-1. Its hand-off was not written, since release 2.0 stays the L's design.

@@ -1,7 +1,7 @@
 eco-l-signoff-1: sign-off of the L's ECO top, not released
 ==========================================================
 
-``signoff run -j 8 signoff/pvpu_top_eco.toml`` in the working build on the layout of eco-l-1, without the release bars, since ``signoff/pending`` lists the L's ECO. Every check passed but ``record``, which had no row yet; a whole run with ``--record`` then wrote the row, which is committed.
+``signoff run -j 8 signoff/pvpu_top_eco.toml`` in the working build on the layout of eco-l-1, without the release bars, since ``signoff/pending`` lists the L's ECO. Every check passed but ``record``, which had no row yet. A whole run with ``--record`` then wrote the row, which is committed, and gave ``SIGNOFF PASS`` without the release bars (30 checks).
 
 ::
 

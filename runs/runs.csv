@@ -87,3 +87,4 @@ rect-pclk-1,pvpu_top_rect,hand-off views,,,,,,54869.8,pclk tree paths of the rel
 eco-rect-1,pvpu_top_rect_eco,metal-only ECO,0.0,0.0,0.0077,,0,54869.8,ERROR.COEF_ACTIVE and ID 0x5056_0002 on release 4.0's top: 16 spares (sequencer2 12 and reduction1 4); 0 cells added/removed/resized/moved; 15 new nets and 14 rerouted; flat setup +20.6 ps (new paths from +55.3) and hold at FF +7.7 ps; own checks and planted faults pass
 eco-l-1,pvpu_top_eco,metal-only ECO,-0.0059,-0.0059,0.0072,,0,,the same change on release 2.0's L: five plans; best flat setup at SS -5.9 ps at u_handshake_core.resp_rdata[1] (released +221.0); every spare block 63 um or more from the core and APB registers; not released
 eco-rect-signoff-1,pvpu_top_rect_eco,sign-off,0.0,0.0,0.008099,,0,54870,SIGNOFF PASS under --release in the working build with its record row; frozen base layers/ports/pins/pin order/outline/clock tree and M8 M9 Pad V7-V9 unchanged; 96.857 mW (goal 97.69); setup +65.0 ps; hold +8.1 ps
+eco-l-signoff-1,pvpu_top_eco,sign-off,0.0,0.0,0.007597,,0,83581,not released: every check but the record passed without the release bars (setup +15.1 ps at resp_rdata[1], hold +7.6 ps, 97.423 mW, frozen held); the record row then written by a run of its own; flat timing misses by 5.9 ps (eco-l-1)
