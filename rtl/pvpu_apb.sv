@@ -98,7 +98,8 @@ module pvpu_apb (
   // transfer
   // Registers of this domain answer at the setup edge, so pready is high in the first access
   // cycle. A setup phase that fell in the last cycles of an APB reset is answered one cycle
-  // later.
+  // later. A core-domain transfer waits for done, which the handshake also gives, with an error
+  // and zero data, when a common-reset exchange drops its request.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       pready <= 1'b0;
@@ -125,7 +126,6 @@ module pvpu_apb (
   end
 
   // local registers, written as the transfer completes
-  // A core reset sets the flag even during an APB reset, which clears only what it has not seen.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       scratch <= '0;
@@ -134,10 +134,24 @@ module pvpu_apb (
     end
   end
 
+  // STATUS.CORE_RESET
+  // The core side's reset note sets the flag, also during an APB reset. An APB reset clears the
+  // flag only until a note arrives, and noted keeps that for the rest of the APB reset, so a
+  // core reset that falls in an APB reset leaves the flag set whichever reset ends first.
+  logic noted;
+
+  always_ff @(posedge pclk) begin
+    if (rst_n) begin
+      noted <= 1'b0;
+    end else if (reset_note_seen) begin
+      noted <= 1'b1;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (reset_note_seen) begin
       core_reset_flag <= 1'b1;
-    end else if (!rst_n) begin
+    end else if (!rst_n && !noted) begin
       core_reset_flag <= 1'b0;
     end else if (complete && pwrite && is_status && pwdata[0]) begin
       core_reset_flag <= 1'b0;

@@ -58,6 +58,8 @@ module pvpu_top
   logic ack;
   logic resp_err;
   logic [31:0] resp_rdata;
+  logic done_err;
+  logic [31:0] done_rdata;
   logic common_req;
   logic common_ack;
   logic reset_note;
@@ -79,8 +81,8 @@ module pvpu_top
     .reset_note_ack(reset_note_ack),
     .idle(handshake_idle),
     .done(handshake_done),
-    .resp_err(resp_err),
-    .resp_rdata(resp_rdata),
+    .resp_err(done_err),
+    .resp_rdata(done_rdata),
     .start(apb_start),
     .start_addr(apb_start_addr)
   );
@@ -98,8 +100,12 @@ module pvpu_top
     .req_addr(req_addr),
     .req_wdata(req_wdata),
     .ack(ack),
+    .resp_err(resp_err),
+    .resp_rdata(resp_rdata),
     .common_req(common_req),
-    .common_ack(common_ack)
+    .common_ack(common_ack),
+    .done_err(done_err),
+    .done_rdata(done_rdata)
   );
 
   // core side of the handshake
