@@ -919,8 +919,7 @@ def case_reset_apb(seed):
     case.wait(WAIT_PCLK, 6)
     case.apb_reset_release()
     case.mark_unknown(0, 9)
-    case.apb(coef_address(0, 9), read_check=READ_EITHER, expected=new_word, alternate=old_word,
-             response=RESPONSE_OKAY)
+    case.apb(coef_address(0, 9), read_check=READ_EITHER, expected=new_word, alternate=old_word, response=RESPONSE_OKAY)
     check_after_reset()
 
     case.apb(model.ADDR_CTRL, post=True, response=RESPONSE_EITHER)
@@ -970,6 +969,7 @@ def case_reset_apb(seed):
     case.wait_results()
     case.swap()
     case.send_op(model.KIND_FIR, 32, 0, 2, 0xFFFF, 0xF2, samples=random_samples(rng, 2))
+    core_reset_after_apb_release(case)
     case.finish()
     return case
 
@@ -1024,8 +1024,7 @@ def case_reset_both(seed):
         case.wait(WAIT_PS, apb_low_ps - core_start_ps)
         case.command(CMD_APB_RESET, 0, 1)
         case.mark_unknown(1, index)
-        case.apb(coef_address(1, index), read_check=READ_EITHER, expected=new_word, alternate=old_word,
-                 response=RESPONSE_OKAY)
+        case.apb(coef_address(1, index), read_check=READ_EITHER, expected=new_word, alternate=old_word, response=RESPONSE_OKAY)
         case.write(coef_address(1, index), old_word)
         case.read(model.ADDR_SCRATCH)
         case.read(model.ADDR_CTRL)
@@ -1095,6 +1094,7 @@ def case_reset_both(seed):
     case.send_op(model.KIND_FIR, 64, 0, 2, 0xFFFF, 0x48, samples=random_samples(rng, 2))
     case.wait_results()
     case.read(model.ADDR_BEXP)
+    core_release_before_apb(case)
     case.finish()
     return case
 
@@ -1156,6 +1156,119 @@ def case_random(seed):
     case.read(model.ADDR_CTRL)
     case.finish()
     return case
+
+
+# resets that end close together
+
+def paced_clock(case, length_ps, events, first_edge_ps=0, period_ps=25000):
+    # The bench keeps one clk period for a whole run, so a slower clk is made by letting one edge through in
+    # every period_ps. Each event is a time in ps and a function that writes its commands.
+    steps = [(time, 0, action) for time, action in events]
+    for start in range(first_edge_ps, length_ps, period_ps):
+        steps.append((start, 1, lambda: case.clock(stopped=False)))
+        steps.append((start + 500, 1, lambda: case.clock(stopped=True)))
+    now = 0
+    for time, _, action in sorted(steps, key=lambda step: step[:2]):
+        if time > now:
+            case.wait(WAIT_PS, time - now)
+            now = time
+        action()
+    case.wait(WAIT_PS, length_ps - now)
+    case.clock(stopped=False)
+
+
+def core_reset_quietly(case, assert_reset):
+    # core_reset_assert() without its epoch, whose start waits for clk edges that the paced clock gives later
+    if assert_reset:
+        case.command(CMD_CORE_RESET, 1, 1)
+        case.core_in_reset = True
+        for cluster in case.models:
+            cluster.core_reset()
+        case.status_settled = False
+    else:
+        case.core_reset_release(asynchronous=True)
+
+
+def core_reset_after_apb_release(case):
+    # A core reset 6 ns after presetn rises meets the first transfer after the APB reset, a CTRL read posted
+    # during it, which starts at the next pclk edge. The core reset is near enough to be taken as a common
+    # reset. The read must end, with pslverr or carried out after the core reset, so it reads 0 either way.
+    # With clk at 25 ns the first edge comes 10 ns after presetn rises, because the core side takes the core
+    # reset as a common one only when a clk edge falls between the core reset and the APB side's release.
+    case.wait_results()
+    if case.cluster.active:
+        case.swap()
+    for paced in (False, True):
+        case.wait(WAIT_PCLK, 1)
+        case.wait(WAIT_PS, 3000)
+        if paced:
+            paced_clock(case, 1500000, [
+                (0, case.apb_reset_assert),
+                (49000, lambda: case.apb(model.ADDR_CTRL, post=True, response=RESPONSE_EITHER, expected=0)),
+                (50000, case.apb_reset_release),
+                (56000, lambda: core_reset_quietly(case, True)),
+                (145000, lambda: core_reset_quietly(case, False))], first_edge_ps=10000)
+            case.open_epoch()
+        else:
+            case.apb_reset_assert()
+            case.wait(WAIT_PCLK, 5)
+            case.apb(model.ADDR_CTRL, post=True, response=RESPONSE_EITHER, expected=0)
+            case.apb_reset_release()
+            case.wait(WAIT_PS, 6000)
+            case.core_reset_assert(asynchronous=True)
+            case.wait(WAIT_CLK, 4)
+            case.core_reset_release()
+        case.apb_sync()
+        case.read(model.ADDR_ID)
+        case.read(model.ADDR_SCRATCH)
+        case.read(model.ADDR_CTRL)
+        case.read(coef_address(1, 0))
+        case.write(model.ADDR_SCRATCH, 0x5CA7C410 + int(paced))
+        case.read(model.ADDR_SCRATCH)
+        case.send_op(model.KIND_FIR, 16, 0, 2, 0xFFFF, 0xF3 + int(paced), samples=random_samples(case.rng, 2))
+        case.wait_results()
+        case.read(model.ADDR_STATUS)
+        case.write(model.ADDR_STATUS, 1)
+
+
+def core_release_before_apb(case):
+    # Both resets together, with rst_n released first. The common reset sets STATUS.CORE_RESET whichever
+    # ends first. With clk at 25 ns the core reset must last at least four clk cycles, so both resets
+    # last 160 ns, and presetn follows rst_n by 5 clk cycles.
+    case.wait_results()
+    for paced in (False, True):
+        if paced:
+            release_ps = 160000
+            apb_release_ps = release_ps + 5 * 25000
+
+            def assert_both():
+                case.command(CMD_APB_RESET, 1, 1)
+                core_reset_quietly(case, True)
+                case.common_reset_models()
+
+            paced_clock(case, apb_release_ps + 100 * 25000, [
+                (0, assert_both),
+                (release_ps, lambda: core_reset_quietly(case, False)),
+                (apb_release_ps, lambda: case.command(CMD_APB_RESET, 0, 1))])
+            case.open_epoch()
+        else:
+            case.command(CMD_APB_RESET, 1, 1)
+            case.core_reset_assert(asynchronous=True)
+            case.common_reset_models()
+            case.wait(WAIT_PCLK, 6)
+            case.core_reset_release(asynchronous=True)
+            case.wait(WAIT_PS, 15000)
+            case.command(CMD_APB_RESET, 0, 1)
+            case.wait(WAIT_CLK, 100)
+        # read in full, since read() leaves CORE_RESET out after a common reset
+        case.apb(model.ADDR_STATUS)
+        case.write(model.ADDR_STATUS, 1)
+        case.read(model.ADDR_STATUS)
+        case.read(model.ADDR_SCRATCH)
+        case.read(model.ADDR_CTRL)
+        case.send_op(model.KIND_FIR, 64, 0, 2, 0xFFFF, 0x49 + int(paced), samples=random_samples(case.rng, 2))
+        case.wait_results()
+        case.read(model.ADDR_BEXP)
 
 
 CASES = {

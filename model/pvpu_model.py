@@ -306,8 +306,8 @@ class Cluster:
         self.status_core_reset = False
 
     def common_reset(self):
-        self.core_reset(alone=False)
         self.apb_reset()
+        self.core_reset()
         self.error_opcode = False
 
     def push_samples(self, words):

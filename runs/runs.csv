@@ -88,3 +88,4 @@ eco-rect-1,pvpu_top_rect_eco,metal-only ECO,0.0,0.0,0.0077,,0,54869.8,ERROR.COEF
 eco-l-1,pvpu_top_eco,metal-only ECO,-0.0059,-0.0059,0.0072,,0,,the same change on release 2.0's L: five plans; best flat setup at SS -5.9 ps at u_handshake_core.resp_rdata[1] (released +221.0); every spare block 63 um or more from the core and APB registers; not released
 eco-rect-signoff-1,pvpu_top_rect_eco,sign-off,0.0,0.0,0.008099,,0,54870,SIGNOFF PASS under --release in the working build with its record row; frozen base layers/ports/pins/pin order/outline/clock tree and M8 M9 Pad V7-V9 unchanged; 96.857 mW (goal 97.69); setup +65.0 ps; hold +8.1 ps
 eco-l-signoff-1,pvpu_top_eco,sign-off,0.0,0.0,0.007597,,0,83581,not released: every check but the record passed without the release bars (setup +15.1 ps at resp_rdata[1], hold +7.6 ps, 97.423 mW, frozen held); the record row then written by a run of its own; flat timing misses by 5.9 ps (eco-l-1)
+apb-reset-1,pvpu_top,RTL bench,,,,,,,new cases in reset_apb and reset_both at the run's clk and with clk paced to 25 ns: a core reset 6 ns after presetn rises with a CTRL read at the first pclk edge; rst_n released before presetn; all four fail on 354ebc1 (pready watchdog; STATUS 0) and pass on ec008c7 and with release 4.1's patches; whole bench passes at 813.8 and 739.8 ps
