@@ -9,6 +9,8 @@ Release 4.0 is a derivative of release 2.0 in a rectangular outline of 295.38 x 
 
 Releases 2.1 and 4.1 add the sticky flag ``ERROR.COEF_ACTIVE`` and the new ``ID`` as one metal-only change on the released tops of releases 2.0 and 4.0, with their spare cells alone. The plan of that change was read once before the work, against the requirements, the RTL of the core registers and the handshake, the project's own checks, the sign-off configurations and release-12's record. Cases E1 to E6 are the faults found, each shown with its failing case, and the plan was fixed before the work.
 
+Cases H1 and H2 are two faults of the APB side at reset in every release up to 4.1, each shown with its failing case at the rated clocks and legal inputs. Releases 2.2, 3.2 and 4.2 carry their fixes, on new layouts of the tops.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 32 15
@@ -203,3 +205,13 @@ Releases 2.1 and 4.1 add the sticky flag ``ERROR.COEF_ACTIVE`` and the new ``ID`
      - serious
      - The flip-flop holds the flag and its ``QN`` feeds the spare ``INVx2`` of the same block, which drives the read and data logic. The chain net stays within its block, and its wire is recorded.
      - the ``slew`` check in the sign-off of both ECO tops; the ECO records (wire of the chain net)
+   * - H1
+     - ``presetn`` is low for five ``pclk`` cycles, a ``CTRL`` read starts at the first ``pclk`` edge after it rises, and ``rst_n`` falls 6 ns after that rise. The core side still sees the APB reset through its two extra stages and starts a common-reset exchange, which clears the read's request with no answer. ``pready`` never rises, and the APB bus stays stuck until the next APB reset.
+     - critical
+     - The handshake's APB half gives ``done`` with an error and zero data when the exchange drops a pending request, and the transfer ends with ``pslverr``. The core side has not carried it out, or refused it while in reset (interface, table of outcomes).
+     - ``reset_apb``: the transfer case at the run's clock and with ``clk`` paced to 25 ns (apb-reset-1)
+   * - H2
+     - ``rst_n`` and ``presetn`` are low together for six ``pclk`` cycles, ``rst_n`` rises 15 ns before ``presetn``, and ``STATUS`` is read 100 ``clk`` cycles later. It reads 0, because the core's reset note falls once acknowledged and the APB reset still asserted then clears the flag that the same common reset set.
+     - serious
+     - A flip-flop notes that a core reset note arrived during the current APB reset, and the APB reset clears the flag only before that.
+     - ``reset_both``: the flag case at the run's clock and with ``clk`` paced to 25 ns (apb-reset-1)

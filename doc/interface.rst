@@ -31,7 +31,7 @@ Port                           Dir   Width  Clock            Meaning
                                out                           ``pclk``
 ============================== ===== ====== ================ =========================================
 
-``smp_ready``, ``op_ready`` and ``res_valid`` are low while the core is in reset and until the register-file clear after it has finished (259 ``clk`` cycles after the synchronized reset ends, at the least). ``pready`` is low while the APB side is in reset.
+``smp_ready``, ``op_ready`` and ``res_valid`` fall after the third rising ``clk`` edge after ``rst_n`` falls and stay low until the register-file clear after the reset has finished (259 ``clk`` cycles after the synchronized reset ends, at the least). A sample or operation word transferred at the first three edges is discarded with everything else from before the reset. ``pready`` is low while the APB side is in reset.
 
 Sample word
 -----------
@@ -91,23 +91,30 @@ The APB port follows AMBA APB (psel, penable, pready, pslverr). Addresses are by
 ============== ========== ======== ======== =====================================================
 Address        Name       Access   Domain   Fields
 ============== ========== ======== ======== =====================================================
-0x000          ID         RO       pclk     0x5056_0002 in release 4.1,
-                                            0x5056_0001 in releases 2.0, 3.1 and 4.0
+0x000          ID         RO       pclk     0x5056_0002 in releases 4.1 and 4.2,
+                                            0x5056_0001 in all others
 0x004          STATUS     RO, W1C  pclk     [0] CORE_RESET: sticky, set by every core reset,
-                                            also one in a common reset, write 1 to clear;
+                                            also one in a common reset, write 1 to clear.
+                                            A write of 1 has no effect while the core is in
+                                            reset and may have none until 5 ``pclk`` and
+                                            3 ``clk`` cycles after ``rst_n`` rises. One that
+                                            completes at a later ``pclk`` edge clears the
+                                            bit;
                                             [1] CORE_IN_RESET: the core's synchronized
                                             reset seen in pclk (not the clear after it)
 0x008          SCRATCH    RW       pclk     [31:0] free for software
 0x010          CTRL       RW       core     [0] SWAP: write 1 to request a coefficient bank
-                                            swap, reads 1 while it is pending;
+                                            swap, reads 1 while it is pending. A write of 1
+                                            while a swap is pending, and a write of 0,
+                                            change nothing;
                                             [4] ACTIVE (RO): active coefficient bank
 0x014          BEXP       RO       core     [5:0] exponent of the last block written to the
                                             result FIFO; [31:16] number of blocks written,
                                             modulo 65,536
 0x018          ERROR      RO, W1C  core     [0] OPCODE: an operation of an illegal kind was
                                             dropped;
-                                            [1] COEF_ACTIVE (release 4.1): an APB
-                                            read or write of a word of the active
+                                            [1] COEF_ACTIVE (releases 4.1 and 4.2):
+                                            an APB read or write of a word of the active
                                             coefficient bank was refused
 0x800-0xBFC    COEF0      RW       core     word ``(paddr - 0x800) / 4`` of bank 0
 0xC00-0xFFC    COEF1      RW       core     word ``(paddr - 0xC00) / 4`` of bank 1
@@ -124,12 +131,14 @@ Outcomes where requests meet
 Case                                                 Outcome
 ==================================================== ===============================================
 APB read or write of a word of the active bank       ``pslverr``, no effect, reads zero; sets
-                                                     ``ERROR.COEF_ACTIVE`` (release 4.1)
+                                                     ``ERROR.COEF_ACTIVE`` (releases 4.1, 4.2)
 APB access of the shadow bank                        carried out, ``pslverr`` low
 swap request while an operation runs                 takes effect in the cycle in which the next
                                                      operation word is taken, so its step 0 reads
                                                      the new bank; ``CTRL.SWAP`` reads 1 until then
 swap request with no operation in progress           takes effect within a cycle of the request
+write of 1 to ``CTRL.SWAP`` carried out in the core   a new swap is pending after that cycle
+cycle in which a pending swap takes effect
 APB coefficient access and a swap in the same        the access is judged against the active bank
 core cycle                                           before the swap, and so is ``ERROR.COEF_ACTIVE``
 refused access of the active bank and a write of 1   cannot meet: both come through the one
@@ -147,14 +156,18 @@ operation while one is in progress                   held in the operation regis
 first transfer after a core reset                    accepted once ``smp_ready`` or ``op_ready``
                                                      rises; nothing before the reset is kept
 first APB transfer after an APB reset                carried out normally once any transfer that was
-                                                     in flight during the reset has finished
+                                                     in flight during the reset has finished, unless
+                                                     a common-reset exchange meets it (below)
 APB reset during a core-side transfer                the core carries it out exactly once or not at
                                                      all; no response reaches the reset bus
-core reset during a core-side transfer               a request already carried out completes
-                                                     normally; one not yet carried out ends with
-                                                     ``pslverr``
+core reset during a core-side transfer               judged when the request reaches the core side:
+                                                     refused with ``pslverr`` while the core is in
+                                                     reset, carried out normally before or after it
 common reset during a core-side transfer             carried out before the reset or not at all,
                                                      never after it
+core-side transfer whose request a common-reset      ``pslverr``, no effect, reads zero; the core
+exchange meets after the APB side has left its       has not carried it out
+reset
 ==================================================== ===============================================
 
 Partition ports

@@ -9,7 +9,7 @@ The group memory, sliced datapath, sliding-window data transfer and block floati
 
 Ports, registers and formats seen from outside are given in the Pathein-VPU interface document. This document gives the behaviour behind them. The floorplan, clocks and budgets are in the chapter "Floorplan, clocks and budgets".
 
-This specification describes release 2.0. Its RTL is the RTL frozen at commit bb2b44b with the changes in cases F1, F2 and G1 to G6 of the design review ("Design review"): the scaler's rounding and saturation, which releases 1.0 and 1.1 made by ECO, and the clock gates on the register-file and coefficient macros and on the registers that hold their values between operations.
+This specification describes release 2.2. Its RTL is the RTL frozen at commit bb2b44b with the changes in cases F1, F2, G1 to G6, H1 and H2 of the design review ("Design review"): the scaler's rounding and saturation, which releases 1.0 and 1.1 made by ECO, the clock gates on the register-file and coefficient macros and on the registers that hold their values between operations, and the APB side's behaviour at reset. Release 2.0 has the same RTL without cases H1 and H2, and the figures below that name one of its runs are release 2.0's.
 
 Lanes
 -----
@@ -246,14 +246,14 @@ Edge   Operation path                                Coefficient path
 10     accumulators
 ====== ============================================= ==================================
 
-An operation reaches every partition's input register 4 cycles after the edge that captures it (edge 1 to edge 5) when the sequencer can take it at once: no operation in progress, its first sample group written, and at least 16 cycles since the last block started. Otherwise the count grows by the wait. A coefficient reaches every lane coefficient register 4 cycles after the store samples its address (edge 3 to edge 7). The counts are the same in all four partitions, because each partition has its own strip register above it.
+An operation reaches every partition's input register 4 cycles after the edge that captures it (edge 1 to edge 5) when its first step can be issued at once: no operation in progress, its first sample group written, and at least 16 cycles since the last block started. Otherwise the count grows by the wait. A coefficient reaches every lane coefficient register 4 cycles after the store samples its address (edge 3 to edge 7). The counts are the same in all four partitions, because each partition has its own strip register above it.
 
 Coefficient store
 -----------------
 
-The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 and bank 1. Each macro's clock passes a clock gate opened by its chip enable, so the active bank is clocked in the sequencer's reads and the shadow bank in APB accesses. Their words are undefined after power-up until software writes them, and a core reset keeps them. A word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}``, and ``scale[7:4]`` is reserved as zero. The sequencer reads only the active bank, one word in every step. APB reads and writes reach only the shadow bank; an access to a word of the active bank ends with ``pslverr`` and has no effect. A swap that software requests in ``CTRL`` takes effect at the next operation boundary: in the cycle in which the sequencer takes a new operation word, or in any cycle with no operation in progress. An operation is in progress from the cycle in which its word is taken until its last step is issued. An APB access is judged against the active bank of the core cycle in which it is carried out.
+The store is two ``fakeram7_256x32`` macros behind ``pvpu_coef_macro``, bank 0 and bank 1. Each macro's clock passes a clock gate opened by its chip enable, so the active bank is clocked in the sequencer's reads and the shadow bank in APB accesses. Their words are undefined after power-up until software writes them, and a core reset keeps them. A word is ``{scale[7:0], coef_q[11:0], coef_i[11:0]}``, and ``scale[7:4]`` is reserved as zero. The sequencer reads only the active bank, one word in every step. APB reads and writes reach only the shadow bank; an access to a word of the active bank ends with ``pslverr`` and has no effect. A swap that software requests in ``CTRL`` takes effect at the next operation boundary: in the cycle in which the sequencer takes a new operation word, or in any cycle with no operation in progress. An operation is in progress from the cycle in which its word is taken until its last step is issued. The sequencer takes an operation word as soon as no other operation is in progress, also before its first sample group is written. An APB access is judged against the active bank of the core cycle in which it is carried out.
 
-From release 4.1 on, a refused access of the active bank also sets ``ERROR.COEF_ACTIVE`` (``ERROR[1]``) in the core cycle in which it is refused, judged against the same active bank, before any swap of that cycle. The flag is sticky until software writes 1 to ``ERROR[1]``. A refusal because the core is in reset or because the address is unmapped does not set it, nor does any access of the shadow bank. A set and a clear cannot meet, since both come through the one handshake request, which carries one address. Like the other core-side registers, the flag is cleared by a core reset and kept by an APB reset. ``ID`` reads ``0x5056_0002`` in that release, so that a driver reads ``ERROR[1]`` only where it exists. The 1351.68 MHz grade (release 3.1) keeps ``0x5056_0001`` and has no flag. The change is made in metal only on the released top of release 4.0 (engineering change orders, "ERROR.COEF_ACTIVE on the released tops"), so the RTL in ``rtl/`` stays that of release 2.0 and the patched RTL is built from ``eco/``. The same change on the L (release 2.1) misses its flat setup timing, so the L stays release 2.0, with ``ID`` ``0x5056_0001`` and no flag.
+In the rectangle from release 4.1 on, a refused access of the active bank also sets ``ERROR.COEF_ACTIVE`` (``ERROR[1]``) in the core cycle in which it is refused, judged against the same active bank, before any swap of that cycle. The flag is sticky until software writes 1 to ``ERROR[1]``. A refusal because the core is in reset or because the address is unmapped does not set it, nor does any access of the shadow bank. A set and a clear cannot meet, since both come through the one handshake request, which carries one address. Like the other core-side registers, the flag is cleared by a core reset and kept by an APB reset. ``ID`` reads ``0x5056_0002`` there, so that a driver reads ``ERROR[1]`` only where it exists. The L at both grades keeps ``0x5056_0001`` and has no flag. The change stands as patches in ``eco/``, which make applies to a copy of the sources for the rectangle's build, so ``rtl/`` keeps the L's function. Release 4.1 made it in metal only on release 4.0's top (engineering change orders), and release 4.2 carries it on a new layout.
 
 FIFOs
 -----
@@ -316,7 +316,7 @@ The scan inputs take 40% of the period in both grades, and so do the scan output
 Derivatives
 -----------
 
-The cluster is also built as a rectangle, for an SoC floorplan that places program control north of each cluster, at 1228.8 MHz around release 2.0's partition (release 4.0, ``pvpu_top_rect``). It has the same RTL, ports, constraints and port budgets as the L and differs in the top's outline, floorplan and pins (chapter "Floorplan, clocks and budgets", section "Rectangular derivative"; integration notes, "The rectangular derivative").
+The cluster is also built as a rectangle, for an SoC floorplan that places program control north of each cluster, at 1228.8 MHz around release 2.0's partition (``pvpu_top_rect``, releases 4.0 and 4.2). It has the same ports, constraints and port budgets as the L and differs in the top's outline, floorplan and pins, and from release 4.1 on in ``ERROR.COEF_ACTIVE`` and ``ID`` (chapter "Floorplan, clocks and budgets", section "Rectangular derivative"; integration notes, "The rectangular derivative").
 
 ============================= ======================= ========================
 Figure                        L, release 2.0          Rectangle, release 4.0
@@ -350,7 +350,7 @@ A core reset alone:
 
 An APB reset alone clears the APB registers and starts no new request. A transfer already in flight completes or fails as a whole, and the core goes on with the configuration that it holds.
 
-The handshake's request and acknowledge flip-flops and the payload of a transfer in flight are reset only by a common reset of both domains. The core side detects a common reset when its synchronized core reset and its synchronized copy of the APB reset are both asserted. It then holds a common-reset request to the APB side until the APB side, having reset its half of the handshake, acknowledges it, and both release in a four-phase exchange: the APB side first, the core side second. A reset of one domain alone therefore never creates, repeats or tears a transfer, and a common reset too short for the APB side to see still resets both halves. APB transfers that start during the exchange wait for its end.
+The handshake's request and acknowledge flip-flops and the payload of a transfer in flight are reset only by a common reset of both domains. The core side detects a common reset when its synchronized core reset and its synchronized copy of the APB reset are both asserted. It then holds a common-reset request to the APB side until the APB side, having reset its half of the handshake, acknowledges it, and both halves release in a four-phase exchange: the APB half first, the core half second. A reset of one domain alone therefore never creates, repeats or tears a transfer, and a common reset too short for the APB side to see still resets both halves. The copy of the APB reset passes two more ``clk`` flip-flops, so the exchange can reach the APB side after it has left its reset. The APB half then drops a request that is still pending, which the core side has not carried out. Core-side transfers that start after the exchange has reached the APB side wait for its end.
 
 Scan and clock gating
 ---------------------

@@ -63,10 +63,10 @@ module pvpu_handshake_core (
 
   // common reset
   // The request is held until the APB side acknowledges, so a common reset too short for
-  // pclk still resets both halves. The APB reset reaches this side through two more stages,
-  // so a core reset that begins up to three clk cycles after the APB side has left its reset
-  // also starts the exchange; the APB side then ends a transfer whose request it drops with an
-  // error.
+  // pclk still resets both halves. The APB reset reaches this side two clk cycles late, so a
+  // core reset whose synchronized edge comes up to two cycles after the APB side has left its
+  // reset also starts the exchange. The APB side then ends the transfer whose request the
+  // exchange drops with an error.
   always_ff @(posedge clk) begin
     common_req <= (!core_rst_n && !apb_rst_seen_n) || (common_req && !common_ack_seen);
   end

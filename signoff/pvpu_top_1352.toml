@@ -70,7 +70,7 @@ reason = "outside pins, synchronized for assertion and release"
 scheme = "reset"
 from = ["u_apb_reset_sync.stage2", "u_core_reset_sync.stage2"]
 modes = ["func"]
-reason = "the core side takes the APB reset through two clk stages to start the common-reset exchange, so it can start one up to three clk cycles after the APB side has left its reset, and the APB side then ends the transfer whose request the exchange drops with pslverr. The APB side takes the core reset through two pclk stages for STATUS.CORE_IN_RESET"
+reason = "the core side takes the APB reset through two clk stages to start the common-reset exchange, so it can start one when the core's synchronized reset falls up to two clk cycles after the APB side has left its reset, and the APB side then ends the transfer whose request the exchange drops with pslverr. The APB side takes the core reset through two pclk stages for STATUS.CORE_IN_RESET"
 
 [[crossing]]
 scheme = "synchroniser"
