@@ -97,8 +97,49 @@ foreach entry $coefficient_macros {
     }
   }
   [$gate findITerm CLK] connect $parent
-  $gate setLocation [expr {$pin_x - 2 * [$block getDbUnitsPerMicron]}] $pin_y
-  puts "clock: [$macro getName] on [$parent getName] by its clock gate, as the leaf [$best getName]"
+
+  # The gate takes the last free sites of the pin's row west of the macro and is held there. Left
+  # to legalization it once moved 35 um away, and the macro's clock reached 64.5 ps of slew at TT.
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] <= $pin_y && $pin_y < [$box yMax] && [$box xMax] <= $pin_x} {
+      if {$row eq "" || [$box xMax] > [[$row getBBox] xMax]} {
+        set row $candidate
+      }
+    }
+  }
+  if {$row eq ""} {
+    error "no row west of [$macro getName]/clk"
+  }
+  set row_box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set gate_width [[$gate getMaster] getWidth]
+  set x [expr {[$row_box xMin] + ([$row_box xMax] - [$row_box xMin] - $gate_width) / $site_width * $site_width}]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [$inst isFixed]} {
+      set box [$inst getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin] && [$box xMax] > [$row_box xMax] - 40 * $site_width} {
+        lappend fixed [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $fixed {
+      lassign $span left right
+      if {$x < $right && $x + $gate_width > $left} {
+        set x [expr {[$row_box xMin] + ($left - $gate_width - [$row_box xMin]) / $site_width * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  $gate setOrient [$row getOrient]
+  $gate setLocation $x [$row_box yMin]
+  $gate setPlacementStatus FIRM
+  puts "clock: [$macro getName] on [$parent getName] by its clock gate, as the leaf [$best getName], gate at [$gate getLocation]"
 }
 
 # Lockup latches. A latch opens half a cycle after its own clock, and must pass the bit on to its
