@@ -35,9 +35,10 @@ TOP_LOCKUP_CLOCK_EARLY := 1
 else
 $(error GRADE is 1228 or 1352)
 endif
-# outline of the top: L, the released cluster at either grade, or rect, the rectangular derivative of
-# release 4.0 at 1228.8 MHz around the same partition. The top's folders, sign-off configuration and
-# checks of the derivative carry the suffix _rect; the partition is the 1228.8 MHz grade's own.
+# outline of the top: L, the released cluster at either grade, or rect, the rectangular derivative at
+# 1228.8 MHz around the same partition, built from the patched sources of flow/patched.mk. The top's
+# folders, sign-off configuration and checks of the derivative carry the suffix _rect; the partition
+# is the 1228.8 MHz grade's own.
 OUTLINE ?= L
 ifeq ($(OUTLINE),L)
 TS := $(GS)
@@ -288,7 +289,9 @@ $(PART)/abstract/pvpu_part_%.lib: $(PART)/abstract/inputs.sha256
 # the partition's part of CI: the flow through placement, equivalence, floorplan and scan targets
 ci-part: part-place part-equiv part-check
 
-include $(sort $(wildcard flow/*.mk))
+# the patched sources first, since the other includes name them in prerequisites
+include flow/patched.mk
+include $(filter-out flow/patched.mk,$(sort $(wildcard flow/*.mk)))
 include tools/power.mk
 
 # setup by path class at a stage of the partition, read from its database without changing it:

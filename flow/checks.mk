@@ -12,30 +12,40 @@ endif
   fourstate-negative latency-negative part-scan-negative stats-negative top-floorplan top-floorplan-negative \
   ir-split ir-split-negative
 
-CHECK_RTL = rtl/pvpu_pkg.sv $(filter-out rtl/pvpu_pkg.sv,$(sort $(wildcard rtl/pvpu_*.sv)))
+# the rectangle's checks read the patched sources and model
+ifeq ($(OUTLINE),rect)
+CHECK_SOURCES := $(ECO_SRC)/patched
+CHECK_RTL_DIR := $(ECO_SRC)/rtl
+CHECK_MODEL_DIR := $(ECO_SRC)/model
+else
+CHECK_SOURCES :=
+CHECK_RTL_DIR := rtl
+CHECK_MODEL_DIR := model
+endif
+CHECK_RTL = $(CHECK_RTL_DIR)/pvpu_pkg.sv $(filter-out $(CHECK_RTL_DIR)/pvpu_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/pvpu_*.sv)))
 CHECK_MODELS = $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard tb/models/*.v))
 
 # four-state reset run of the top and of the partition alone, from an unknown start
 # The top's run expects the ID of the model beside the sources under test: $(2) is that model's
-# folder and $(3) the design files, both the checkout's unless given (an ECO passes its patched copy).
+# folder and $(3) the design files, both those of the outline unless given.
 model_id = $$(python3 -c 'import sys; sys.path[:0] = sys.argv[1:]; import pvpu_model; print(pvpu_model.ID_VALUE)' $(1))
 fourstate_top = python3 scripts/sim_check.py --name fourstate-top --log $(1) \
   --figure core_cycles_checked --figure apb_cycles_checked --figure result_words_checked --figure apb_reads_checked \
   --figure id_expected \
   -- $(SIM_RUN) --top pvpu_top_fourstate_tb $(call sim_param,CLK_PERIOD,$(CLK_PERIOD_NS)) \
-  $(call sim_param,EXPECTED_ID,$(call model_id,$(or $(2),model))) $(or $(3),$(CHECK_RTL) $(CHECK_MODELS)) \
+  $(call sim_param,EXPECTED_ID,$(call model_id,$(or $(2),$(CHECK_MODEL_DIR)))) $(or $(3),$(CHECK_RTL) $(CHECK_MODELS)) \
   tests/fourstate/pvpu_top_fourstate_tb.sv
 fourstate_part = python3 scripts/sim_check.py --name fourstate-part --log $(1) \
   --figure window_cycles_checked --figure dump_cycles_checked --figure readout_cycles_checked \
   -- $(SIM_RUN) --top pvpu_part_fourstate_tb $(call sim_param,CLK_PERIOD,$(CLK_PERIOD_NS)) $(PART_RTL) rtl/macros/fakeregfile_128x64.sv \
   tb/models/ICGx1_ASAP7_75t_R.v tests/fourstate/pvpu_part_fourstate_tb.sv
 
-fourstate:
+fourstate: $(CHECK_SOURCES)
 	$(call fourstate_top,$(CHECKS)/fourstate/top.log)
 	$(call fourstate_part,$(CHECKS)/fourstate/part.log)
 
-fourstate-negative:
-	python3 tests/negative.py missing-reset --source rtl --out $(CHECKS)/negative/fourstate \
+fourstate-negative: $(CHECK_SOURCES)
+	python3 tests/negative.py missing-reset --source $(CHECK_RTL_DIR) --out $(CHECKS)/negative/fourstate \
 	  -- $(call fourstate_top,$(CHECKS)/negative/fourstate/top.log)
 
 # operation and coefficient latency in every partition
@@ -43,11 +53,11 @@ latency_run = python3 scripts/sim_check.py --name latency --log $(1) \
   $(foreach part,0 1 2 3,--figure op_edges_part$(part) --figure coef_edges_part$(part)) \
   -- $(SIM_RUN) --top pvpu_latency_tb $(call sim_param,CLK_PERIOD,$(CLK_PERIOD_NS)) $(CHECK_RTL) $(CHECK_MODELS) tests/latency/pvpu_latency_tb.sv
 
-latency:
+latency: $(CHECK_SOURCES)
 	$(call latency_run,$(CHECKS)/latency/latency.log)
 
-latency-negative:
-	python3 tests/negative.py late-coefficient --source rtl --out $(CHECKS)/negative/latency \
+latency-negative: $(CHECK_SOURCES)
+	python3 tests/negative.py late-coefficient --source $(CHECK_RTL_DIR) --out $(CHECKS)/negative/latency \
 	  -- $(call latency_run,$(CHECKS)/negative/latency/latency.log)
 
 # scan shift through every chain of a placed netlist, with the kit's cell models

@@ -2,15 +2,20 @@
 CI := $(BUILD)/ci$(GS)
 SIGNOFF := signoff
 
-ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks abstract-negative ci-1352 ci-rect ci-eco
-.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks ci-1352 ci-rect ci-eco
+ci: ci-model ci-bench ci-mutants ci-part ci-early ci-checks abstract-negative ci-1352 ci-rect
+.PHONY: ci ci-model ci-bench ci-mutants ci-early ci-checks ci-1352 ci-rect ci-rect-early
 
 # the 1351.68 MHz grade: its bench at its own clock, and its partition's flow through placement
 ci-1352:
 	$(MAKE) GRADE=1352 ci-bench ci-part ci-early
 
-# the rectangular derivative: early sign-off of its configuration on the synthesized top
-ci-rect: part-abstract top-synth
+# the rectangular derivative: its patched model and cases, the testbench with coverage and mutants
+# through its configuration, the four-state reset run of its RTL, and early sign-off on its synthesized top
+ci-rect: eco-cases
+	$(SIGNOFF) run signoff/pvpu_top_rect.toml --only lock,design,bench,coverage,mutants --out $(CI)/rect-bench
+	$(MAKE) OUTLINE=rect fourstate ci-rect-early
+
+ci-rect-early: part-abstract top-synth
 	$(SIGNOFF) run signoff/pvpu_top_rect.toml --early $(TOP_SYNTH)/pvpu_top.v -D part_views=$(PART)/abstract \
 	  -D part_lef=$(PART)/abstract/pvpu_part.lef --out $(CI)/top-rect-early
 
@@ -33,9 +38,3 @@ ci-early: part-place part-abstract top-synth
 	$(SIGNOFF) run signoff/pvpu_top$(GS).toml --early $(TOP)/synth/pvpu_top.v -D part_views=$(PART)/abstract -D part_lef=$(PART)/abstract/pvpu_part.lef --out $(CI)/top-early
 
 ci-checks: checks checks-negative
-
-# the patched design of releases 2.1 and 4.1: its model and cases, the testbench with coverage and
-# mutants through the ECO configuration, and the four-state reset run of the patched RTL
-ci-eco: eco-cases
-	$(SIGNOFF) run signoff/pvpu_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/eco-bench
-	$(call fourstate_top,$(CI)/eco-fourstate/rtl.log,$(ECO_SRC)/model,$(ECO_RTL) $(ECO_MODELS))

@@ -1,26 +1,22 @@
 # hand-off to chip integration
 
-# The rectangle's default is its metal-only ECO, release 4.1, and the L's stays release 2.0, since the
-# L's ECO (release 2.1) missed flat setup timing (README). Any other release of the grade and outline
-# is written into a folder of its own when HANDOFF_RELEASE names it.
-HANDOFF_DEFAULT_1228 := $(if $(filter rect,$(OUTLINE)),4.1,2.0)
-HANDOFF_DEFAULT_1352 := 3.1
-HANDOFF_RELEASE ?= $(HANDOFF_DEFAULT_$(GRADE))
-HANDOFF_ECO := $(filter 2.1 4.1,$(HANDOFF_RELEASE))
-ifneq ($(filter-out 2.0 2.1 3.1 4.0 4.1,$(HANDOFF_RELEASE))$(if $(filter rect,$(OUTLINE)),$(filter-out 4.0 4.1,$(HANDOFF_RELEASE)),$(filter 4.0 4.1,$(HANDOFF_RELEASE))),)
-$(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not a release of this grade and outline)
+# Each grade and outline hands off its current release: 2.2 for the L, 3.2 for the 1351.68 MHz grade and
+# 4.2 for the rectangle. An older release is rebuilt from its own commit (release notes).
+HANDOFF_RELEASE_1228 := $(if $(filter rect,$(OUTLINE)),4.2,2.2)
+HANDOFF_RELEASE_1352 := 3.2
+HANDOFF_RELEASE ?= $(HANDOFF_RELEASE_$(GRADE))
+ifneq ($(HANDOFF_RELEASE),$(HANDOFF_RELEASE_$(GRADE)))
+$(error HANDOFF_RELEASE $(HANDOFF_RELEASE) is not the current release of this grade and outline)
 endif
-HANDOFF := $(BUILD)/handoff$(TS)$(if $(filter $(HANDOFF_RELEASE),$(HANDOFF_DEFAULT_$(GRADE))),,_$(HANDOFF_RELEASE))
-HANDOFF_TOP ?= $(if $(HANDOFF_ECO),$(BUILD)/pvpu_top$(TS)_eco,$(TOP))/final
+HANDOFF := $(BUILD)/handoff$(TS)
+HANDOFF_TOP ?= $(TOP)/final
 HANDOFF_PART ?= $(PART)/final
-HANDOFF_TOP_SIGNOFF := $(if $(HANDOFF_ECO),$(BUILD)/signoff/pvpu_top$(TS)_eco,$(TOP_SIGNOFF))
+HANDOFF_TOP_SIGNOFF := $(TOP_SIGNOFF)
 HANDOFF_TOP_RUN ?= make-signoff
 HANDOFF_PART_RUN ?= make-signoff
-HANDOFF_ABOUT_2.0 := release 2.0, 1228.8 MHz, the base layout with the rounding and saturation of release 1.1 and the power recovery
-HANDOFF_ABOUT_2.1 := release 2.1, release 2.0 with ERROR.COEF_ACTIVE and ID 0x5056_0002 as a metal-only change on its top
-HANDOFF_ABOUT_3.1 := release 3.1, the 1351.68 MHz grade of release 2.0's design, with the clock trees, scan-output budget and recovery of release 3.1
-HANDOFF_ABOUT_4.0 := release 4.0, the rectangular derivative of release 2.0's cluster at 1228.8 MHz, release 2.0's partition in a top of 295.38 x 185.76 um with its own floorplan and pins
-HANDOFF_ABOUT_4.1 := release 4.1, release 4.0 with ERROR.COEF_ACTIVE and ID 0x5056_0002 as a metal-only change on its top
+HANDOFF_ABOUT_2.2 := release 2.2, 1228.8 MHz, release 2.0 with the APB side's fixes at reset, on a new layout of its top
+HANDOFF_ABOUT_3.2 := release 3.2, 1351.68 MHz, release 3.1 with the APB side's fixes at reset, on a new layout of its top
+HANDOFF_ABOUT_4.2 := release 4.2, the rectangle at 1228.8 MHz, release 4.0 with ERROR.COEF_ACTIVE, ID 0x5056_0002 and the APB side's fixes at reset, on a new layout of its top
 HANDOFF_ABOUT := $(HANDOFF_ABOUT_$(HANDOFF_RELEASE))
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -41,12 +37,11 @@ HANDOFF_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP_VIEWS) $(HANDOFF_PART_COPIE
 handoff: $(HANDOFF)/MANIFEST $(HANDOFF)/check.txt $(HANDOFF)/abstract.txt
 .PHONY: handoff handoff-negative abstract-negative
 
-# A missing input stops the hand-off. A release of the 1228.8 MHz grade is handed off from this
-# checkout only while the final DEFs of its base layout equal those of the release's clean build,
-# byte for byte: release-5 for the L (commit e3cd241) and release-12 for the rectangle (6166bc8).
-HANDOFF_BASE_DEFS := doc/abstract/release_$(if $(filter rect,$(OUTLINE)),4.0,2.0)_defs.sha256
-HANDOFF_DEF_GUARD = $(if $(GS),true,sha256sum --quiet -c $(HANDOFF_BASE_DEFS)) \
-  || { echo "handoff: the base layout's final DEFs differ from $(HANDOFF_BASE_DEFS)"; exit 1; }
+# A missing input stops the hand-off. A release is handed off from this checkout only while the final
+# DEFs of both levels equal those of the release's own build, byte for byte.
+HANDOFF_DEFS := doc/abstract/release_$(HANDOFF_RELEASE)_defs.sha256
+HANDOFF_DEF_GUARD = sha256sum --quiet -c $(HANDOFF_DEFS) \
+  || { echo "handoff: the final DEFs differ from $(HANDOFF_DEFS)"; exit 1; }
 
 # The final folders are read, never rebuilt: their files are named in the recipes and hashed into the
 # stamp, and are no prerequisites here.
@@ -64,17 +59,6 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_TOP_COPIES)): $(HANDOFF)/inputs.sha256
 	@cp $(HANDOFF_TOP)/$(@F) $@
 $(addprefix $(HANDOFF)/,$(HANDOFF_PART_COPIES)): $(HANDOFF)/inputs.sha256
 	@cp $(HANDOFF_PART)/$(@F) $@
-
-# the metal-only change beside the views, since integration repeats it on its own copy: the patches,
-# the scripts that plan, connect and route it, its sign-off configuration and the connections it made
-HANDOFF_ECO_FILES = $(sort $(wildcard eco/*.patch)) $(addprefix flow/eco/,plan.py logic.py slack.tcl connect.tcl route.tcl nets.tcl \
-  splice.py load.tcl finish.tcl count.py) flow/top_eco.mk tools/eco_difference.sh signoff/pvpu_top$(TS)_eco.toml
-$(HANDOFF)/eco/files.txt: $(HANDOFF)/inputs.sha256
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@for file in $(HANDOFF_ECO_FILES); do cp $$file $(@D)/; echo "eco/$$(basename $$file) $$file"; done > $@.new
-	@cp $(HANDOFF_TOP)/../plan/patch.txt $(@D)/connections.txt
-	@echo "eco/connections.txt $(HANDOFF_TOP)/../plan/patch.txt" >> $@.new
-	@mv $@.new $@
 
 # the top's abstract from its final database
 $(HANDOFF)/pvpu_top.lef: $(HANDOFF)/inputs.sha256
@@ -110,8 +94,7 @@ $(HANDOFF)/check.txt: $(addprefix $(HANDOFF)/,pvpu_top.v pvpu_top.lef $(foreach 
 	@cat $@
 
 # each file with its checksum, the run that it comes from and its source
-$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(PART_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json \
-  $(if $(HANDOFF_ECO),$(HANDOFF)/eco/files.txt)
+$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(PART_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json
 	@{ echo "# design: $(HANDOFF_ABOUT)"; \
 	  for report in $(PART_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json; do \
 	    python3 scripts/signoff_state.py $$report || exit 1; done; \
@@ -124,10 +107,7 @@ $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(PART_SIGNOFF)/r
 	      $(HANDOFF_TOP_RUN) "written from $(HANDOFF_TOP)/pvpu_top.odb"; done; \
 	  for file in $(HANDOFF_PART_COPIES); do \
 	    printf '%-64s  %-36s  %-16s  %s\n' $$(sha256sum < $(@D)/$$file | cut -d' ' -f1) $$file \
-	      $(HANDOFF_PART_RUN) $(HANDOFF_PART)/$$file; done; \
-	  $(if $(HANDOFF_ECO),while read -r file source; do \
-	    printf '%-64s  %-36s  %-16s  %s\n' $$(sha256sum < $(@D)/$$file | cut -d' ' -f1) $$file \
-	      $(HANDOFF_TOP_RUN) $$source; done < $(@D)/eco/files.txt;) } > $@.new
+	      $(HANDOFF_PART_RUN) $(HANDOFF_PART)/$$file; done; } > $@.new
 	@mv $@.new $@
 	@cat $@
 

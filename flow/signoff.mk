@@ -17,32 +17,19 @@ signoff_grade = \
   step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_$(1)) $(SIGNOFF_FLAGS) signoff/pvpu_top$(2).toml; \
   step $(MAKE) GRADE=$(1) checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
   step $(MAKE) GRADE=$(1) checks-negative top-floorplan-negative ir-split-negative; \
-  step $(MAKE) GRADE=$(1) handoff handoff-negative $(if $(2),,HANDOFF_RELEASE=2.0) \
-    HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN)
+  step $(MAKE) GRADE=$(1) handoff handoff-negative HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN)
 
-# the metal-only ECO of an outline's released top at 1228.8 MHz, after its base top has been built and
-# signed off, judged by the release bars unless signoff/pending lists that ECO top; the hand-off of the
-# release named by the third argument is written only where one is given
-signoff_eco = \
-  step $(MAKE) OUTLINE=$(1) eco-final eco-nets; \
-  step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(if $(shell grep -s '^pvpu_top$(2)_eco' signoff/pending),,--release) \
-    $(SIGNOFF_FLAGS) signoff/pvpu_top$(2)_eco.toml; \
-  step $(MAKE) -k OUTLINE=$(1) eco-checks eco-checks-negative eco-bench-negative \
-    ECO_BENCH_NETLIST=$(BUILD)/pvpu_top$(2)_eco/final/pvpu_top.v; \
-  $(if $(3),step $(MAKE) OUTLINE=$(1) handoff handoff-negative HANDOFF_RELEASE=$(3) HANDOFF_TOP_RUN=$(RELEASE_RUN) \
-    HANDOFF_PART_RUN=$(RELEASE_RUN))
-
-# the rectangular derivative of release 4.0, around the 1228.8 MHz grade's partition, judged by the
-# release bars unless signoff/pending lists its top
+# the rectangular derivative, around the 1228.8 MHz grade's partition, judged by the release bars
+# unless signoff/pending lists its top
 SIGNOFF_FLAGS_RECT = $(if $(shell grep -s '^pvpu_top_rect' signoff/pending),,--release)
 signoff_rect = \
   step $(MAKE) OUTLINE=rect top-final top-gds; \
   step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_RECT) $(SIGNOFF_FLAGS) signoff/pvpu_top_rect.toml; \
   step $(MAKE) OUTLINE=rect checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
   step $(MAKE) OUTLINE=rect checks-negative top-floorplan-negative top-scan-negative top-landings-negative \
-    ir-split-negative handoff-negative HANDOFF_RELEASE=4.0; \
-  step $(MAKE) OUTLINE=rect handoff HANDOFF_RELEASE=4.0 HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
-  step $(MAKE) OUTLINE=rect abstract-negative HANDOFF_RELEASE=4.0
+    ir-split-negative; \
+  step $(MAKE) OUTLINE=rect handoff handoff-negative HANDOFF_TOP_RUN=$(RELEASE_RUN) HANDOFF_PART_RUN=$(RELEASE_RUN); \
+  step $(MAKE) OUTLINE=rect abstract-negative
 
 # Each step runs even when one before it fails, and the target fails at the end if any did.
 signoff:
@@ -50,10 +37,8 @@ signoff:
 	step() { echo "== $$*" | tee -a $(SIGNOFF_LOG); "$$@" || { echo "== failed: $$*" | tee -a $(SIGNOFF_LOG); status=1; }; }; \
 	: > $(SIGNOFF_LOG); \
 	$(call signoff_grade,1228,); \
-	$(call signoff_eco,L,,); \
 	$(call signoff_grade,1352,_1352); \
 	$(signoff_rect); \
-	$(call signoff_eco,rect,_rect,4.1); \
 	step $(MAKE) abstract-negative; \
 	grep "^== failed" $(SIGNOFF_LOG) || echo "== every step passed" | tee -a $(SIGNOFF_LOG); \
 	exit $$status

@@ -9,18 +9,26 @@ TOP_PART_LEF := $(TOP)/pdn/pvpu_part.lef
 TOP_ENV = DESIGN_NAME=pvpu_top RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) SDC_FILE=flow/sdc/pvpu_top$(GS).sdc
 TOP_PNR_ENV = $(TOP_ENV) ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" ADDITIONAL_LIBS="$(TOP_MACRO_LIBS)"
 
-# the grade's synthesized netlist, which the rectangular derivative shares with the L
+# the grade's synthesized netlist, and the rectangle's own from the patched sources
+ifeq ($(OUTLINE),rect)
+TOP_SYNTH := $(BUILD)/pvpu_top_rect/synth
+TOP_SYNTH_INPUTS := $(ECO_SRC)/patched
+TOP_SYNTH_RTL = $(ECO_RTL)
+else
 TOP_SYNTH := $(BUILD)/pvpu_top$(GS)/synth
+TOP_SYNTH_INPUTS := $(TOP_RTL)
+TOP_SYNTH_RTL = $(TOP_RTL)
+endif
 top-synth: $(TOP_SYNTH)/pvpu_top.v
 top-floorplan: $(TOP)/floorplan/pvpu_top.odb
 top-pdn: $(TOP)/pdn/pvpu_top.odb
 top-place: $(TOP)/place/pvpu_top.odb $(TOP)/place/pvpu_top.png
 .PHONY: top-synth top-floorplan top-pdn top-place
 
-$(TOP_SYNTH)/inputs.sha256: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+$(TOP_SYNTH)/inputs.sha256: $(TOP_SYNTH_INPUTS) $(TOP_SDC) tools/synth.tcl
 $(TOP_SYNTH)/pvpu_top.v: $(TOP_SYNTH)/inputs.sha256
 	rm -rf $(@D)/stages
-	$(TOP_ENV) VERILOG_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=pvpu_part LIB_FILES="$(SYNTH_LIB_FILES)" \
+	$(TOP_ENV) VERILOG_FILES="$(TOP_SYNTH_RTL)" SYNTH_BLACKBOXES=pvpu_part LIB_FILES="$(SYNTH_LIB_FILES)" \
 	  ADDITIONAL_LIBS="$(LIB_DIR)/fakeram7_256x32.lib" DONT_USE_CELLS="$(DONT_USE_CELLS) SDF*" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@tail -3 $(@D)/synth.log

@@ -1,5 +1,5 @@
 include = ["signoff/pvpu_top_rect.limits.toml", "signoff/pvpu_top_rect_bumps.toml"]
-design = "design.json"
+design = "designs/pvpu_top_rect.json"
 
 # the partition's views, and the copy of its abstract with its supply pins at the top's landings;
 # CI points both at the placed partition's trial views
@@ -13,7 +13,7 @@ part_lef = "build/pvpu_top_rect/pdn/pvpu_part.lef"
 size_ratio = 0.75
 
 [files]
-synth = "build/pvpu_top/synth/pvpu_top.v"
+synth = "build/pvpu_top_rect/synth/pvpu_top.v"
 def = "build/pvpu_top_rect/final/pvpu_top.def"
 gds = "build/pvpu_top_rect/final/pvpu_top.gds"
 
