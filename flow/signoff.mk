@@ -23,7 +23,7 @@ signoff_grade = \
 # unless signoff/pending lists its top
 SIGNOFF_FLAGS_RECT = $(if $(shell grep -s '^pvpu_top_rect' signoff/pending),,--release)
 signoff_rect = \
-  step $(MAKE) OUTLINE=rect top-final top-gds; \
+  step $(MAKE) OUTLINE=rect eco-cases top-final top-gds; \
   step $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_RECT) $(SIGNOFF_FLAGS) signoff/pvpu_top_rect.toml; \
   step $(MAKE) OUTLINE=rect checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap; \
   step $(MAKE) OUTLINE=rect checks-negative top-floorplan-negative top-scan-negative top-landings-negative \

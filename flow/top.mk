@@ -94,10 +94,10 @@ top-route: $(TOP)/route/pvpu_top.odb
 $(TOP)/route/inputs.sha256: $(TOP)/cts/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
   flow/top/route.tcl flow/top/notch_obstruction.tcl flow/top/built_sdc.tcl flow/top/port_buffers.tcl \
   $(TOP_CORNER_SCRIPTS)
-$(TOP)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES)
+$(TOP)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES) $(TOP_ROUTED_CLOCK_SLEW)
 $(TOP)/route/pvpu_top.odb: $(TOP)/route/inputs.sha256
 	$(call started,pvpu_top routing)
-	@$(TOP_CORNER_ENV) START_ODB=$(TOP)/cts/pvpu_top.odb \
+	@$(TOP_CORNER_ENV) START_ODB=$(TOP)/cts/pvpu_top.odb ROUTED_CLOCK_SLEW=$(TOP_ROUTED_CLOCK_SLEW) \
 	  $(PNR_RUN) flow/top/route.tcl $(call logged,$(@D)/route.log)
 	@grep -h "^route:\|GRT-9011\|GRT-9038\] Overflow of\|Total  " $(@D)/route.log; head -20 $(@D)/route_timing.txt
 

@@ -88,13 +88,51 @@ for {set call 1} {$call <= 5} {incr call} {
   }
 }
 
-# repair on extracted parasitics at both corners, which routes each round again
+# Clock slew on the routed leaves, in the grade that asks for it. The 1351.68 MHz grade's east
+# strips are fed from outside their regions, and a leaf there read 76.9 ps at SS and 61.2 ps at TT on
+# the routed wires, over the 60 ps limit at TT. The tree repair on the routed wires lost 35.7 ps of
+# setup for it, so a leaf whose registers see more than 70 ps at SS (about 56 ps at TT) takes the
+# SLVT twin of its buffer, of the same footprint, and the routes stay as they are.
+proc swap_slow_leaves {limit} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set block [ord::get_db_block]
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_name [$pin port]]]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV)\w*_ASAP7_75t_(L|R)$} $master]} {
+      regsub {_(L|R)$} $master _SL twin
+      $driver swapMaster [[ord::get_db] findMaster $twin]
+      puts "route: [$driver getName] on [[$iterm getNet] getName] from $master to $twin, [format %.1f $slew] ps"
+    }
+  }
+}
+if {$markers == 0 && $::env(ROUTED_CLOCK_SLEW) > 0} {
+  swap_slow_leaves $::env(ROUTED_CLOCK_SLEW)
+}
+
+# Repair on extracted parasitics at both corners, which routes each round again. The constraints
+# are read again on the routed wires first, so that the port budgets count from the mean register
+# arrival on them, as in the final views. Read on the placement's estimate, they left release 2.2's
+# top 8.1 ps of hold at FF where the final views gave 0.7 ps, at the sample ports' FIFO registers.
 if {$markers == 0} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/routed.spef
+  read_spef $results/routed.spef
+  source flow/common/read_sdc.tcl
+  read_spef $results/routed.spef
   repair_routed_timing -setup_margin 5 -hold_margin $routed_hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
   detailed_route -check_only -output_drc $reports/route_drc.rpt
   set markers [route_markers $reports/route_drc.rpt]
   puts "route: after repair on extracted parasitics, $markers router violations"
+  if {$::env(ROUTED_CLOCK_SLEW) > 0} {
+    swap_slow_leaves $::env(ROUTED_CLOCK_SLEW)
+  }
 }
 
 set timing $reports/route_timing.txt
