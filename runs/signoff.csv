@@ -35,36 +35,36 @@ pvpu_top,bench_cycles,16606
 pvpu_top,bench_cycles_per_output,10
 pvpu_top,bench_workload_end_ns,13058
 pvpu_top,bench_workload_start_ns,9904
-pvpu_top,cell_area_um2,3676.41
+pvpu_top,cell_area_um2,3907.38
 pvpu_top,core_area_um2,83580.7
 pvpu_top,die_area_um2,83580.7
 pvpu_top,excepted_endpoints,660
 pvpu_top,exceptions,12
-pvpu_top,hold_slack_ns,0.007468
+pvpu_top,hold_slack_ns,0.006419
 pvpu_top,max_delays_ns,0.8138
 pvpu_top,period_ns,0.8138
-pvpu_top,power_mw,97.4228
-pvpu_top,setup_slack_ns,0.040585
-pvpu_top,synth_cells,12061
-pvpu_top,timed_endpoints,26345
-pvpu_top,wire_length_um,375448
+pvpu_top,power_mw,97.7335
+pvpu_top,setup_slack_ns,0
+pvpu_top,synth_cells,12158
+pvpu_top,timed_endpoints,26348
+pvpu_top,wire_length_um,376982
 pvpu_top_1352,bench_cycles,17845
 pvpu_top_1352,bench_cycles_per_output,10
 pvpu_top_1352,bench_workload_end_ns,12771
 pvpu_top_1352,bench_workload_start_ns,9904
-pvpu_top_1352,cell_area_um2,3622.52
+pvpu_top_1352,cell_area_um2,3791.3
 pvpu_top_1352,core_area_um2,83580.7
 pvpu_top_1352,die_area_um2,83580.7
 pvpu_top_1352,excepted_endpoints,660
 pvpu_top_1352,exceptions,12
-pvpu_top_1352,hold_slack_ns,0.004461
+pvpu_top_1352,hold_slack_ns,0.006863
 pvpu_top_1352,max_delays_ns,0.7398
 pvpu_top_1352,period_ns,0.7398
-pvpu_top_1352,power_mw,103.686
+pvpu_top_1352,power_mw,104.011
 pvpu_top_1352,setup_slack_ns,0
-pvpu_top_1352,synth_cells,12118
-pvpu_top_1352,timed_endpoints,26345
-pvpu_top_1352,wire_length_um,378494
+pvpu_top_1352,synth_cells,12099
+pvpu_top_1352,timed_endpoints,26348
+pvpu_top_1352,wire_length_um,380855
 pvpu_top_eco,bench_cycles,16606
 pvpu_top_eco,bench_cycles_per_output,10
 pvpu_top_eco,bench_workload_end_ns,13058
@@ -86,19 +86,19 @@ pvpu_top_rect,bench_cycles,16606
 pvpu_top_rect,bench_cycles_per_output,10
 pvpu_top_rect,bench_workload_end_ns,13058
 pvpu_top_rect,bench_workload_start_ns,9904
-pvpu_top_rect,cell_area_um2,3504.59
+pvpu_top_rect,cell_area_um2,3571.85
 pvpu_top_rect,core_area_um2,54869.8
 pvpu_top_rect,die_area_um2,54869.8
-pvpu_top_rect,excepted_endpoints,660
+pvpu_top_rect,excepted_endpoints,664
 pvpu_top_rect,exceptions,12
-pvpu_top_rect,hold_slack_ns,0.008099
+pvpu_top_rect,hold_slack_ns,0.006594
 pvpu_top_rect,max_delays_ns,0.8138
 pvpu_top_rect,period_ns,0.8138
-pvpu_top_rect,power_mw,96.8564
-pvpu_top_rect,setup_slack_ns,0.065066
-pvpu_top_rect,synth_cells,12061
-pvpu_top_rect,timed_endpoints,26345
-pvpu_top_rect,wire_length_um,275755
+pvpu_top_rect,power_mw,96.7008
+pvpu_top_rect,setup_slack_ns,0.049131
+pvpu_top_rect,synth_cells,12092
+pvpu_top_rect,timed_endpoints,26352
+pvpu_top_rect,wire_length_um,271740
 pvpu_top_rect_eco,bench_cycles,16606
 pvpu_top_rect_eco,bench_cycles_per_output,10
 pvpu_top_rect_eco,bench_workload_end_ns,13058
