@@ -15,9 +15,9 @@ from power_data import (ClockNetwork, Failure, Layout, Netlist, clock_roots, is_
 MACRO_MW = {"fakeregfile_128x64": 2.0, "fakeram7_256x32": 1.2}
 
 GENERIC = re.compile(r"^(_\d+_|rebuffer\d+|hold\d+|remap\d+|load_slew\d+|slew_split\d+|wire\d+|split\d+|"
-                     r"max_length\d+|input\d+|output\d+)$")
+                     r"max_length\d+|input\d+|output\d+|port_buffer\d+)$")
 NUMBER = re.compile(r"^-?[\d.]+$")
-REPAIR = re.compile(r"^(rebuffer|hold|load_slew|slew_split|wire|max_length|split|input|output)\d+$")
+REPAIR = re.compile(r"^(rebuffer|hold|load_slew|slew_split|wire|max_length|split|input|output|port_buffer)\d+$")
 
 # units that never take logic by connectivity
 PASSIVE = {"clock tree", "clock gates", "spares", "fill and tap", "partitions", "repair buffers"}
