@@ -5,6 +5,8 @@ The cluster is integrated as one hardened block, ``pvpu_top``, which contains th
 
 The cluster is handed off as release 2.0 at 1228.8 MHz, a new base layout of both levels, as release 3.1, its 1351.68 MHz grade (see The 1351.68 MHz grade), and as release 4.0, a derivative at 1228.8 MHz in a rectangle for an SoC floorplan with program control north of the cluster (see The rectangular derivative). Its RTL rounds half to even and saturates symmetrically, the two changes that releases 1.0 and 1.1 made after sign-off as ECOs of the partition ("ECOs of the partition"), and adds clock gates on the macros and on the registers that hold their values between operations (specification, Scan and clock gating). The cluster keeps the outline, pins and supply pins of release 1.1 (see Abstract). Releases 1.0 and 1.1 are rebuilt from commits fc849b9 and 0390b68, where ``make signoff`` builds every level of the release, signs it off and writes its hand-off (release-3 and release-4).
 
+Releases 2.2, 3.2 and 4.2 replace releases 2.0, 3.1 and 4.0. They keep the partitions, outlines, pins, supply pins and abstracts, so the SoC takes them with the same floorplan, and each has a new layout of its top with the APB side's fixes at reset (interface, table of outcomes and ``STATUS``). Release 4.2 also carries ``ERROR.COEF_ACTIVE`` and ``ID`` ``0x5056_0002`` (see Release 4.2). The timing and power of the new tops are in the release notes (release-13), and their clock paths in the timing models of their own hand-offs. Figures below that name release 2.0, 3.1 or 4.0 are those releases'.
+
 Release 2.0 is signed off in r20-part-signoff-1 (the partition) and r20-top-signoff-2 (the top) and rebuilt by ``make signoff`` in release-5 and, byte for byte, in release-7. Release 3.0 is signed off in release-7 at all of its levels, release 3.1, which replaces it, in release-11, and release 4.0 in release-12. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
 
 The top's worst setup slack at SS is +40.6 ps, from ``scan_lockup_2_5`` into ``u_part2/scan_in[5]``, and its worst hold slack at FF is +7.5 ps, from ``smp_data[127]`` into the sample FIFO (r20-top-signoff-2, ``func``). No scan lockup latch borrows time. The partition has +15.2 ps of setup at SS and +7.9 ps of hold at FF (r20-part-signoff-1). In flat timing of both levels the worst setup slack at SS is +20.6 ps, at ``u_part2/g_lane[2].u_lane/u_cmac/p_re[25]``, and the worst hold slack at FF is +8.1 ps (``make flat-timing`` on release 2.0 in release-11). Release 2.0's own records give +20.0 ps, since the flat script then extracted the partition without the platform's layer and via resistances, which made flat setup pessimistic by up to 18 ps on single paths (r31-correlation-1). The correction is in the flat script only, so release 2.0's layouts, constraints, sign-off and hand-off do not change, and its hold figure stays +8.1 ps.
@@ -35,17 +37,15 @@ Release 4.0 is the cluster in a rectangle, for the SoC floorplan that places pro
 * Power over the FIR window is 96.86 mW for the cluster, against 97.42 mW for release 2.0 and the derivative's limit of 97.69 mW, and 58.36 mW over the whole workload run.
 * The hand-off is written by ``make OUTLINE=rect handoff`` into ``build/handoff_rect/``, with the same files as release 2.0's. Its partition files are release 2.0's, and the hand-off stops if the partition's final DEF differs from release 2.0's. Its abstract is compared with its own committed reference, ``doc/abstract/pvpu_top_rect_4.0.json`` (written by ``make OUTLINE=rect abstract-reference``), and a moved pin or a changed size stops it.
 
-Release 4.1
+Release 4.2
 -----------
 
-Release 4.1 is release 4.0's rectangle with the sticky flag ``ERROR.COEF_ACTIVE`` (``ERROR[1]``) and ``ID`` = ``0x5056_0002`` (specification, Coefficient store; interface, APB), made in metal only on release 4.0's top. Its outline, pins, supply pins, abstract, clock tree, partition and every cell, fill included, are release 4.0's, and only wires and vias on M2 to M7 change. The SoC therefore takes it in place of release 4.0 with the same floorplan, and a driver reads ``ERROR[1]`` only where ``ID`` is ``0x5056_0002``. The L (release 2.0) and the 1351.68 MHz grade (release 3.1) keep ``0x5056_0001`` and have no flag: the same change on the L missed its flat setup timing by 5.9 ps (engineering change orders, "ERROR.COEF_ACTIVE on the released tops"; eco-l-1).
-
-``make OUTLINE=rect handoff`` writes release 4.1 into ``build/handoff_rect/``, and ``make OUTLINE=rect handoff HANDOFF_RELEASE=4.0`` writes release 4.0 into ``build/handoff_rect_4.0/``. Release 4.1's hand-off holds, beside the views, an ``eco/`` folder with the two patches, the scripts that plan, connect, route and count the change, its make include, the difference script, its sign-off configuration and ``connections.txt``, the list of spares taken and pins joined, so that integration can repeat the change on its own copy of release 4.0. Its timing models, constraints and abstract are written from the ECO's final database, which is read back from the routed DEF and extracted again. Its clock tree is release 4.0's cell for cell, yet its models give ``clk`` tree paths of 279.3 to 336.4 ps and ``pclk`` paths of 75.9 to 83.0 ps at SS at a 20 ps edge, against release 4.0's 273.8 to 332.9 and 75.1 to 81.8 ps. The extracted load of the first ``pclk`` net differs by 0.3%, and the rest of the difference was not traced. Sign-off, which extracts both tops itself, gives their setup and hold within 0.1 ps of each other (eco-rect-signoff-1). The SoC balances release 4.1's clocks to its own models.
+Release 4.2 is the rectangle with the sticky flag ``ERROR.COEF_ACTIVE`` (``ERROR[1]``) and ``ID`` = ``0x5056_0002`` (specification, Coefficient store; interface, APB), built from the RTL with the patches of ``eco/`` applied, on a new layout of its top. Its outline, pins, supply pins and abstract are release 4.0's, and ``make OUTLINE=rect handoff`` writes it into ``build/handoff_rect/``. A driver reads ``ERROR[1]`` only where ``ID`` is ``0x5056_0002``. The L at both grades keeps ``0x5056_0001`` and has no flag. Its timing models give ``clk`` tree paths of 266.9 to 338.8 ps at SS, 195.4 to 254.4 ps at TT and 155.3 to 206.1 ps at FF, and ``pclk`` paths of 71.9 to 79.4, 53.1 to 58.8 and 41.8 to 46.3 ps, at a 20 ps input edge (the views' check of its hand-off, release-13). The SoC balances its clocks to these figures, not to release 4.0's. Release 4.1 made the same change in metal only on release 4.0's top and was never released.
 
 Hand-off
 --------
 
-``make handoff`` writes the hand-off of release 2.0 into ``build/handoff/``, from the final databases of the partition (``build/pvpu_part/final``) and of the top (``build/pvpu_top/final``). The top's abstract, timing models and constraints are written from the top's final database, and the other files are copied. The first line of ``MANIFEST`` names the design that the folder holds. Each further line gives a file with its SHA-256 checksum, the run that it comes from and its source. The run is the name that ``make signoff`` gives its own run (``RELEASE_RUN``, ``make-signoff`` unless set), and ``HANDOFF_TOP_RUN`` and ``HANDOFF_PART_RUN`` name it for a hand-off made alone. A missing input stops the target. The hand-offs of releases 1.0 and 1.1 are written at their own commits.
+``make handoff`` writes the hand-off of release 2.2 into ``build/handoff/``, from the final databases of the partition (``build/pvpu_part/final``) and of the top (``build/pvpu_top/final``). The top's abstract, timing models and constraints are written from the top's final database, and the other files are copied. The first line of ``MANIFEST`` names the design that the folder holds. Each further line gives a file with its SHA-256 checksum, the run that it comes from and its source. The run is the name that ``make signoff`` gives its own run (``RELEASE_RUN``, ``make-signoff`` unless set), and ``HANDOFF_TOP_RUN`` and ``HANDOFF_PART_RUN`` name it for a hand-off made alone. A missing input stops the target. The hand-offs of releases 1.0 and 1.1 are written at their own commits.
 
 The files are the following (``HANDOFF_FILES`` in ``flow/handoff.mk``, with ``MANIFEST`` and the checks):
 
@@ -137,7 +137,7 @@ A change can now reach spares in these places:
 
 The strips, ``win_wrap``, the coefficient store and the APB registers have no block of their own, so a change there must reach the nearest block at the top or rewire cells that are already there.
 
-Release 4.1 took 16 spares of the rectangle's top, 12 in ``sequencer2`` and 4 in ``reduction1``, the nearest blocks to ``u_core_regs`` and the handshake, 25 to 35 um from them: the ``SDFHx1`` of ``sequencer2`` for the flag, its ``INVx2`` as the only load of the flag's ``QN`` (which is also the chain's link), and 14 gates (eco-rect-1). The other 224 spares of the top and all 420 of each partition keep their ties. In the L the nearest block stands 63 um from those registers, and the same change loaded the decode path into ``u_handshake_core.resp_rdata[1]`` enough to miss flat setup (eco-l-1), so a later change of the L's APB or core registers needs spares beside them, which only a new base layout can place.
+Release 4.1 took 16 spares of release 4.0's top, 12 in ``sequencer2`` and 4 in ``reduction1``, the nearest blocks to ``u_core_regs`` and the handshake, 25 to 35 um from them: the ``SDFHx1`` of ``sequencer2`` for the flag, its ``INVx2`` as the only load of the flag's ``QN`` (which is also the chain's link), and 14 gates (eco-rect-1). The other 224 spares of the top and all 420 of each partition keep their ties. In the L the nearest block stands 63 um from those registers, and the same change loaded the decode path into ``u_handshake_core.resp_rdata[1]`` enough to miss flat setup (eco-l-1), so a later change of the L's APB or core registers needs spares beside them, which only a new base layout can place. Release 4.2's new layout holds every spare of its top free.
 
 The spare flip-flops are clocked by ``clk`` through the clock tree, and each is on one of the existing scan chains, because the cluster keeps its nine chain ports and the scan shift simulation requires every scan flip-flop on exactly one chain. A change that takes a spare flip-flop must keep its chain whole. The flip-flop stays in its chain with ``SI`` and ``SE`` as they are, and only ``D`` and its output are joined to the new logic, so the chain keeps its length and order. A chain reconnected around the flip-flop would leave a scan flip-flop on no chain, which the simulation fails. Where a change does alter a chain, the netlist and the chain order file of the placement (``scan_chains.txt``, which the simulation reads) are changed together, and each top chain runs through the same partition chain in all four partitions. Either way the change runs the scan shift simulation of the partition and of the top again (``make part-scan`` and ``make top-scan``).
 

@@ -89,3 +89,5 @@ eco-l-1,pvpu_top_eco,metal-only ECO,-0.0059,-0.0059,0.0072,,0,,the same change o
 eco-rect-signoff-1,pvpu_top_rect_eco,sign-off,0.0,0.0,0.008099,,0,54870,SIGNOFF PASS under --release in the working build with its record row; frozen base layers/ports/pins/pin order/outline/clock tree and M8 M9 Pad V7-V9 unchanged; 96.857 mW (goal 97.69); setup +65.0 ps; hold +8.1 ps
 eco-l-signoff-1,pvpu_top_eco,sign-off,0.0,0.0,0.007597,,0,83581,not released: every check but the record passed without the release bars (setup +15.1 ps at resp_rdata[1], hold +7.6 ps, 97.423 mW, frozen held); the record row then written by a run of its own; flat timing misses by 5.9 ps (eco-l-1)
 apb-reset-1,pvpu_top,RTL bench,,,,,,,new cases in reset_apb and reset_both at the run's clk and with clk paced to 25 ns: a core reset 6 ns after presetn rises with a CTRL read at the first pclk edge; rst_n released before presetn; all four fail on 354ebc1 (pready watchdog; STATUS 0) and pass on ec008c7 and with release 4.1's patches; whole bench passes at 813.8 and 739.8 ps
+r22-build-1,pvpu_top+pvpu_top_1352+pvpu_top_rect,layout,0.0,0.0,0.0064,0,0,,new tops with the APB fixes: macro clock gates held beside their pins (TT slew 64.5 to 47.7 ps at 1228.8 MHz); constraints read again on the routed wires before the routed repair (flow FF hold 0.7 to 7.9 ps at the sample ports); SLVT twin for a leaf over 70 ps at SS at 1351.68 MHz (61.2 to 57.5 ps at TT); L at 1228.8 MHz keeps a 20 ps lockup borrow
+release-13,pvpu_part+pvpu_top+pvpu_part_1352+pvpu_top_1352+pvpu_top_rect,sign-off (working build),0.0,0.0,0.006419,,0,,releases 2.2 3.2 4.2 at 7f8861c: SIGNOFF PASS under --release at all five levels one run at a time with every goal met (97.73 104.01 96.70 mW); own checks and planted faults pass but flat hold at SS of the 1351.68 MHz grade (-1.8 ps at scan_in[7]); three hand-offs written; no clean run from a fresh clone
