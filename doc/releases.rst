@@ -6,11 +6,11 @@ The cluster is released as three designs around one partition: the L at 1228.8 M
 ======== ========= ================================================================== ===========
 Release  Commit    Design                                                             Record
 ======== ========= ================================================================== ===========
-4.2      (below)   release 4.0 with ``ERROR.COEF_ACTIVE``, ``ID`` ``0x5056_0002`` and  release-13
+4.2      3dcea97   release 4.0 with ``ERROR.COEF_ACTIVE``, ``ID`` ``0x5056_0002`` and  release-14
                    the APB side's fixes at reset, on a new layout of its top
-3.2      (below)   release 3.1 with the APB side's fixes at reset, on a new layout    release-13
+3.2      3dcea97   release 3.1 with the APB side's fixes at reset, on a new layout    release-14
                    of its top
-2.2      (below)   release 2.0 with the APB side's fixes at reset, on a new layout    release-13
+2.2      3dcea97   release 2.0 with the APB side's fixes at reset, on a new layout    release-14
                    of its top
 4.0      6166bc8   the rectangular derivative at 1228.8 MHz: release 2.0's partition  release-12
                    and RTL in a 295.38 x 185.76 um top, its own floorplan and pins
@@ -169,7 +169,7 @@ Releases 2.2, 3.2 and 4.2 fix two faults of the APB side at reset that every ear
 
 The partitions do not change and their final DEFs equal releases 2.0's and 3.1's. Each top is a new layout from the fixed RTL, and the rectangle's from the RTL with release 4.1's patches applied by ``flow/patched.mk``, so release 4.2 carries ``ERROR.COEF_ACTIVE`` and ``ID`` ``0x5056_0002``. Three changes of the top's flow came with the new layouts (r22-build-1): each coefficient macro's clock gate is held beside its macro's pin, the route stage reads the constraints again on the routed wires before its repair, and at 1351.68 MHz a clock leaf whose registers see over 70 ps of slew at SS takes the SLVT twin of its buffer. The final DEFs of both levels are in ``doc/abstract/release_2.2_defs.sha256``, ``release_3.2_defs.sha256`` and ``release_4.2_defs.sha256``, and each hand-off stops unless the build equals them.
 
-Every level was signed off under the release bars in a working build whose folder was empty at the start of the session, one run at a time, after the record rows of the three tops had been renewed by runs with ``--record`` on the checks whose figures move (release-13). A clean ``make signoff`` from a fresh clone has not been run for these releases.
+Every level was signed off under the release bars in a working build whose folder was empty at the start of the session, one run at a time, after the record rows of the three tops had been renewed by runs with ``--record`` on the checks whose figures move (release-13). One ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-14`` from a fresh clone of 3dcea97 with an empty build folder then gave the same final DEFs byte for byte and ``SIGNOFF PASS`` at all five levels, and every step passed but the 1351.68 MHz grade's own checks, which stopped at its listed flat hold at SS. While that row stands, the run signs the grade off without the release bars (release-14). The releases' commit is 3dcea97. Releases 2.2 and 4.2 meet the definition of a release above, and release 3.2 does not until its flat timing passes and a clean run signs its levels off under the release bars.
 
 =========================================== ============== ============== ============== ============== ============== ==============
 Figure                                      2.2            2.0            3.2            3.1            4.2            4.0

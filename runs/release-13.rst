@@ -67,4 +67,4 @@ The flat script's summary of the 1351.68 MHz grade at SS (``build/flat_1352/flat
 Not run
 -------
 
-A clean ``make signoff`` from a fresh clone. The 1351.68 MHz grade's flat hold at SS was not repaired (``signoff/pending``, r22-build-1).
+A clean ``make signoff`` from a fresh clone in this run (release-14 made one afterwards). The 1351.68 MHz grade's flat hold at SS was not repaired (``signoff/pending``, r22-build-1).

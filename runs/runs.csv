@@ -91,3 +91,4 @@ eco-l-signoff-1,pvpu_top_eco,sign-off,0.0,0.0,0.007597,,0,83581,not released: ev
 apb-reset-1,pvpu_top,RTL bench,,,,,,,new cases in reset_apb and reset_both at the run's clk and with clk paced to 25 ns: a core reset 6 ns after presetn rises with a CTRL read at the first pclk edge; rst_n released before presetn; all four fail on 354ebc1 (pready watchdog; STATUS 0) and pass on ec008c7 and with release 4.1's patches; whole bench passes at 813.8 and 739.8 ps
 r22-build-1,pvpu_top+pvpu_top_1352+pvpu_top_rect,layout,0.0,0.0,0.0064,0,0,,new tops with the APB fixes: macro clock gates held beside their pins (TT slew 64.5 to 47.7 ps at 1228.8 MHz); constraints read again on the routed wires before the routed repair (flow FF hold 0.7 to 7.9 ps at the sample ports); SLVT twin for a leaf over 70 ps at SS at 1351.68 MHz (61.2 to 57.5 ps at TT); L at 1228.8 MHz keeps a 20 ps lockup borrow
 release-13,pvpu_part+pvpu_top+pvpu_part_1352+pvpu_top_1352+pvpu_top_rect,sign-off (working build),0.0,0.0,0.006419,,0,,releases 2.2 3.2 4.2 at 7f8861c: SIGNOFF PASS under --release at all five levels one run at a time with every goal met (97.73 104.01 96.70 mW); own checks and planted faults pass but flat hold at SS of the 1351.68 MHz grade (-1.8 ps at scan_in[7]); three hand-offs written; no clean run from a fresh clone
+release-14,pvpu_part+pvpu_top+pvpu_part_1352+pvpu_top_1352+pvpu_top_rect,make signoff (clean),0.0,0.0,0.006419,,0,,3dcea97 from a fresh clone 03:21 to 05:05: DEFs equal releases 2.2 3.2 4.2; SIGNOFF PASS at all five levels (the 1351.68 MHz grade under the working bars while listed); one failed step: the grade's flat hold at SS -1.8 ps; three hand-offs written
