@@ -93,7 +93,7 @@ top-route: $(TOP)/route/pvpu_top.odb
 
 $(TOP)/route/inputs.sha256: $(TOP)/cts/pvpu_top.odb $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(TOP_SDC) \
   flow/top/route.tcl flow/top/notch_obstruction.tcl flow/top/built_sdc.tcl flow/top/port_buffers.tcl \
-  $(TOP_CORNER_SCRIPTS)
+  flow/top/partition_clock.tcl $(TOP_CORNER_SCRIPTS)
 $(TOP)/route/inputs.sha256: private STAGE_SETTINGS += $(FAST_LIB_FILES) $(TOP_ROUTED_CLOCK_SLEW)
 $(TOP)/route/pvpu_top.odb: $(TOP)/route/inputs.sha256
 	$(call started,pvpu_top routing)

@@ -115,6 +115,74 @@ if {$markers == 0 && $::env(ROUTED_CLOCK_SLEW) > 0} {
   swap_slow_leaves $::env(ROUTED_CLOCK_SLEW)
 }
 
+# Partitions' clocks on the routed wires. The tree's evening on the global routes delays the top's
+# registers to its latest branch, but not the partitions' pins by as much, and flat timing counts
+# the port budgets from the registers of both levels. A buffer before a partition's clk pin moves
+# its registers 35 to 44 ps later at SS and 17 to 22 ps at FF (part-clock-1), so a partition takes
+# one while its registers arrive more than 20 ps before the top's mean at SS. The extraction is read
+# back, since timing otherwise keeps the global routes' estimate.
+if {$markers == 0} {
+  source flow/top/partition_clock.tcl
+  set um [$block getDbUnitsPerMicron]
+  set report [open $reports/route_partition_clock.txt w]
+  set delayed 0
+  for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $results/partition_clock.spef
+    read_spef $results/partition_clock.spef
+    set ss [partition_offsets ss [lindex $::env(ADDITIONAL_LIBS) end]]
+    set ff [partition_offsets ff [lindex $::env(ADDITIONAL_FAST_LIBS) end]]
+    set early {}
+    dict for {name offset} $ss {
+      puts $report [format "round %d %s %+.1f ps at SS, %+.1f ps at FF" $round $name $offset [dict get $ff $name]]
+      if {$offset < -20} {
+        lappend early $name
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+
+    # each buffer stands just outside the partition at its pin, in the group of the region there
+    global_route -start_incremental
+    foreach name $early {
+      set partition [$block findInst $name]
+      set box [[$partition findITerm clk] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {[[$partition getBBox] yMax] + $um}]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $name/clk] \
+        -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
+        -buffer_name partition_clock_delay -net_name partition_clock_delay]
+      set inst [$block findInst [get_full_name $buffer]]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      foreach region [$block getRegions] {
+        set region_box [lindex [$region getBoundaries] 0]
+        if {$x >= [$region_box xMin] && $x <= [$region_box xMax] && $y >= [$region_box yMin] && $y <= [$region_box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+        }
+      }
+      puts $report "round $round [$inst getName] before $name/clk"
+      incr delayed
+    }
+    global_connect
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    for {set call 1} {$call <= 3} {incr call} {
+      detailed_route -output_drc $reports/partition_clock_drc.rpt
+      set markers [route_markers $reports/partition_clock_drc.rpt]
+      if {$markers == 0} {
+        break
+      }
+    }
+    if {$markers > 0} {
+      error "the partitions' clock buffers left $markers router violations"
+    }
+  }
+  close $report
+  puts "route: $delayed buffers before the partitions' clock pins"
+}
+
 # Repair on extracted parasitics at both corners, which routes each round again. The constraints
 # are read again on the routed wires first, so that the port budgets count from the mean register
 # arrival on them, as in the final views. Read on the placement's estimate, they left release 2.2's
