@@ -52,19 +52,19 @@ pvpu_top_1352,bench_cycles,17845
 pvpu_top_1352,bench_cycles_per_output,10
 pvpu_top_1352,bench_workload_end_ns,12771
 pvpu_top_1352,bench_workload_start_ns,9904
-pvpu_top_1352,cell_area_um2,3791.3
+pvpu_top_1352,cell_area_um2,3792.01
 pvpu_top_1352,core_area_um2,83580.7
 pvpu_top_1352,die_area_um2,83580.7
 pvpu_top_1352,excepted_endpoints,660
 pvpu_top_1352,exceptions,12
-pvpu_top_1352,hold_slack_ns,0.006863
+pvpu_top_1352,hold_slack_ns,0.006974
 pvpu_top_1352,max_delays_ns,0.7398
 pvpu_top_1352,period_ns,0.7398
-pvpu_top_1352,power_mw,104.011
+pvpu_top_1352,power_mw,104.024
 pvpu_top_1352,setup_slack_ns,0
 pvpu_top_1352,synth_cells,12099
 pvpu_top_1352,timed_endpoints,26348
-pvpu_top_1352,wire_length_um,380855
+pvpu_top_1352,wire_length_um,380895
 pvpu_top_eco,bench_cycles,16606
 pvpu_top_eco,bench_cycles_per_output,10
 pvpu_top_eco,bench_workload_end_ns,13058
