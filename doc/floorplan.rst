@@ -372,6 +372,8 @@ Clocks
 
 The tree is built to a skew of 40 ps and a leaf slew of 60 ps at SS and then evened out to 20 ps. The tree builder keeps about 40 ps back for routing, and held to 20 ps it once left the east strips 56 ps late (top-cts-2, top-final-4). On the first global routes the skew had grown to 108.5 ps, so the route stage evens the tree out again before its repairs, which brought it to 64.3 ps (top-final-6). In top-final-6 the top's registers spread over 58.2 ps at SS and the partitions' mean arrivals lie 2.2 to 16.1 ps before the top's mean. The top's sign-off measured 20.3 ps of skew at its port registers (top-signoff-4).
 
+Flat timing counts the port budgets from the registers of both levels, and the top's own timing from the top's registers alone, so the two agree only while the partitions' registers arrive with the top's. After detailed routing the route stage therefore measures each partition on the extracted wires, as its pin's arrival plus the insertion delay of its view against the top's register mean. A partition that is more than 20 ps early at SS gets a ``BUFx4_ASAP7_75t_R`` before its ``clk`` pin, just outside its north edge, and the routed repair then runs on the new clocks. One buffer moves a partition 35 to 44 ps later at SS and 17 to 22 ps at FF. In release 3.2 the evening on the global routes leaves the partitions 24 to 45 ps early at SS, and each takes one buffer, which sets them at -2.9 to +15.5 ps at SS and +10.8 to +22.5 ps at FF (part-clock-1). Releases 2.2 and 4.2 take none.
+
 Each coefficient macro's clock passes a clock gate of its own, opened by the macro's chip enable (specification, Coefficient store). A macro's clock pin loads the gate with 25 fF, which gave an ``ICGx1`` 382 ps of slew, so the clock tree stage makes each of these gates an ``ICGx4``. Left on ``clk``, the gates would get a tree of their own from the tree builder, clocked far from the hub's registers. The gates' clock pins are therefore disconnected from the clock while the tree is built. Afterwards each gate is placed beside its macro's clock pin, on the parent net of the nearest ungated leaf of the register tree, in the place of the copy of that leaf's buffer that releases 1.0 and 1.1 used. The macro's clock then passes as many cells as the registers' clock does.
 
 In the partition each register-file macro's ``rclk`` and ``wclk`` pass clock gates of their own (specification, Register file), with the same 25 fF load, so they too become ``ICGx4``. The gates' clock pins leave the clock before the partition's tree is built and afterwards hang on the register tree through one ``BUFx12f`` a macro, placed beside the macro's gates. The buffer is driven from the level of the tree that brings the macro's clock pins nearest to the registers' mean arrival at SS, which is why the window link counts the macro's clock-to-output from that mean.

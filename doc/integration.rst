@@ -5,7 +5,7 @@ The cluster is integrated as one hardened block, ``pvpu_top``, which contains th
 
 The cluster is handed off as release 2.0 at 1228.8 MHz, a new base layout of both levels, as release 3.1, its 1351.68 MHz grade (see The 1351.68 MHz grade), and as release 4.0, a derivative at 1228.8 MHz in a rectangle for an SoC floorplan with program control north of the cluster (see The rectangular derivative). Its RTL rounds half to even and saturates symmetrically, the two changes that releases 1.0 and 1.1 made after sign-off as ECOs of the partition ("ECOs of the partition"), and adds clock gates on the macros and on the registers that hold their values between operations (specification, Scan and clock gating). The cluster keeps the outline, pins and supply pins of release 1.1 (see Abstract). Releases 1.0 and 1.1 are rebuilt from commits fc849b9 and 0390b68, where ``make signoff`` builds every level of the release, signs it off and writes its hand-off (release-3 and release-4).
 
-Releases 2.2, 3.2 and 4.2 replace releases 2.0, 3.1 and 4.0. They keep the partitions, outlines, pins, supply pins and abstracts, so the SoC takes them with the same floorplan, and each has a new layout of its top with the APB side's fixes at reset (interface, table of outcomes and ``STATUS``). Release 4.2 also carries ``ERROR.COEF_ACTIVE`` and ``ID`` ``0x5056_0002`` (see Release 4.2). The timing and power of the new tops are in the release notes (release-13), and their clock paths in the timing models of their own hand-offs. Figures below that name release 2.0, 3.1 or 4.0 are those releases'.
+Releases 2.2, 3.2 and 4.2 replace releases 2.0, 3.1 and 4.0. They keep the partitions, outlines, pins, supply pins and abstracts, so the SoC takes them with the same floorplan, and each has a new layout of its top with the APB side's fixes at reset (interface, table of outcomes and ``STATUS``). Release 4.2 also carries ``ERROR.COEF_ACTIVE`` and ``ID`` ``0x5056_0002`` (see Release 4.2). The timing and power of the new tops are in the release notes (release-13, and part-clock-1 for release 3.2), and their clock paths in the timing models of their own hand-offs. In release 3.2 each partition's ``clk`` pin is driven through one buffer inside the cluster, which sets the partitions' registers in line with the top's at SS. The SoC sees this only in the models' tree paths of ``clk`` (278.4 to 378.9 ps at SS and 151.5 to 223.0 ps at FF at a 20 ps input edge, in the views' check of the hand-off in part-clock-1). Figures below that name release 2.0, 3.1 or 4.0 are those releases'.
 
 Release 2.0 is signed off in r20-part-signoff-1 (the partition) and r20-top-signoff-2 (the top) and rebuilt by ``make signoff`` in release-5 and, byte for byte, in release-7. Release 3.0 is signed off in release-7 at all of its levels, release 3.1, which replaces it, in release-11, and release 4.0 in release-12. Timing and power that involve the register-file and coefficient macros rest on typical-only macro models with a 10% derate, so those figures are estimates.
 

@@ -8,8 +8,9 @@ Release  Commit    Design                                                       
 ======== ========= ================================================================== ===========
 4.2      3dcea97   release 4.0 with ``ERROR.COEF_ACTIVE``, ``ID`` ``0x5056_0002`` and  release-14
                    the APB side's fixes at reset, on a new layout of its top
-3.2      3dcea97   release 3.1 with the APB side's fixes at reset, on a new layout    release-14
-                   of its top
+3.2      d422612   release 3.1 with the APB side's fixes at reset, on a new layout    release-15
+                   of its top whose partitions' clocks are balanced on the routed
+                   wires
 2.2      3dcea97   release 2.0 with the APB side's fixes at reset, on a new layout    release-14
                    of its top
 4.0      6166bc8   the rectangular derivative at 1228.8 MHz: release 2.0's partition  release-12
@@ -167,23 +168,24 @@ Releases 2.2, 3.2 and 4.2
 
 Releases 2.2, 3.2 and 4.2 fix two faults of the APB side at reset that every earlier release has (design review, cases H1 and H2). A core reset that reached the core side within two ``clk`` cycles after the APB side had left its reset started a common-reset exchange, which dropped the request of a transfer that the APB side had already begun, and ``pready`` never rose. The handshake's APB half now ends such a transfer with ``pslverr`` and zero data. A common reset whose core half ended first lost ``STATUS.CORE_RESET``, because the APB reset still asserted cleared the flag once the core's note had fallen. The APB reset now clears it only until a note arrives (interface, table of outcomes and ``STATUS``). The testbench's ``reset_apb`` and ``reset_both`` runs hold both inputs at the rated clocks and with ``clk`` paced to 25 ns. They fail on the RTL of commit 354ebc1 and pass on the fixed RTL, with and without release 4.1's patches (apb-reset-1).
 
-The partitions do not change and their final DEFs equal releases 2.0's and 3.1's. Each top is a new layout from the fixed RTL, and the rectangle's from the RTL with release 4.1's patches applied by ``flow/patched.mk``, so release 4.2 carries ``ERROR.COEF_ACTIVE`` and ``ID`` ``0x5056_0002``. Three changes of the top's flow came with the new layouts (r22-build-1): each coefficient macro's clock gate is held beside its macro's pin, the route stage reads the constraints again on the routed wires before its repair, and at 1351.68 MHz a clock leaf whose registers see over 70 ps of slew at SS takes the SLVT twin of its buffer. The final DEFs of both levels are in ``doc/abstract/release_2.2_defs.sha256``, ``release_3.2_defs.sha256`` and ``release_4.2_defs.sha256``, and each hand-off stops unless the build equals them.
+The partitions do not change and their final DEFs equal releases 2.0's and 3.1's. Each top is a new layout from the fixed RTL, and the rectangle's from the RTL with release 4.1's patches applied by ``flow/patched.mk``, so release 4.2 carries ``ERROR.COEF_ACTIVE`` and ``ID`` ``0x5056_0002``. Three changes of the top's flow came with the new layouts (r22-build-1): each coefficient macro's clock gate is held beside its macro's pin, the route stage reads the constraints again on the routed wires before its repair, and at 1351.68 MHz a clock leaf whose registers see over 70 ps of slew at SS takes the SLVT twin of its buffer. A fourth came with release 3.2's final layout (part-clock-1). After detailed routing a partition whose registers arrive more than 20 ps before the top's at SS gets a buffer before its ``clk`` pin, since flat timing counts the port budgets from the registers of both levels. Release 3.2's four partitions each take one, and its flat hold at SS is +21.3 ps. Releases 2.2 and 4.2 take none. The final DEFs of both levels are in ``doc/abstract/release_2.2_defs.sha256``, ``release_3.2_defs.sha256`` and ``release_4.2_defs.sha256``, and each hand-off stops unless the build equals them.
 
-Every level was signed off under the release bars in a working build whose folder was empty at the start of the session, one run at a time, after the record rows of the three tops had been renewed by runs with ``--record`` on the checks whose figures move (release-13). One ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-14`` from a fresh clone of 3dcea97 with an empty build folder then gave the same final DEFs byte for byte and ``SIGNOFF PASS`` at all five levels, and every step passed but the 1351.68 MHz grade's own checks, which stopped at its listed flat hold at SS. While that row stands, the run signs the grade off without the release bars (release-14). The releases' commit is 3dcea97. Releases 2.2 and 4.2 meet the definition of a release above, and release 3.2 does not until its flat timing passes and a clean run signs its levels off under the release bars.
+Every level was signed off under the release bars in a working build, one run at a time, after the record rows of the tops had been renewed by runs with ``--record`` (release-13, and part-clock-1 for release 3.2's top). Releases 2.2 and 4.2 were declared at 3dcea97 by one ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-14`` from a fresh clone with an empty build folder (release-14). One ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-15`` from a fresh clone of d422612, release 3.2's commit, with an empty build folder then gave the final DEFs of all three releases byte for byte, ``SIGNOFF PASS`` under the release bars at all five levels and every step passing (release-15). Releases 2.2, 3.2 and 4.2 meet the definition of a release above.
 
 =========================================== ============== ============== ============== ============== ============== ==============
 Figure                                      2.2            2.0            3.2            3.1            4.2            4.0
 =========================================== ============== ============== ============== ============== ============== ==============
 top setup at SS (sign-off)                  0, latch       +40.6 ps       0, latch       0, latch       +49.1 ps       +65.1 ps
-top hold at FF (sign-off)                   +6.4 ps        +7.5 ps        +6.9 ps        +4.5 ps        +6.6 ps        +8.1 ps
-flat setup at SS, edge-triggered            +7.6 ps        +20.6 ps       +6.7 ps        +3.8 ps        +20.6 ps       +20.6 ps
-largest latch borrow, flat SS               19.3 ps        none           48.2 ps        30.0 ps        none           none
+top hold at FF (sign-off)                   +6.4 ps        +7.5 ps        +7.0 ps        +4.5 ps        +6.6 ps        +8.1 ps
+flat setup at SS, edge-triggered            +7.6 ps        +20.6 ps       +4.4 ps        +3.8 ps        +20.6 ps       +20.6 ps
+largest latch borrow, flat SS               19.3 ps        none           89.4 ps        30.0 ps        none           none
+flat hold at SS                             +21.5 ps       --             +21.3 ps       --             +25.5 ps       --
 flat hold at FF                             +8.1 ps        +8.1 ps        +8.1 ps        +4.7 ps        +8.7 ps        +8.4 ps
 top static drop, worst rail                 0.83%          0.85%          0.89%          0.93%          1.25%          0.63%
-power over the FIR window, cluster          97.73 mW       97.42 mW       104.01 mW      103.69 mW      96.70 mW       96.86 mW
+power over the FIR window, cluster          97.73 mW       97.42 mW       104.02 mW      103.69 mW      96.70 mW       96.86 mW
 =========================================== ============== ============== ============== ============== ============== ==============
 
-The new releases' figures are release-13's, release 2.0's and 4.0's release-12's and release 3.1's release-11's. The L at 1228.8 MHz lost its setup margin at the top, since two lockup latches before ``u_part2`` now borrow, and the 1351.68 MHz grade's flat hold at SS misses by 1.8 ps at one scan input (``signoff/pending``). Both are listed in the README.
+The figures of releases 2.2 and 4.2 are release-13's, release 3.2's part-clock-1's, release 2.0's and 4.0's release-12's and release 3.1's release-11's. Older records give no flat hold at SS for releases 2.0, 3.1 and 4.0. The L at 1228.8 MHz lost its setup margin at the top, since two lockup latches before ``u_part2`` now borrow. Release 3.2's latches into ``u_part3`` borrow more than release 3.1's, since ``u_part2``, which launches into them, is now clocked later. Both are listed in the README.
 
 Release 2.1 (the flag on the L in metal only) missed flat setup at SS by 5.9 ps because the L's spare blocks stand 63 um or more from the core and APB registers (eco-l-1). Release 4.1 (the same change on release 4.0) was signed off under the release bars in a working build (eco-rect-signoff-1), but the clean run that was to declare it was never made, and release 4.2 replaces it.
 

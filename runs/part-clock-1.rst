@@ -48,7 +48,7 @@ The worst edge-triggered path in flat timing stays ``op_data[53]`` into ``u_op_d
 Sign-off in the working build
 -----------------------------
 
-The grade's top was then signed off in the working build, whose partition is release 3.1's byte for byte. A whole run with ``--record`` renewed the top's record row and gave ``SIGNOFF PASS``; a second whole run under ``--release`` gave ``SIGNOFF PASS pvpu_top_1352: 30 passed``. A rebuild of the route stage after its script was tidied gave the same final DEF byte for byte (``980e195c...``), which ``doc/abstract/release_3.2_defs.sha256`` now holds. The grade's own checks and planted faults (``checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap``, then the negatives) and its hand-off with the views' check and its planted fault all passed.
+The grade's top was then signed off in the working build, whose partition is release 3.1's byte for byte. A whole run with ``--record`` renewed the top's record row and gave ``SIGNOFF PASS``; a second whole run under ``--release`` gave ``SIGNOFF PASS pvpu_top_1352: 30 passed``. A rebuild of the route stage after its script was tidied gave the same final DEF byte for byte (``980e195c...``), which ``doc/abstract/release_3.2_defs.sha256`` now holds. The hand-off's views' check reads ``clk`` tree paths of 278.4 to 378.9 ps at SS, 200.1 to 278.2 ps at TT and 151.5 to 223.0 ps at FF in the top's models, at a 20 ps input edge. The grade's own checks and planted faults (``checks checks-top ir-split flat-timing flat-timing-check power-report power-whole hold-gap``, then the negatives) and its hand-off with the views' check and its planted fault all passed.
 
 ============================================ ==============================
 Sign-off figure (``--release`` run)          Release 3.2
