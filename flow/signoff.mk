@@ -5,8 +5,8 @@ RELEASE_RUN ?= make-signoff
 # cores of each sign-off run, and further options
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-# The placer and the router give a release's layout again, byte for byte, only at the thread count
-# that made it, so every build of this target runs at that count, whatever THREADS is given.
+# The releases' layouts were made at 8 threads, and the placer and the router repeat a layout byte for
+# byte at a fixed thread count, so every build of this target runs at 8, whatever THREADS is given.
 RELEASE_THREADS := 8
 BUILD_RELEASE = $(MAKE) THREADS=$(RELEASE_THREADS)
 

@@ -65,23 +65,6 @@ pvpu_top_1352,setup_slack_ns,0
 pvpu_top_1352,synth_cells,12099
 pvpu_top_1352,timed_endpoints,26348
 pvpu_top_1352,wire_length_um,380895
-pvpu_top_eco,bench_cycles,16606
-pvpu_top_eco,bench_cycles_per_output,10
-pvpu_top_eco,bench_workload_end_ns,13058
-pvpu_top_eco,bench_workload_start_ns,9904
-pvpu_top_eco,cell_area_um2,3676.41
-pvpu_top_eco,core_area_um2,83580.7
-pvpu_top_eco,die_area_um2,83580.7
-pvpu_top_eco,excepted_endpoints,664
-pvpu_top_eco,exceptions,12
-pvpu_top_eco,hold_slack_ns,0.007597
-pvpu_top_eco,max_delays_ns,0.8138
-pvpu_top_eco,period_ns,0.8138
-pvpu_top_eco,power_mw,97.4233
-pvpu_top_eco,setup_slack_ns,0.01505
-pvpu_top_eco,synth_cells,12086
-pvpu_top_eco,timed_endpoints,26347
-pvpu_top_eco,wire_length_um,376228
 pvpu_top_rect,bench_cycles,16606
 pvpu_top_rect,bench_cycles_per_output,10
 pvpu_top_rect,bench_workload_end_ns,13058
@@ -99,20 +82,3 @@ pvpu_top_rect,setup_slack_ns,0.049131
 pvpu_top_rect,synth_cells,12092
 pvpu_top_rect,timed_endpoints,26352
 pvpu_top_rect,wire_length_um,271740
-pvpu_top_rect_eco,bench_cycles,16606
-pvpu_top_rect_eco,bench_cycles_per_output,10
-pvpu_top_rect_eco,bench_workload_end_ns,13058
-pvpu_top_rect_eco,bench_workload_start_ns,9904
-pvpu_top_rect_eco,cell_area_um2,3504.59
-pvpu_top_rect_eco,core_area_um2,54869.8
-pvpu_top_rect_eco,die_area_um2,54869.8
-pvpu_top_rect_eco,excepted_endpoints,664
-pvpu_top_rect_eco,exceptions,12
-pvpu_top_rect_eco,hold_slack_ns,0.008099
-pvpu_top_rect_eco,max_delays_ns,0.8138
-pvpu_top_rect_eco,period_ns,0.8138
-pvpu_top_rect_eco,power_mw,96.8569
-pvpu_top_rect_eco,setup_slack_ns,0.065008
-pvpu_top_rect_eco,synth_cells,12086
-pvpu_top_rect_eco,timed_endpoints,26347
-pvpu_top_rect_eco,wire_length_um,276128
