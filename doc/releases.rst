@@ -170,7 +170,7 @@ Releases 2.2, 3.2 and 4.2 fix two faults of the APB side at reset that every ear
 
 The partitions do not change and their final DEFs equal releases 2.0's and 3.1's. Each top is a new layout from the fixed RTL, and the rectangle's from the RTL with release 4.1's patches applied by ``flow/patched.mk``, so release 4.2 carries ``ERROR.COEF_ACTIVE`` and ``ID`` ``0x5056_0002``. Three changes of the top's flow came with the new layouts (r22-build-1): each coefficient macro's clock gate is held beside its macro's pin, the route stage reads the constraints again on the routed wires before its repair, and at 1351.68 MHz a clock leaf whose registers see over 70 ps of slew at SS takes the SLVT twin of its buffer. A fourth came with release 3.2's final layout (part-clock-1). After detailed routing a partition whose registers arrive more than 20 ps before the top's at SS gets a buffer before its ``clk`` pin, since flat timing counts the port budgets from the registers of both levels. Release 3.2's four partitions each take one, and its flat hold at SS is +21.3 ps. Releases 2.2 and 4.2 take none. The final DEFs of both levels are in ``doc/abstract/release_2.2_defs.sha256``, ``release_3.2_defs.sha256`` and ``release_4.2_defs.sha256``, and each hand-off stops unless the build equals them.
 
-Every level was signed off under the release bars in a working build, one run at a time, after the record rows of the tops had been renewed by runs with ``--record`` (release-13, and part-clock-1 for release 3.2's top). Releases 2.2 and 4.2 were declared at 3dcea97 by one ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-14`` from a fresh clone with an empty build folder (release-14). One ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-15`` from a fresh clone of d422612, release 3.2's commit, with an empty build folder then gave the final DEFs of all three releases byte for byte, ``SIGNOFF PASS`` under the release bars at all five levels and every step passing (release-15). Releases 2.2, 3.2 and 4.2 meet the definition of a release above.
+Every level was signed off under the release bars in a working build, one run at a time, after the record rows of the tops had been renewed by runs with ``--record`` (release-13, and part-clock-1 for release 3.2's top). Releases 2.2 and 4.2 were declared at 3dcea97 by one ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-14`` from a fresh clone with an empty build folder (release-14). One ``make signoff THREADS=8 SIGNOFF_JOBS=8 RELEASE_RUN=release-15`` from a fresh clone of d422612, release 3.2's commit, with an empty build folder then gave the final DEFs of all three releases byte for byte, ``SIGNOFF PASS`` under the release bars at all five levels and every step passing (release-15). A plain ``make signoff RELEASE_RUN=release-16`` from a fresh clone of 2649f4b, with no build folder and no thread count given, did the same (release-16). Releases 2.2, 3.2 and 4.2 meet the definition of a release above.
 
 =========================================== ============== ============== ============== ============== ============== ==============
 Figure                                      2.2            2.0            3.2            3.1            4.2            4.0

@@ -94,3 +94,4 @@ release-13,pvpu_part+pvpu_top+pvpu_part_1352+pvpu_top_1352+pvpu_top_rect,sign-of
 release-14,pvpu_part+pvpu_top+pvpu_part_1352+pvpu_top_1352+pvpu_top_rect,make signoff (clean),0.0,0.0,0.006419,,0,,3dcea97 from a fresh clone 03:21 to 05:05: DEFs equal releases 2.2 3.2 4.2; SIGNOFF PASS at all five levels (the 1351.68 MHz grade under the working bars while listed); one failed step: the grade's flat hold at SS -1.8 ps; three hand-offs written
 part-clock-1,pvpu_top_1352,sign-off (working build),0.0,0.0,0.006974,,0,83581,partition clocks balanced on the routed wires: one BUFx4 before each partition clk pin (SS offsets -44.8..-23.5 to -2.9..+15.5 ps); flat hold at SS -1.8 to +21.3 ps and edge setup +4.4 ps; SIGNOFF PASS with --record and under --release (104.02 mW); own checks planted faults and hand-off pass; L and rectangle take no buffer
 release-15,pvpu_part+pvpu_top+pvpu_part_1352+pvpu_top_1352+pvpu_top_rect,make signoff (clean),0.0,0.0,0.006419,,0,,d422612 from a fresh clone 09:34 to 11:11: DEFs equal releases 2.2 3.2 4.2; SIGNOFF PASS under --release at all five levels; every step passed (flat hold at SS +21.5 +21.3 +25.5 ps); three hand-offs written
+release-16,pvpu_part+pvpu_top+pvpu_part_1352+pvpu_top_1352+pvpu_top_rect,make signoff (clean),0.0,0.0,0.006419,,0,,2649f4b from a fresh clone without build/ and no THREADS given 02:52 to 04:50: DEFs equal releases 2.2 3.2 4.2; SIGNOFF PASS under --release at all five levels; every step passed (flat hold at SS +21.5 +21.3 +25.5 ps); three hand-offs written
