@@ -199,12 +199,12 @@ Cases H1 and H2 are two faults of the APB side at reset in every release up to 4
      - The L's FIR window and power goal of 188.88 mW stood in ``signoff/pvpu_top.toml``, not in its locked limits, so an ECO configuration that only included the locked file would judge no power goal and read power over the whole run.
      - serious
      - The window and the goal stand in ``signoff/pvpu_top_power.toml``, which the L's base and ECO configurations both include. The rectangle's stand in its locked limits, which both of its configurations include.
-     - the ``power`` and ``goals`` checks in the sign-off of ``pvpu_top_eco`` and ``pvpu_top_rect_eco``, at commit 354ebc1
+     - the ``power`` and ``goals`` checks in the sign-off of ``pvpu_top_eco`` and ``pvpu_top_rect_eco``, whose configurations stand in ``flow/eco/`` and run at commit 354ebc1
    * - E6
      - ``SDFHx1`` has only ``QN``, which is also the scan link to the next ``SI``. At SS its rise slew passes 320 ps near 22 fF (about 110 um of wire), so a long direct branch to the read logic would break the slew limit on the chain net too.
      - serious
      - The flip-flop holds the flag and its ``QN`` feeds the spare ``INVx2`` of the same block, which drives the read and data logic. The chain net stays within its block, and its wire is recorded.
-     - the ``slew`` check in the sign-off of both ECO tops and the ECO records (wire of the chain net), at commit 354ebc1
+     - the ``slew`` check in the sign-off of both ECO tops, whose configurations stand in ``flow/eco/`` and run at commit 354ebc1, and the ECO records (wire of the chain net)
    * - H1
      - ``presetn`` is low for five ``pclk`` cycles, a ``CTRL`` read starts at the first ``pclk`` edge after it rises, and ``rst_n`` falls 6 ns after that rise. The core side still sees the APB reset through its two extra stages and starts a common-reset exchange, which clears the read's request with no answer. ``pready`` never rises, and the APB bus stays stuck until the next APB reset.
      - critical

@@ -1,7 +1,7 @@
 Engineering change orders
 =========================
 
-Releases 2.1 and 4.1 changed the released tops of releases 2.0 and 4.0 in metal only, with their spare cells. Release 2.1 missed flat setup timing and was not released, and release 4.2 carries release 4.1's change on a new layout of the rectangle's top, synthesized from the patched sources. The metal-only scripts therefore belong to no build at the head and are not in its tree: ``flow/eco/`` with its make includes ``top_eco.mk`` and ``top_eco_bench.mk``, ``tools/eco_difference.sh``, the lists of changed nets ``eco/release_2.1_nets.txt`` and ``eco/release_4.1_nets.txt``, the configurations ``signoff/pvpu_top_eco.toml`` and ``signoff/pvpu_top_rect_eco.toml`` and their rows in ``runs/signoff.csv`` stand at commit 354ebc1, which builds the released layouts of releases 2.0 and 4.0 that they start from. The section below describes them as they ran there. The patches in ``eco/`` are still applied by ``flow/patched.mk`` for the rectangle's build. Releases 1.0 and 1.1 changed the frozen partition by ECO, and their history follows in "ECOs of the partition".
+Releases 2.1 and 4.1 changed the released tops of releases 2.0 and 4.0 in metal only, with their spare cells. Release 2.1 missed flat setup timing and was not released, and release 4.2 carries release 4.1's change on a new layout of the rectangle's top, synthesized from the patched sources. The metal-only ECO therefore belongs to no build at the head. Its files stand in the tree, where no make target, CI step or level of ``make signoff`` reads them: the scripts in ``flow/eco/`` with their make includes ``top_eco.mk`` and ``top_eco_bench.mk``, the configurations ``flow/eco/pvpu_top_eco.toml`` and ``flow/eco/pvpu_top_rect_eco.toml`` with their design file ``flow/eco/pvpu_top_eco.json``, ``tools/eco_difference.sh``, and the lists of changed nets ``eco/release_2.1_nets.txt`` and ``eco/release_4.1_nets.txt``. They run at commit 354ebc1, which builds the released layouts of releases 2.0 and 4.0 that they start from. Each file here is byte for byte that commit's, where the make includes stand in ``flow/``, the configurations in ``signoff/``, the design file in ``designs/``, and the configurations' record rows in ``runs/signoff.csv``. The section below describes them as they ran there. The patches in ``eco/`` are still applied by ``flow/patched.mk`` for the rectangle's build. Releases 1.0 and 1.1 changed the frozen partition by ECO, and their history follows in "ECOs of the partition".
 
 ERROR.COEF_ACTIVE on the released tops
 --------------------------------------
